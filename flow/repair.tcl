@@ -7,8 +7,30 @@
 # nets whose pins change or move lose their wires and are routed again, so
 # the clock wires that the clock stage balanced stay as they were.
 
+# Extraction rewrites the order of the routed wires in the database, and the
+# detailed router of this version then misreads some of the rewritten wires
+# of nets that no repair touched (DRT-1010, non-orthogonal wire). Parasitics
+# are therefore extracted in a session of their own (this script, with
+# REPAIR_EXTRACT set), and this session only reads them.
+proc extract_corners {tag} {
+    define_process_corner -ext_model_index 0 X
+    foreach {corner rules} [list slow $::env(RCX_SLOW_RULES) fast $::env(RCX_FAST_RULES)] {
+        extract_parasitics -ext_model_file $rules
+        write_spef $::env(BUILD_DIR)/${tag}_$corner.spef
+    }
+}
+proc read_corners {tag} {
+    read_spef -corner slow $::env(BUILD_DIR)/${tag}_slow.spef
+    read_spef -corner fast $::env(BUILD_DIR)/${tag}_fast.spef
+}
+
 set database $::env(BUILD_DIR)/route.odb
 source $::env(FLOW_DIR)/open.tcl
+if {[info exists ::env(REPAIR_EXTRACT)]} {
+    extract_corners repair_initial
+    exit
+}
+
 source $::env(FLOW_DIR)/backend_report.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -21,16 +43,11 @@ set block [ord::get_db_block]
 
 # The slow corner takes the maximum and the fast corner the minimum
 # interconnect rules, as sign-off does
-proc read_extraction {tag} {
-    define_process_corner -ext_model_index 0 X
-    foreach {corner rules} [list slow $::env(RCX_SLOW_RULES) fast $::env(RCX_FAST_RULES)] {
-        extract_parasitics -ext_model_file $rules
-        write_spef $::env(BUILD_DIR)/${tag}_$corner.spef
-    }
-    read_spef -corner slow $::env(BUILD_DIR)/${tag}_slow.spef
-    read_spef -corner fast $::env(BUILD_DIR)/${tag}_fast.spef
-}
-read_extraction repair_initial
+set ::env(REPAIR_EXTRACT) 1
+exec openroad -no_init -no_splash -threads $::env(THREADS) -exit [info script] \
+    > $::env(BUILD_DIR)/logs/repair_extract.log 2>@1
+unset ::env(REPAIR_EXTRACT)
+read_corners repair_initial
 stage_report repair_initial
 
 # ------------------------------------------------------------------------------
@@ -130,77 +147,6 @@ foreach net [$block getNets] {
     }
 }
 
-# The detailed router of this version misreads some routed wires that it
-# wrote itself (DRT-1010, non-orthogonal wire, on nets that no repair
-# touched): a two-point path that carries a wire extension and meets another
-# path of the same layer at a turn is merged with it into one diagonal
-# segment. Such nets lose their wires too and are routed again from their
-# guides.
-proc wire_paths {wire} {
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set paths {}
-    set path {}
-    while {1} {
-        set op [$decoder next]
-        if {$op == $::WIRE_END} break
-        if {$op <= $::WIRE_LAST_PATH_OP} {
-            if {$path ne {}} {
-                lappend paths $path
-            }
-            set path [dict create layer [[$decoder getLayer] getName] points {} extension 0]
-        } elseif {$op == $::WIRE_POINT || $op == $::WIRE_POINT_EXT} {
-            lassign [$decoder getPoint] x y
-            dict lappend path points [list $x $y]
-            if {$op == $::WIRE_POINT_EXT} {
-                dict set path extension 1
-            }
-        }
-    }
-    if {$path ne {}} {
-        lappend paths $path
-    }
-    return $paths
-}
-# Opcodes of odb::dbWireDecoder: PATH, JUNCTION, SHORT and VWIRE are 0 to 3
-set ::WIRE_LAST_PATH_OP 3
-set ::WIRE_POINT        4
-set ::WIRE_POINT_EXT    5
-set ::WIRE_END          12
-
-proc misread_wire {wire} {
-    set paths [wire_paths $wire]
-    foreach path $paths {
-        set points [dict get $path points]
-        if {![dict get $path extension] || [llength $points] < 2} continue
-        set ends [list [lindex $points 0] [lindex $points end]]
-        set upright [expr {[lindex $points 0 0] == [lindex $points end 0]}]
-        foreach other $paths {
-            set others [dict get $other points]
-            if {$other eq $path || [dict get $other layer] ne [dict get $path layer]
-                || [llength $others] < 2} continue
-            if {([lindex $others 0 0] == [lindex $others end 0]) == $upright} continue
-            foreach end [list [lindex $others 0] [lindex $others end]] {
-                if {[lsearch -exact $ends $end] >= 0} {
-                    return 1
-                }
-            }
-        }
-    }
-    return 0
-}
-
-set misread 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $reroute [$net getName]]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL" && [misread_wire $wire]} {
-        dict set reroute [$net getName] 1
-        incr misread
-    }
-}
-puts "repair: $misread nets routed again for the wire reader"
-
 set clock_nets 0
 foreach name [dict keys $reroute] {
     set net [$block findNet $name]
@@ -244,12 +190,13 @@ for {set round 0} {$violations > 0 && $round < 3} {incr round} {
 
 write_db $::env(BUILD_DIR)/repair.odb
 
-read_extraction repair
+# The database is written: extraction may now reorder the wires
+extract_corners repair
+read_corners repair
 stage_report repair
 set handle [open $::env(BUILD_DIR)/reports/repair.txt a]
 puts $handle [format "\n%-24s %10d" "changed_cells" $changed_cells]
 puts $handle [format "%-24s %10d" "rerouted_nets" $rerouted]
 puts $handle [format "%-24s %10d" "rerouted_clock_nets" $clock_nets]
-puts $handle [format "%-24s %10d" "rerouted_for_reader" $misread]
 puts $handle [format "%-24s %10d" "antenna_violations" $violations]
 close $handle
