@@ -142,13 +142,18 @@ clock-check-case:
 .PHONY: signoff
 
 # The sign-off command's verdict is read last, so that the project's own
-# scripts run and report even when it fails
+# scripts run and report even when it fails. Every own script runs even when
+# an earlier one fails; the target fails when any of them fails or when the
+# verdict is neither PASS nor OPEN.
 signoff:
 	$(MAKE) finish
 	-$(SIGNOFF) run signoff/osc_slice.toml -j $(SIGNOFF_CORES) --out build/signoff/osc_slice
-	$(MAKE) xcheck
-	$(MAKE) scan-shift SCAN_DB=build/osc_slice/final.odb SCAN_IDEAL=1
-	$(MAKE) clock-check
-	$(MAKE) idle-power
+	status=0; \
+	$(MAKE) xcheck || status=1; \
+	$(MAKE) scan-shift SCAN_DB=build/osc_slice/final.odb SCAN_IDEAL=1 || status=1; \
+	$(MAKE) clock-check || status=1; \
+	$(MAKE) idle-power || status=1; \
 	$(PYTHON) -c "import json, sys; verdict = json.load(open('build/signoff/osc_slice/report.json'))['verdict']; \
-	    print('sign-off verdict', verdict); sys.exit(verdict not in ('PASS', 'OPEN'))"
+	    print('sign-off verdict', verdict); sys.exit(verdict not in ('PASS', 'OPEN'))" || status=1; \
+	echo "own scripts and verdict: $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; \
+	exit $$status

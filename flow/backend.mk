@@ -3,7 +3,7 @@
 # Stages from scan stitching to the final database and GDS
 # ==============================================================================
 
-.PHONY: stitch cts groute route repair finish backend
+.PHONY: stitch cts groute route finish backend
 
 # The detailed placement that the back end starts from
 PLACED_DB ?= $(B)/place.odb
@@ -13,7 +13,6 @@ stitch: $(B)/stitch.odb
 cts:    $(B)/cts.odb
 groute: $(B)/groute.odb
 route:  $(B)/route.odb
-repair: $(B)/repair.odb
 finish: $(B)/final.gds
 backend: finish
 
@@ -43,12 +42,6 @@ export REPAIR_PASSES        = 10
 # percent, for nets that the detailed router makes longer
 export ROUTE_SLEW_MARGIN    = 20
 
-# Repair on the routed database, on extracted parasitics: the margins are
-# smaller than before routing, since the figures are the sign-off ones
-export REPAIR_SLEW_MARGIN   = 10
-export REPAIR_SETUP_MARGIN  = 0.03
-export REPAIR_HOLD_MARGIN   = 0.03
-
 # Global route, capacity left to each layer
 export LAYER_ADJUST_MET1    = 0.20
 export LAYER_ADJUST_MET2    = 0.20
@@ -76,8 +69,7 @@ CTS_IN         = $(BACKEND_COMMON) $(B)/stitch.key $(FLOW_DIR)/clock_leaves.py $
                  $(FLOW_DIR)/balance.tcl
 GROUTE_IN      = $(BACKEND_COMMON) $(B)/cts.key $(FLOW_DIR)/groute.tcl
 ROUTE_IN       = $(BACKEND_COMMON) $(B)/groute.key $(FLOW_DIR)/route.tcl
-REPAIR_IN      = $(BACKEND_COMMON) $(B)/route.key $(FLOW_DIR)/repair.tcl
-FINISH_IN      = $(BACKEND_COMMON) $(B)/repair.key $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/stream.py
+FINISH_IN      = $(BACKEND_COMMON) $(B)/route.key $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/stream.py
 
 # ------------------------------------------------------------------------------
 # Stage keys
@@ -96,10 +88,7 @@ $(B)/groute.key: $(B)/cts.odb FORCE
 $(B)/route.key: $(B)/groute.odb FORCE
 	@$(KEY) $@ -- $(ROUTE_IN)
 
-$(B)/repair.key: $(B)/route.odb FORCE
-	@$(KEY) $@ -- $(REPAIR_IN)
-
-$(B)/finish.key: $(B)/repair.odb FORCE
+$(B)/finish.key: $(B)/route.odb FORCE
 	@$(KEY) $@ -- $(FINISH_IN)
 
 # ------------------------------------------------------------------------------
@@ -122,10 +111,6 @@ $(B)/groute.odb: $(B)/groute.key
 $(B)/route.odb: $(B)/route.key
 	$(RUN) route      $(OPENROAD) $(FLOW_DIR)/route.tcl
 	@head -14 $(B)/reports/route.txt
-
-$(B)/repair.odb: $(B)/repair.key
-	$(RUN) repair     $(OPENROAD) $(FLOW_DIR)/repair.tcl
-	@head -14 $(B)/reports/repair.txt
 
 $(B)/final.gds: $(B)/finish.key
 	$(RUN) finish     $(OPENROAD) $(FLOW_DIR)/finish.tcl

@@ -3,7 +3,7 @@
 # Filler, final database, DEF and netlist
 # ==============================================================================
 
-set database $::env(BUILD_DIR)/repair.odb
+set database $::env(BUILD_DIR)/route.odb
 source $::env(FLOW_DIR)/open.tcl
 source $::env(FLOW_DIR)/backend_report.tcl
 set ::clock_tree_built 1

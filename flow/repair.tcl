@@ -3,6 +3,13 @@
 # Timing and electrical repair on the routed database, routed incrementally
 # ==============================================================================
 
+# Trial stage of run 14, not in the flow: the final database of run 10 is
+# better at sign-off (runs/14_route_repair.rst). Run by hand with the flow's
+# environment and a build folder that holds route.odb and views/:
+#   openroad -no_init -no_splash -threads 8 -exit flow/repair.tcl
+# It needs REPAIR_SLEW_MARGIN (10), REPAIR_SETUP_MARGIN (0.03),
+# REPAIR_HOLD_MARGIN (0.03) and REPAIR_PASSES (10) in the environment.
+
 # Repair runs on the parasitics extracted from the routed wires. Only the
 # nets whose pins change or move lose their wires and are routed again, so
 # the clock wires that the clock stage balanced stay as they were.

@@ -33,6 +33,7 @@ Run    Commit   Stage         WNS ns    TNS ns    Hold ns   Overflow  DRC    Cel
 11     158a6e9  final         -0.849    -7.67     -0.136    0         0      41,050, 0.274 mm2, 48.7%
 12     158a6e9  final         -0.838    -0.84     -0.003    0         0      41,050, 0.274 mm2, 48.6%
 13     81cb952  final         -0.406    -1.98     -0.034    0         0      41,050, 0.274 mm2, 48.6%
+14     5af03eb  final         -0.112    -0.274    +0.025    0         0      41,050, 0.274 mm2, 48.6%
 =====  =======  ============  ========  ========  ========  ========  =====  ======================
 
 Runs 07 and 08 were trials of the clock stage and of repair after routing
@@ -42,7 +43,10 @@ the carry-save lane products, and its row gives the sign-off command's
 figures; the rows of runs 11 to 13 are the flow's own extraction at the
 same rules. Run 11 is run 10 with repair and a full reroute after routing,
 run 12 a trial of leaf drive and chain ends, and run 13 a trial against
-the advance paths to the framer. Run 10 is the final database.
+the advance paths to the framer. Run 14 is run 10 with a repair stage and
+an incremental route after detailed routing, built by ``make signoff``
+from a clean checkout; its row gives the sign-off command's figures. Run
+10 is the final database.
 
 Run 01a had electrical repair only. Run 01c is the chosen synthesis recipe
 with setup and hold repair at placement. Runs 02 and 03 started from the
@@ -75,6 +79,9 @@ Record                      Subject
 ``10_carry_save``           carry-save lane products, route and sign-off
 ``12_leaf_drive``           stronger leaf buffers and chain ends, not kept
 ``13_advance_paths``        beat count enable and inv_ready pin, not kept
+``14_route_repair``         repair after routing with an incremental route,
+                            the cause of DRT-1010, first make signoff from a
+                            clean checkout; not kept
 ==========================  ===================================================
 
 ``layout.png`` is the GDS of run 10 with met2 to met4 shown.

@@ -100,11 +100,13 @@ Other targets:
 - The scripted, placed trunk for `advance` (plan section 11.2) is not
   built: the flow leaves the net to timing repair's buffering. It is the
   next step against the advance misses.
-- Repair after routing: sizing on extracted parasitics recovers a few
-  tenths of a nanosecond, but the incremental detailed route stops with
-  DRT-1010 on wires it did not change, and a full reroute moved the clock
-  wires and lost 0.7 ns (runs 08 and 11). No repair stage follows
-  detailed routing.
+- Repair after routing: the DRT-1010 stop of runs 08 and 11 came from
+  extraction reordering the routed wires; with extraction in a session of
+  its own, repair and an incremental route ran clean (run 14,
+  `flow/repair.tcl`). At sign-off that database was worse than run 10
+  (setup -0.112 ns on the same four endpoints, overloaded new `wire*`
+  buffers, one 3.7 ns slew, clk port skew 0.504 ns), so the stage is a
+  script run by hand and not part of the flow.
 - Clock insertion delay and skew at the slow corner (5.78 ns and 0.88 ns):
   three tree structures (`runs/02_clock_tree.rst`, `runs/07_top_tree.rst`)
   stay above 5 ns, since the clock taps span the whole die and every stage
@@ -119,10 +121,13 @@ Other targets:
   carry-save lane products (`runs/10_carry_save.rst`).
 - The hand-off views (`make views`) were built from the database of run
   10, one corner a session; they have not been read back at a higher level.
-- `make signoff` has not been run end to end as one target. Its parts were
-  run one by one on run 10: the flow to GDS, the sign-off command with
-  `--record`, the four-state check, the scan shift through the final
-  netlist, the clock check and the idle power check.
+- `make signoff` ran end to end once, from a clean clone of commit
+  5af03eb (run 14, with the repair stage then in the flow): flow to GDS,
+  sign-off command (OPEN), four-state check and scan shift passed, and the
+  clock check failed at ss_100C_1v60 and stopped the target before the
+  idle power check. The target now runs every own script and fails at the
+  end. It has not been run again on the flow of run 10; the idle power
+  figure comes from the separate run on run 10.
 - Mutant survivor: the front end's check that the synchronized acknowledge
   is low before a new request cannot be reached by any legal request at
   these clock ratios; it guards other ratios and stays as a listed weakness.
