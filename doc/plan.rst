@@ -580,6 +580,31 @@ formed at the gate from ``advance`` and the stage's valid bit, or from the
 group's own write enable outside the lanes, and whose test enable is
 ``test_mode``. Each gate drives at most one buffer level.
 
+Each clock's tree is built by script in four parts
+(``flow/clock_leaves.py``, ``flow/cts.tcl``, ``flow/balance.tcl``):
+
+- A port buffer (``clkbuf_16``) at the clock pin on the south edge drives
+  the root of the top tree. A trunk longer than 2.5 mm would get repeaters.
+- Taps. Every clock gate is a tap; a gate whose registers spread wide is
+  copied, so that each copy drives at most four leaf buffers within
+  300 um. Each group of ungated registers hangs on a stand-in buffer, and
+  each SRAM clock pin on a stand-in and a leaf buffer just outside the
+  macro edge. Below every tap there is exactly one leaf buffer level.
+- The top tree, of clock inverters (``clkinv_16``), cut by geometry rather
+  than by count: each level halves its region at the middle of its taps'
+  extent along the longer side, four times for ``clk`` and twice for
+  ``clk_reg``, and a last region gets one inverter for each group of at
+  most five taps. Every tap of ``clk`` is six inverters below the port
+  buffer, every tap of ``clk_reg`` four. A cell that would fall on a macro
+  stands just outside its edge.
+- Balancing. Taps whose registers see the clock early get delay cells
+  (``clkbuf_2``) ahead of them, a cell for each 0.25 ns by which their
+  registers' mean arrival trails the latest tap of their tree. The clock
+  stage balances on the placement estimate for its own timing repair.
+  The global-route stage takes those cells out and balances afresh on the
+  global routes, which see the detours of the tree's nets round the
+  macros, in rounds that route the changed nets before judging again.
+
 With every input idle the pipeline empties and every gated branch stops.
 Idle power must stay at or below 15% of the sustained-workload power,
 counting standard cells and the clock tree and excluding the macros.

@@ -27,8 +27,13 @@ export LEAF_SPAN            = 160
 export GATE_LEAVES          = 4
 export GATE_SPAN            = 300
 export TRUNK_STEP           = 2500
-export TOP_CLUSTER_SIZE     = 8
-export TOP_CLUSTER_DIAMETER = 200
+# Top trees of clock inverters, cut by geometry: halvings of the region at
+# each level from the root down, then one inverter for each group of at
+# most TAP_FANOUT taps of a region (an even count of inverters to a tap)
+export TREE_CELL            = sky130_fd_sc_hd__clkinv_16
+export TOP_TREE_SPLITS_clk     = 1 1 1 1
+export TOP_TREE_SPLITS_clk_reg = 1 1
+export TAP_FANOUT           = 5
 export CLOCK_GATE           = sky130_fd_sc_hd__sdlclkp_4
 export BALANCE_ROUNDS       = 4
 export BALANCE_STEP         = 0.25
@@ -69,7 +74,7 @@ BACKEND_COMMON = $(COMMON) $(FLOW_DIR)/backend.mk $(FLOW_DIR)/open.tcl \
 STITCH_IN      = $(BACKEND_COMMON) $(PLACED_DB) $(FLOW_DIR)/scan_stitch.py
 CTS_IN         = $(BACKEND_COMMON) $(B)/stitch.key $(FLOW_DIR)/clock_leaves.py $(FLOW_DIR)/cts.tcl \
                  $(FLOW_DIR)/balance.tcl
-GROUTE_IN      = $(BACKEND_COMMON) $(B)/cts.key $(FLOW_DIR)/groute.tcl
+GROUTE_IN      = $(BACKEND_COMMON) $(B)/cts.key $(FLOW_DIR)/groute.tcl $(FLOW_DIR)/balance.tcl
 ROUTE_IN       = $(BACKEND_COMMON) $(B)/groute.key $(FLOW_DIR)/route.tcl
 CLOSURE_IN     = $(BACKEND_COMMON) $(FLOW_DIR)/closure.mk $(B)/route.key $(FLOW_DIR)/closure.tcl
 FINISH_IN      = $(BACKEND_COMMON) $(B)/closure.key $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/stream.py

@@ -1,6 +1,6 @@
 # ==============================================================================
 # clock_leaves.py
-# Clock port buffers, leaf buffers and gate stand-ins
+# Clock port buffers, leaf buffers, gate stand-ins and the top trees
 # ==============================================================================
 
 import math
@@ -45,10 +45,27 @@ def new_net(name):
     return net
 
 
+macro_boxes = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]
+macro_clearance = 15 * dbu
+
+
+def outside_macros(x, y):
+    """The nearest point to (x, y) that keeps clear of every macro."""
+    for box in macro_boxes:
+        x_low, x_high = box.xMin() - macro_clearance, box.xMax() + macro_clearance
+        y_low, y_high = box.yMin() - macro_clearance, box.yMax() + macro_clearance
+        if x_low < x < x_high and y_low < y < y_high:
+            moves = [(x - x_low, x_low, y), (x_high - x, x_high, y),
+                     (y - y_low, x, y_low), (y_high - y, x, y_high)]
+            _, x, y = min(moves)
+    return x, y
+
+
 def new_buffer(master, name, x, y, input_net, output_net):
+    x, y = outside_macros(x, y)
     inst = odb.dbInst_create(block, master, name)
     inst.findITerm("A").connect(input_net)
-    inst.findITerm("X").connect(output_net)
+    inst.findITerm("Y" if master.findMTerm("Y") else "X").connect(output_net)
     inst.setLocation(int(x - master.getWidth() / 2), int(y))
     inst.setPlacementStatus("PLACED")
     return inst
@@ -114,12 +131,14 @@ for port_name in ("clk", "clk_reg"):
         load.disconnect()
         load.connect(tree_net)
 
+    # The port buffer drives the root of the top tree directly when the
+    # root lies within one trunk step; a repeater would only add a stage
     previous = port_net
-    for step in range(steps + 1):
+    for step in range(steps):
         fraction = step / steps
         x = x_start + fraction * (x_end - x_start)
         y = y_start + fraction * (y_end - y_start)
-        output = tree_net if step == steps else new_net(f"{port_name}_trunk_{step}")
+        output = tree_net if step == steps - 1 else new_net(f"{port_name}_trunk_{step}")
         name = f"{port_name}_port_buffer" if step == 0 else f"{port_name}_trunk_buffer_{step}"
         buffer = new_buffer(port_buffer, name, x, y, previous, output)
 
@@ -205,6 +224,83 @@ for port_name, tree_net in roots.items():
         report.append((name, 1, 1))
 
 # ------------------------------------------------------------------------------
+# Top trees
+# ------------------------------------------------------------------------------
+
+# Each top tree is cut by geometry, not by count: a region is halved at the
+# middle of its taps' extent along its longer side. Each level of tree cells
+# (TREE_CELL) halves its region a set number of times (TOP_TREE_SPLITS_<clock>,
+# from the root down), so that every tap sits the same number of cells below
+# the port buffer and each net stays inside its region. A cell stands at the
+# centroid of the taps below it. A last-level region with more than
+# TAP_FANOUT taps gets one cell for each group of at most that many, side by
+# side under the same parent, so that no net of the tree drives a long star
+# of taps. Cells that would fall on a macro stand just outside its edge.
+tap_fanout = int(os.environ["TAP_FANOUT"])
+tree_cell = db.findMaster(os.environ["TREE_CELL"])
+
+
+def halves(points_items):
+    """Split (point, item) pairs at the middle of their extent."""
+    xs = [point[0] for point, _ in points_items]
+    ys = [point[1] for point, _ in points_items]
+    axis = 0 if max(xs) - min(xs) >= max(ys) - min(ys) else 1
+    middle = (min(xs) + max(xs)) / 2 if axis == 0 else (min(ys) + max(ys)) / 2
+    low = [pair for pair in points_items if pair[0][axis] <= middle]
+    high = [pair for pair in points_items if pair[0][axis] > middle]
+    return [part for part in (low, high) if part]
+
+
+def regions(points_items, splits):
+    parts = [points_items]
+    for _ in range(splits):
+        parts = [half for part in parts for half in (halves(part) if len(part) > 1 else [part])]
+    return parts
+
+
+tree_counts = {}
+
+
+def build_level(port_name, input_net, taps_with_points, splits, path):
+    """Tree cells of one level below input_net; returns their count."""
+    count = 0
+    if not splits:
+        items = [tap for _, tap in taps_with_points]
+        groups_here = groups(items, tap_fanout, float("inf"))
+        for index, group in enumerate(groups_here):
+            net = new_net(f"{port_name}_tree_{path}_{index}")
+            for tap in group:
+                tap.disconnect()
+                tap.connect(net)
+            x, y = centroid(group)
+            new_buffer(tree_cell, f"{port_name}_tree_buffer_{path}_{index}", x, y, input_net, net)
+            count += 1
+        return count
+    for index, part in enumerate(regions(taps_with_points, splits[0])):
+        net = new_net(f"{port_name}_tree_{path}{index}")
+        points = [point for point, _ in part]
+        x = sum(point[0] for point in points) / len(points)
+        y = sum(point[1] for point in points) / len(points)
+        count += 1 + build_level(port_name, net, part, splits[1:], f"{path}{index}")
+        new_buffer(tree_cell, f"{port_name}_tree_buffer_{path}{index}", x, y, input_net, net)
+    return count
+
+
+for port_name, tree_net in roots.items():
+    splits = [int(each) for each in os.environ[f"TOP_TREE_SPLITS_{port_name}"].split()]
+    # An inverting tree needs an even number of stages from root to tap
+    if tree_cell.findMTerm("Y") and len(splits) % 2:
+        raise SystemExit(f"{port_name}: an inverter tree needs an even count of levels, got {splits}")
+    taps = [iterm for iterm in tree_net.getITerms() if iterm.isInputSignal()]
+    taps_with_points = [(pin_point(tap), tap) for tap in taps]
+    root_net = new_net(f"{port_name}_tree_root")
+    points = [point for point, _ in taps_with_points]
+    x = sum(point[0] for point in points) / len(points)
+    y = sum(point[1] for point in points) / len(points)
+    tree_counts[port_name] = 1 + build_level(port_name, root_net, taps_with_points, splits, "")
+    new_buffer(tree_cell, f"{port_name}_tree_root_buffer", x, y, tree_net, root_net)
+
+# ------------------------------------------------------------------------------
 # Report
 # ------------------------------------------------------------------------------
 
@@ -213,5 +309,7 @@ with open(f"{build}/reports/clock_leaves.txt", "w") as handle:
     for name, sinks, leaves in report:
         handle.write(f"{name:64s} {sinks:6d} {leaves:7d}\n")
     handle.write(f"{'taps':64s} {len(report):6d}\n")
+    for port_name, count in tree_counts.items():
+        handle.write(f"{port_name + ' top tree buffers':64s} {count:6d}\n")
 
 design.writeDb(f"{build}/leaves.odb")

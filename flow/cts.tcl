@@ -18,8 +18,8 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
-# The tree builder moves an unfixed root driver to the middle of its sinks,
-# which would leave the trunk wire on the port buffer
+# The port buffers stay at their pins: legalization must not pull them
+# towards the root of their tree
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
     if {[regexp {_(port|trunk)_buffer} [$inst getName]]} {
@@ -31,21 +31,9 @@ foreach inst [$block getInsts] {
 # Top trees
 # ------------------------------------------------------------------------------
 
-# Only the nets from the trunks to the taps get a tree: below every tap
-# there is exactly one gate or stand-in and one leaf buffer
-set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-clock_tree_synthesis \
-    -clk_nets                {clk_tree clk_reg_tree} \
-    -buf_list                $clock_buffers \
-    -root_buf                sky130_fd_sc_hd__clkbuf_16 \
-    -sink_clustering_enable \
-    -sink_clustering_size    $::env(TOP_CLUSTER_SIZE) \
-    -sink_clustering_max_diameter $::env(TOP_CLUSTER_DIAMETER) \
-    -apply_ndr               none
-
+# The top trees are built by the leaves stage (clock_leaves.py) and only
+# legalized here
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-repair_clock_nets
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------

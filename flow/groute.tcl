@@ -10,6 +10,11 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 
+# The clock stage's delay cells served its own timing repair; the taps are
+# balanced afresh on the global routes below
+source $::env(FLOW_DIR)/balance.tcl
+puts "balance: [remove_balance_cells] delay cells of the clock stage removed"
+
 # ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------
@@ -28,6 +33,31 @@ global_route \
 
 estimate_parasitics -global_routing
 stage_report groute_initial
+
+# ------------------------------------------------------------------------------
+# Tap balancing on routed parasitics
+# ------------------------------------------------------------------------------
+
+# The clock stage balanced the taps on the placement estimate, which does
+# not see the detours of the top-tree nets round the macros; its delay
+# cells were taken out above, since cells added to them left every tap at
+# least one cell late. The taps are balanced afresh on the global routes,
+# in rounds whose nets are routed again before the next round is judged.
+# Counts are rounded down: a cell placed and routed here adds more than the
+# step, and rounding to the nearest step overshot and raised the target
+# every round.
+# The placer's grid must exist before the first inserted cell is legalized
+detailed_placement
+balance_setup
+for {set round 0} {$round < $::env(BALANCE_ROUNDS)} {incr round} {
+    global_route -start_incremental
+    set added [balance_round "global route round $round" 1]
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    if {$added == 0} break
+}
+stage_report groute_balanced
 
 # ------------------------------------------------------------------------------
 # Timing repair on routed parasitics
