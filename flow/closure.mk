@@ -28,5 +28,11 @@ export CLOSURE_REPEATER_REACH      = 60
 export CLOSURE_REPEATER_SLACK      = 0.5
 export CLOSURE_LATE_REPEATER_SLACK = 1.0
 
+# Repeaters on paths that still miss setup: a net whose wire alone takes
+# more than this (ns) from its driver to the path's load. In run 18 a
+# first-pass repeater's input wire took 1.26 ns once routed and left its
+# path 0.10 ns short.
+export CLOSURE_WIRE_DELAY = 0.4
+
 # Antenna rounds after the incremental route (one diode and one route each)
 export CLOSURE_ANTENNA_ROUNDS = 6

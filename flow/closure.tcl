@@ -15,7 +15,10 @@
 #   4. cells on the paths that miss setup in the functional mode are sized
 #      within their family, one cell at a time, kept only where the worst and
 #      the total negative slack improve;
-#   5. a long signal net whose far pins still exceed the slew limit, and
+#   5. a net on a path that still misses setup, whose wire alone takes more
+#      than CLOSURE_WIRE_DELAY to the path's load, gets a repeater halfway
+#      between its driver and that load;
+#   6. a long signal net whose far pins still exceed the slew limit, and
 #      whose setup slack can spare a cell delay, gets a repeater halfway.
 # Every edit keeps the netlist's logic, and no register moves. Only the nets
 # whose pins change or move lose their wires and are routed again, so the
@@ -440,7 +443,100 @@ note [format "setup: wns %.3f ns, tns %.3f ns" \
           [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
 
 # ------------------------------------------------------------------------------
-# 5. Long signal nets whose far pins still exceed the slew limit
+# 5. Repeaters on failing setup paths whose wires are slow
+# ------------------------------------------------------------------------------
+
+# Where a path that still misses setup crosses a net whose wire alone takes
+# more than CLOSURE_WIRE_DELAY from its driver to the path's load, the wire
+# is long and resistive, and a repeater halfway between the driver and that
+# load saves more than its own delay. It takes the path's load and every
+# load near it. The wire delay is the load's latest arrival less the
+# driver's, for the worse of the rising and falling edges.
+proc wire_delay {driver load} {
+    set worst -1.0
+    foreach edge {rise fall} {
+        set from [get_property $driver arrival_max_$edge]
+        set to [get_property $load arrival_max_$edge]
+        if {![string is double -strict $from] || ![string is double -strict $to]} continue
+        if {$to - $from > $worst} {
+            set worst [expr {$to - $from}]
+        }
+    }
+    return $worst
+}
+
+proc slow_wires {margin limit} {
+    set found [dict create]
+    set pairs [dict create]
+    set ends [find_timing_paths -path_delay max -group_path_count 100 \
+                  -endpoint_path_count 1 -slack_max $margin -sort_by_slack]
+    foreach end $ends {
+        # The path's pins run from the endpoint back to the clock source:
+        # the data ends at the launching register's or macro's clock pin
+        set index 0
+        foreach pin [[$end path] pins] {
+            incr index
+            set cell [get_cells -quiet -of_objects $pin]
+            if {$cell eq {}} continue
+            if {[get_property $pin direction] ne "input"} continue
+            set master [[sta::sta_to_db_inst $cell] getMaster]
+            if {$index > 1 && ([$master isSequential] || [$master isBlock])} break
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq {} || $net eq "NULL" || [dict exists $pairs [get_full_name $net]]} continue
+            if {[[sta::sta_to_db_net $net] getSigType] ne "SIGNAL"} continue
+            set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+            if {[llength $driver] != 1} continue
+            dict set pairs [get_full_name $net] [list [get_full_name $driver] [get_full_name $pin]]
+        }
+    }
+    # Arrivals are read only once every path is listed: reading them can
+    # search the timing graph again and free the paths found above
+    dict for {net pair} $pairs {
+        lassign $pair driver load
+        set delay [wire_delay [get_pins $driver] [get_pins $load]]
+        if {$delay > $limit} {
+            dict set found $net [list $load $delay]
+        }
+    }
+    return $found
+}
+
+proc pin_centre {pin} {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    return [list [expr {0.5 * ([$box xMin] + [$box xMax])}] [expr {0.5 * ([$box yMin] + [$box yMax])}]]
+}
+
+set wire_nets [slow_wires $margin $::env(CLOSURE_WIRE_DELAY)]
+note "wire repeaters: [dict size $wire_nets] nets on failing setup paths with a wire over $::env(CLOSURE_WIRE_DELAY) ns"
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {$::env(CLOSURE_REPEATER_REACH) * $dbu}]
+set wire_count 0
+foreach net_name [lsort [dict keys $wire_nets]] {
+    lassign [dict get $wire_nets $net_name] load_name delay
+    set net [get_nets $net_name]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    lassign [pin_centre [get_pins $load_name]] lx ly
+    set far {}
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        lassign [pin_centre $load] x y
+        if {abs($x - $lx) + abs($y - $ly) <= $reach} {
+            lappend far [get_full_name $load]
+        }
+    }
+    lassign [pin_centre $driver] dx dy
+    set x [expr {0.5 * ($dx + $lx) / $dbu}]
+    set y [expr {0.5 * ($dy + $ly) / $dbu}]
+    set name "${to}_wire_repeater_$wire_count"
+    insert_buffer -buffer_cell $::env(CLOSURE_REPEATER) -net $net_name \
+        -load_pins $far -location [list $x $y] -buffer_name $name \
+        -net_name "${name}_net"
+    note [format "wire repeaters: %s takes %d of the loads of %s at (%.1f, %.1f), wire %.3f ns to %s" \
+              $name [llength $far] $net_name $x $y $delay $load_name]
+    incr wire_count
+}
+
+# ------------------------------------------------------------------------------
+# 6. Long signal nets whose far pins still exceed the slew limit
 # ------------------------------------------------------------------------------
 
 # Where the driver is already the largest of its family, the wire itself
@@ -460,14 +556,7 @@ foreach pin_name $slew_pins {
 }
 note "repeaters: [dict size $far_nets] signal nets with pins over the slew limit"
 
-proc pin_centre {pin} {
-    set box [[sta::sta_to_db_pin $pin] getBBox]
-    return [list [expr {0.5 * ([$box xMin] + [$box xMax])}] [expr {0.5 * ([$box yMin] + [$box yMax])}]]
-}
-
 set repeater_count 0
-set dbu [$block getDbUnitsPerMicron]
-set reach [expr {$::env(CLOSURE_REPEATER_REACH) * $dbu}]
 foreach net_name [lsort [dict keys $far_nets]] {
     set slow_pins [dict get $far_nets $net_name]
     set net [get_nets -of_objects [lindex $slow_pins 0]]
