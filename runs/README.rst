@@ -37,6 +37,7 @@ Run    Commit   Stage         WNS ns    TNS ns    Hold ns   Overflow  DRC    Cel
 15     trial    final         +0.029    0.000     +0.031    0         0      41,050, 0.274 mm2, 48.6%
 16     ae610b2  final         +0.033    0.000     +0.029    0         0      41,050, 0.274 mm2, 48.6%
 17     658dc47  final         +0.021    0.000     +0.029    0         0      41,050, 0.274 mm2, 48.6%
+18     13f7955  final         +0.026    0.000     +0.006    0         0      41,050, 0.274 mm2, 48.6%
 =====  =======  ============  ========  ========  ========  ========  =====  ======================
 
 Runs 07 and 08 were trials of the clock stage and of repair after routing
@@ -50,8 +51,10 @@ the advance paths to the framer. Run 14 is run 10 with a repair stage and
 an incremental route after detailed routing, built by ``make signoff``
 from a clean checkout; its row gives the sign-off command's figures. Runs
 15 to 17 are run 10's routed database with the closure stage after
-detailed routing; their rows give the sign-off command's figures. Run 17
-is the final database.
+detailed routing; their rows give the sign-off command's figures. Run 18
+keeps run 17's placement and scan chains and rebuilds the clock tree, the
+routes and the closure; its row gives the sign-off command's figures, and
+it is the final database.
 
 Run 01a had electrical repair only. Run 01c is the chosen synthesis recipe
 with setup and hold repair at placement. Runs 02 and 03 started from the
@@ -91,10 +94,13 @@ Record                      Subject
                             reference), the closure stage on run 10
 ``16_closure_repeaters``    closure with SRAM load margin, repeaters and
                             antenna rounds
-``17_closure_two_passes``   closure in two passes; the final database
+``17_closure_two_passes``   closure in two passes
+``18_clock_top_tree``       clock top trees of inverters by script, balancing
+                            on the global routes, wire repeaters in closure;
+                            the final database
 ==========================  ===================================================
 
-``layout.png`` is the GDS of run 17 with met2 to met4 shown.
+``layout.png`` is the GDS of run 18 with met2 to met4 shown.
 ``place_units.png`` shows the placed design of run 01c: macros, pins, and
 registers coloured by unit (framer blue, return link teal, lanes red, swap
 orange, accumulator green, readout purple, control yellow, register file and

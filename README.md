@@ -11,15 +11,16 @@ macros, clocked at 83.33 MHz.
 ![Routed slice, met2 to met4](runs/layout.png)
 
 **Status: not signed off (SIGNOFF OPEN).** The final database is that of
-run 17: the routed database of run 10 with the two-pass closure stage of
-commit 658dc47. The sign-off command passes 27 groups, among them setup and
-hold in both modes at every corner, clocks, antennas, DRC, LVS, power and
-IR drop. Two groups stay open, each with its row in `signoff/pending`: slew
-(188 pins at the slow corner, 150 of them on the long nets of the clock
-top tree), and the throughput goal (576 cycles per block against 512,
-design review finding 13). The clock tree misses its insertion and skew
-targets at the slow corner. The table says which figures are measured and
-by which run (`runs/`).
+run 18 (commit 13f7955): run 17's placement and scan chains with scripted
+clock trees of inverters, routed again, with the two-pass closure stage.
+The sign-off command passes 27 groups, among them setup and hold in both
+modes at every corner, clocks, antennas, DRC, LVS, power and IR drop. Two
+groups stay open, each with its row in `signoff/pending`: slew (72 pins at
+the slow corner, none at the typical and fast ones), and the throughput
+goal (576 cycles per block against 512, design review finding 13). The
+clock tree misses its insertion and skew targets at the slow corner
+(4.92 ns and 0.70 ns against 3.5 and 0.6). The table says which figures
+are measured and by which run (`runs/`).
 
 **RTL freeze:** commit af38524, the RTL of the final database. After it, an
 RTL change needs a reason from a report, a review finding or a failing test.
@@ -31,20 +32,20 @@ Each figure names the run (see `runs/`) and the commit it comes from.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Cycle behaviour | equal to the reference model at every port | 12 of 12 bench runs cycle-exact (696,283 clk cycles) on RTL, coverage and mutants pass; gate-level runs pass on the synthesized and final netlists; equivalence and RTL match pass | run 17 sign-off, 658dc47 |
+| Cycle behaviour | equal to the reference model at every port | 12 of 12 bench runs cycle-exact (696,283 clk cycles) on RTL, coverage and mutants pass; gate-level runs pass on the synthesized and final netlists; equivalence and RTL match pass | run 18 sign-off, 13f7955 |
 | Throughput | 512 cycles per block (31.25 Msps) | 576 cycles per block (27.78 Msps), open | bench `workload` |
-| Core clock | 83.33 MHz at ss, 1.60 V, 100 C, OCV 5% | setup met in both modes at every corner: +0.021 ns worst at ss (`inv_ready` to the framer buffer's read select), TNS 0 | run 17 sign-off, 658dc47 |
-| Register clock, shift clock | 20 MHz asynchronous, 25 MHz | clk_reg paths and shift mode met at every corner | run 17 sign-off, 658dc47 |
-| Hold | 50 ps uncertainty, at ff too | +0.029 ns worst over all modes and corners | run 17 sign-off, 658dc47 |
-| Clock tree | skew 0.6 ns, insertion 3.5 ns | clk 0.875 ns skew and 5.758 ns insertion at ss, both missed; 0.500 and 3.224 ns at tt; clk_reg 0.155 and 2.614 ns at ss; clock pin slew 139 ps at tt (limit 150) | `make clock-check` and sign-off, run 17, 658dc47 |
-| Slew, load, fanout | constraints' 0.5 ns slew, Liberty loads | 188 slew misses at ss (150 on clock nets, 38 on six signal nets) and 32 at tt (all clock), worst 0.92 ns; load and fanout met | run 17 sign-off, 658dc47 |
-| Idle power | at most 15% of sustained | 8.49% (5.42 mW idle against 63.85 mW sustained, standard cells and clock tree) | `make idle-power`, run 17, 658dc47 |
+| Core clock | 83.33 MHz at ss, 1.60 V, 100 C, OCV 5% | setup met in both modes at every corner: +0.026 ns worst at ss (a scan output's port budget in the functional mode), +0.142 ns register to register (`inv_ready` to the framer buffer's read select), TNS 0 | run 18 sign-off, 13f7955 |
+| Register clock, shift clock | 20 MHz asynchronous, 25 MHz | clk_reg paths and shift mode met at every corner | run 18 sign-off, 13f7955 |
+| Hold | 50 ps uncertainty, at ff too | +0.006 ns worst over all modes and corners | run 18 sign-off, 13f7955 |
+| Clock tree | skew 0.6 ns, insertion 3.5 ns | clk 0.704 ns skew and 4.917 ns insertion at ss, both missed (run 17: 0.875 and 5.758); 0.371 and 2.780 ns at tt; clk_reg 0.330 and 2.321 ns at ss; clock pin slew 139 ps at tt (limit 150) | `make clock-check` and sign-off, run 18, 13f7955 |
+| Slew, load, fanout | constraints' 0.5 ns slew, Liberty loads | 72 slew misses at ss (33 on clock nets, 38 on five signal nets, one SRAM chip select), worst 0.63 ns; none at tt and ff; load and fanout met | run 18 sign-off, 13f7955 |
+| Idle power | at most 15% of sustained | 8.48% (5.41 mW idle against 63.85 mW sustained, standard cells and clock tree) | `make idle-power`, run 18, 13f7955 |
 | Outline | rectangle 1.2:1, 46% starting utilization | core 2728.3 x 2273.9 um (1.200), 45.9% | run 01c, 237e272 |
-| Layers | signals met1 to met4, met5 power | routed on met1 to met4; router violations 0, antenna nets 0 | run 17, 658dc47 |
-| Static IR drop | 3% per rail, SRAM at 6 mW | 0.51% (8.1 mV); the SRAMs' share is an estimate | run 17 sign-off, 658dc47 |
-| Layout checks | sign-off placement, macros, grid, routing, antenna, DRC, LVS | all pass (kit DRC deck, LVS with the SRAMs as black boxes) | run 17 sign-off, 658dc47 |
+| Layers | signals met1 to met4, met5 power | routed on met1 to met4; router violations 0, antenna nets 0 | run 18, 13f7955 |
+| Static IR drop | 3% per rail, SRAM at 6 mW | 0.50% (8.0 mV); the SRAMs' share is an estimate | run 18 sign-off, 13f7955 |
+| Layout checks | sign-off placement, macros, grid, routing, antenna, DRC, LVS | all pass (kit DRC deck, LVS with the SRAMs as black boxes) | run 18 sign-off, 13f7955 |
 | ECO | throttle, at most 200 cells | not started | |
-| Size | about 36,000 cells | 41,050 synthesized cells, 0.274 mm2 (limit file: 72,000) | run 17, 658dc47 |
+| Size | about 36,000 cells | 41,050 synthesized cells, 0.274 mm2 (limit file: 72,000) | run 18, 13f7955 |
 
 ## Using the repository
 
@@ -96,30 +97,37 @@ Other targets:
 - The throughput goal: 576 cycles per block, because the accumulator banks
   have no port slot left for the readout at 512 (design review findings 13
   and 16). Listed in `signoff/pending`.
-- Slew against the constraints' 0.5 ns: 188 pins at ss_100C_1v60 and 32 at
-  tt_025C_1v80 (723 in run 10). 150 of them are on clock nets: the
-  balancing cells below the top-tree buffers (already the largest clock
-  buffer) with their antenna diodes, on nets of up to 1.5 mm, and one gated
-  clock net into its leaf buffers. Mending those means repeaters inside the
-  tree, which belongs with the insertion target in the clock stage. The
-  other 38 are on six signal nets, three of which the closure stage left
-  because their setup slack could not spare a repeater
-  (`runs/17_closure_two_passes.rst`). Listed in `signoff/pending`.
-- Clock insertion delay and skew at the slow corner (5.76 ns and 0.88 ns):
-  three tree structures (`runs/02_clock_tree.rst`, `runs/07_top_tree.rst`)
-  stay above 5 ns, since the clock taps span the whole die and every stage
-  drives long wires. At the typical corner both targets are met.
+- Slew against the constraints' 0.5 ns: 72 pins at ss_100C_1v60 and none
+  at the other corners (188 and 32 in run 17). 33 are on clock nets: the
+  root and first-level nets of the inverter tree, which span half the die
+  with two loads each, and three lane gates' clock nets into their leaf
+  buffers. 38 are on five signal nets, two of which the closure stage's
+  second pass routed again after judging them, and one is an SRAM chip
+  select left for its setup slack (`runs/18_clock_top_tree.rst`). Listed
+  in `signoff/pending`.
+- Clock insertion delay and skew at the slow corner (4.92 ns and 0.70 ns
+  against 3.5 and 0.6): four tree structures tried (`runs/02_clock_tree.rst`,
+  `runs/07_top_tree.rst`, `runs/18_clock_top_tree.rst`). The taps span the
+  whole die, the gate and leaf buffer below a tap take up to 1.3 ns, and
+  the routed top-tree nets of one region came out 0.3 ns slower than the
+  global routes that the balancing judged. A balancing round on the
+  extracted parasitics needs hold repair after it: hold is +0.006 ns at
+  ff_n40C_1v95. At the typical corner both targets are met.
 - The scripted, placed trunk for `advance` (plan section 11.2) is not
   built: the flow leaves the net to timing repair's buffering, and the
   closure stage sizes the cells of the advance paths on the routed database
-  (setup +0.021 ns at sign-off). The paths to the framer stay the tightest
+  (setup +0.021 ns at sign-off in run 17, +0.142 ns in run 18). The paths
+  to the framer stay the tightest register paths
   in the design, and their slack moved by tenths of a nanosecond from one
   routing to the next (runs 11 to 13); a trunk is the way to make them
   repeatable.
-- `make signoff` from a clean checkout of commit 658dc47 rebuilt the final
-  database byte for byte and gave the same sign-off figures; it ends with
-  a failure because the clock check fails at the slow corner
-  (`runs/17_closure_two_passes.rst`, section 5).
+- `make signoff` from a clean checkout of commit 658dc47 rebuilt run 17's
+  database byte for byte and gave the same sign-off figures
+  (`runs/17_closure_two_passes.rst`, section 5). For run 18 (commit
+  13f7955) the stages from the clock tree on ran once in the build folder,
+  where the stages before them were those of run 17; `make signoff` from a
+  clean checkout of 13f7955 has not been run. It ends with a failure while
+  the clock check fails at the slow corner.
 - The flow's own stage reports read the constraints before any parasitics,
   so their port budgets take another reference register than sign-off's
   and their setup figures differ from sign-off's by up to 0.3 ns on port
@@ -129,7 +137,7 @@ Other targets:
   base RTL (plan section 8).
 - Synthesized size is 41,050 cells against the planned 36,000, with the
   carry-save lane products (`runs/10_carry_save.rst`).
-- The hand-off views (`make views`) are built from the database of run 17,
+- The hand-off views (`make views`) are built from the database of run 18,
   one corner a session; they have not been read back at a higher level.
 - Repair after routing by OpenROAD's own repair commands (run 14,
   `flow/repair.tcl`, run by hand, not in the flow) buffered long nets with
@@ -140,7 +148,9 @@ Other targets:
 - `make lvs` of the flow installation does not serve; LVS is left to the
   sign-off command, where it passes.
 - The scan shift simulation of a routed netlist ties every clock pin to its
-  port (zero-delay races through the tree's buffer levels otherwise), so the
-  clock tree itself is not exercised there; the clock gates' test enable is
+  port (zero-delay races through the tree's levels otherwise; the tie walks
+  through buffers, gates and the tree's inverters, and refuses a pin that
+  the port reaches inverted), so the clock tree itself is not exercised
+  there; the clock gates' test enable is
   covered by the simulation of the stitched netlist and by timing in shift
   mode.
