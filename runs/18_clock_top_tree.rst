@@ -3,9 +3,9 @@
 .. Clock top trees of inverters by script, balancing on the global routes
 .. ===========================================================================
 
-=============================================
+=================================================
 Run 18: clock top trees by script, final database
-=============================================
+=================================================
 
 Run 18 rebuilds the design from the stitched database of run 17 (placement
 and scan unchanged) with a new clock stage (commit 70e552d) and a closure
