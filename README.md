@@ -117,10 +117,12 @@ Other targets:
   built: the flow leaves the net to timing repair's buffering, and the
   closure stage sizes the cells of the advance paths on the routed database
   (setup +0.021 ns at sign-off in run 17, +0.142 ns in run 18). The paths
-  to the framer stay the tightest register paths
-  in the design, and their slack moved by tenths of a nanosecond from one
-  routing to the next (runs 11 to 13); a trunk is the way to make them
-  repeatable.
+  to the framer stay the tightest register paths in the design, and their
+  slack moved by tenths of a nanosecond from one routing to the next (runs
+  11 to 13); a trunk is the way to make them repeatable.
+- Hold at ff_n40C_1v95 is +0.006 ns in run 18 (+0.029 ns in run 17): the
+  closure stage after routing does no hold repair, so any later clock edit
+  needs one.
 - `make signoff` from a clean checkout of commit 658dc47 rebuilt run 17's
   database byte for byte and gave the same sign-off figures
   (`runs/17_closure_two_passes.rst`, section 5). For run 18 (commit
@@ -151,6 +153,5 @@ Other targets:
   port (zero-delay races through the tree's levels otherwise; the tie walks
   through buffers, gates and the tree's inverters, and refuses a pin that
   the port reaches inverted), so the clock tree itself is not exercised
-  there; the clock gates' test enable is
-  covered by the simulation of the stitched netlist and by timing in shift
-  mode.
+  there; the clock gates' test enable is covered by the simulation of the
+  stitched netlist and by timing in shift mode.
