@@ -147,6 +147,11 @@ Other targets:
 - Mutant survivor: the front end's check that the synchronized acknowledge
   is low before a new request cannot be reached by any legal request at
   these clock ratios; it guards other ratios and stays as a listed weakness.
+  A run with clk_reg faster than clk reaches it: at 100 MHz the next
+  request comes while the last acknowledge is still high. Such a run was
+  written and passed on the RTL, but the bench already has the twelve runs
+  that the sign-off command allows, so it is not in the bench, and whether
+  it kills the mutant was not run.
 - `make lvs` of the flow installation does not serve; LVS is left to the
   sign-off command, where it passes.
 - The scan shift simulation of a routed netlist ties every clock pin to its
