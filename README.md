@@ -127,9 +127,12 @@ Other targets:
   database byte for byte and gave the same sign-off figures
   (`runs/17_closure_two_passes.rst`, section 5). For run 18 (commit
   13f7955) the stages from the clock tree on ran once in the build folder,
-  where the stages before them were those of run 17; `make signoff` from a
-  clean checkout of 13f7955 has not been run. It ends with a failure while
-  the clock check fails at the slow corner.
+  where the stages before them were those of run 17. `make finish` from a
+  clean checkout of 669e5f9 (the flow of 13f7955) rebuilt `cts.odb`,
+  `groute.odb` and `route.odb` byte for byte equal to run 18's; its closure
+  stage had not ended when this was written, and the sign-off run from
+  that checkout was not made. `make signoff` ends with a failure while the
+  clock check fails at the slow corner.
 - The flow's own stage reports read the constraints before any parasitics,
   so their port budgets take another reference register than sign-off's
   and their setup figures differ from sign-off's by up to 0.3 ns on port
