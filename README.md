@@ -129,9 +129,9 @@ Other targets:
   13f7955) the stages from the clock tree on ran once in the build folder,
   where the stages before them were those of run 17. `make finish` from a
   clean checkout of 669e5f9 (the flow of 13f7955) rebuilt `cts.odb`,
-  `groute.odb` and `route.odb` byte for byte equal to run 18's; its closure
-  stage had not ended when this was written, and the sign-off run from
-  that checkout was not made. `make signoff` ends with a failure while the
+  `groute.odb`, `route.odb`, `closure_1.odb` and `closure.odb` byte for
+  byte equal to run 18's (83 minutes at eight threads); the sign-off run
+  from that checkout was not made. `make signoff` ends with a failure while the
   clock check fails at the slow corner.
 - The flow's own stage reports read the constraints before any parasitics,
   so their port budgets take another reference register than sign-off's
