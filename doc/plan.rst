@@ -586,8 +586,9 @@ Each clock's tree is built by script in four parts
 - A port buffer (``clkbuf_16``) at the clock pin on the south edge drives
   the root of the top tree. A trunk longer than 2.5 mm would get repeaters.
 - Taps. Every clock gate is a tap; a gate whose registers spread wide is
-  copied, so that each copy drives at most four leaf buffers within
-  300 um. Each group of ungated registers hangs on a stand-in buffer, and
+  copied, so that each copy drives at most three leaf buffers within
+  200 um (with four in 300 um, ``sdlclkp_4`` exceeded the slew limit at
+  the slow corner). Each group of ungated registers hangs on a stand-in buffer, and
   each SRAM clock pin on a stand-in and a leaf buffer just outside the
   macro edge. Below every tap there is exactly one leaf buffer level.
 - The top tree, of clock inverters (``clkinv_16``), cut by geometry rather
@@ -597,6 +598,14 @@ Each clock's tree is built by script in four parts
   most five taps. Every tap of ``clk`` is six inverters below the port
   buffer, every tap of ``clk_reg`` four. A cell that would fall on a macro
   stands just outside its edge.
+- Copies. A ``clkinv_16`` exceeds the slew limit at the slow corner with
+  about 0.45 pF of load, which eight inverter inputs or two branches a
+  millimetre apart reach. A tree cell is therefore copied on its own input
+  net: a cell between inner levels whose net spans more than 900 um
+  (half-perimeter) gets a copy for each cluster of loads within 200 um,
+  beside the original, and a cell with more than four tree cells as loads
+  gets a copy for each part of at most four, at the part's centroid. The
+  count of inverters to a tap does not change.
 - Balancing. Taps whose registers see the clock early get delay cells
   (``clkbuf_2``) ahead of them, a cell for each 0.25 ns by which their
   registers' mean arrival trails the latest tap of their tree. The clock

@@ -24,8 +24,10 @@ backend: finish
 # Clock tree: leaves, trunks, top trees and tap balancing
 export LEAF_SIZE            = 24
 export LEAF_SPAN            = 160
-export GATE_LEAVES          = 4
-export GATE_SPAN            = 300
+# A gate drives at most GATE_LEAVES leaf buffers within GATE_SPAN um: at
+# four in 300 um, sdlclkp_4 reached 0.56 ns of slew at ss_100C_1v60
+export GATE_LEAVES          = 3
+export GATE_SPAN            = 200
 export TRUNK_STEP           = 2500
 # Top trees of clock inverters, cut by geometry: halvings of the region at
 # each level from the root down, then one inverter for each group of at
@@ -34,6 +36,12 @@ export TREE_CELL            = sky130_fd_sc_hd__clkinv_16
 export TOP_TREE_SPLITS_clk     = 1 1 1 1
 export TOP_TREE_SPLITS_clk_reg = 1 1
 export TAP_FANOUT           = 5
+# A tree cell whose net reaches further than TREE_SPLIT_SPAN um gets a copy
+# for each cluster of loads within TREE_CLUSTER_SPAN um, and one with more
+# than TREE_FANOUT tree cells as loads a copy for each part of them
+export TREE_FANOUT          = 4
+export TREE_SPLIT_SPAN      = 900
+export TREE_CLUSTER_SPAN    = 200
 export CLOCK_GATE           = sky130_fd_sc_hd__sdlclkp_4
 export BALANCE_ROUNDS       = 4
 export BALANCE_STEP         = 0.25
@@ -127,8 +135,11 @@ $(B)/closure.odb: $(B)/closure.key
 	$(RUN) closure_1  env CLOSURE_FROM=route CLOSURE_TO=closure_1 CLOSURE_SIZE_DRIVERS=1 \
 	    $(OPENROAD) $(FLOW_DIR)/closure.tcl
 	@head -9 $(B)/reports/closure_1.txt
-	$(RUN) closure    env CLOSURE_FROM=closure_1 CLOSURE_TO=closure CLOSURE_SIZE_DRIVERS=0 \
+	$(RUN) closure_2  env CLOSURE_FROM=closure_1 CLOSURE_TO=closure_2 CLOSURE_SIZE_DRIVERS=0 \
 	    CLOSURE_REPEATER_SLACK=$(CLOSURE_LATE_REPEATER_SLACK) $(OPENROAD) $(FLOW_DIR)/closure.tcl
+	@head -9 $(B)/reports/closure_2.txt
+	$(RUN) closure    env CLOSURE_FROM=closure_2 CLOSURE_TO=closure CLOSURE_SIZE_DRIVERS=1 \
+	    CLOSURE_REPEATER_SLACK=$(CLOSURE_NO_REPEATER_SLACK) $(OPENROAD) $(FLOW_DIR)/closure.tcl
 	@head -14 $(B)/reports/closure.txt
 
 $(B)/final.gds: $(B)/finish.key

@@ -301,6 +301,92 @@ for port_name, tree_net in roots.items():
     new_buffer(tree_cell, f"{port_name}_tree_root_buffer", x, y, tree_net, root_net)
 
 # ------------------------------------------------------------------------------
+# Copies of crowded and long-reaching tree cells
+# ------------------------------------------------------------------------------
+
+# At ss_100C_1v60 a clkinv_16 that drives eight clkinv_16 inputs (0.33 pF of
+# pins) or two loads a millimetre apart (0.4 pF of wire) exceeds the slew
+# limit. Such a cell is copied on its own input net, so that each copy
+# drives part of the loads, and the count of cells to a tap stays the same.
+# A net between inner levels that reaches further than TREE_SPLIT_SPAN
+# (half-perimeter) gets a driver for each cluster of loads within
+# TREE_CLUSTER_SPAN, all beside the original, so that each long branch has
+# its own. Otherwise a cell with more
+# than TREE_FANOUT tree cells as loads splits them by geometry, and each copy
+# stands at its part's centroid. Nets are taken from the taps upwards, so
+# that a cell sees the copies below it as loads.
+tree_fanout = int(os.environ["TREE_FANOUT"])
+tree_split_span = float(os.environ["TREE_SPLIT_SPAN"]) * dbu
+tree_cluster_span = float(os.environ["TREE_CLUSTER_SPAN"]) * dbu
+
+
+def half_perimeter(points):
+    xs = [point[0] for point in points]
+    ys = [point[1] for point in points]
+    return max(xs) - min(xs) + max(ys) - min(ys)
+
+
+def tree_loads(net):
+    return [iterm for iterm in net.getITerms()
+            if iterm.isInputSignal() and iterm.getInst().getMaster() == tree_cell]
+
+
+def clusters(loads, span):
+    """Loads near one another, each cluster cut to at most tree_fanout."""
+    found = []
+    for load in sorted(loads, key=pin_point):
+        x, y = pin_point(load)
+        for cluster in found:
+            centre_x, centre_y = centroid(cluster)
+            if abs(x - centre_x) + abs(y - centre_y) <= span:
+                cluster.append(load)
+                break
+        else:
+            found.append([load])
+    return [part for cluster in found for part in groups(cluster, tree_fanout, float("inf"))]
+
+
+depths = {}
+for tree_net in roots.values():
+    level = [tree_net]
+    depth = 0
+    while level:
+        for net in level:
+            depths[net.getName()] = (depth, net)
+        level = [load.getInst().findITerm("Y").getNet() for net in level for load in tree_loads(net)]
+        depth += 1
+
+copies = 0
+for depth, net in sorted(depths.values(), key=lambda pair: (-pair[0], pair[1].getName())):
+    drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+    loads = tree_loads(net)
+    if len(drivers) != 1 or drivers[0].getInst().getMaster() != tree_cell or len(loads) < 2:
+        continue
+    driver = drivers[0].getInst()
+    driver_point = pin_point(drivers[0])
+    inner = all(tree_loads(load.getInst().findITerm("Y").getNet()) for load in loads)
+    if inner and half_perimeter([driver_point] + [pin_point(load) for load in loads]) > tree_split_span:
+        parts = clusters(loads, tree_cluster_span)
+        spots = [driver_point for part in parts]
+    elif len(loads) > tree_fanout:
+        parts = groups(loads, tree_fanout, float("inf"))
+        spots = [centroid(part) for part in parts]
+        x, y = outside_macros(*spots[0])
+        driver.setLocation(int(x - tree_cell.getWidth() / 2), int(y))
+    else:
+        continue
+    input_net = driver.findITerm("A").getNet()
+    for index, part in enumerate(parts[1:], 1):
+        copy_net = new_net(f"{net.getName()}_copy_{index}")
+        for load in part:
+            load.disconnect()
+            load.connect(copy_net)
+        x, y = spots[index]
+        new_buffer(tree_cell, f"{driver.getName()}_copy_{index}", x, y, input_net, copy_net)
+        copies += 1
+    tree_counts[net.getName().split("_tree_")[0]] += len(parts) - 1
+
+# ------------------------------------------------------------------------------
 # Report
 # ------------------------------------------------------------------------------
 
@@ -311,5 +397,6 @@ with open(f"{build}/reports/clock_leaves.txt", "w") as handle:
     handle.write(f"{'taps':64s} {len(report):6d}\n")
     for port_name, count in tree_counts.items():
         handle.write(f"{port_name + ' top tree buffers':64s} {count:6d}\n")
+    handle.write(f"{'tree cells copied':64s} {copies:6d}\n")
 
 design.writeDb(f"{build}/leaves.odb")

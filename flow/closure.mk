@@ -46,5 +46,9 @@ export CLOSURE_HOLD_MARGIN     = 0.04
 export CLOSURE_HOLD_CELL       = sky130_fd_sc_hd__dlygate4sd1_1
 export CLOSURE_HOLD_SETUP_ROOM = 1.0
 
+# The third pass sizes drivers and places no repeaters: its repeater slack
+# is out of reach
+export CLOSURE_NO_REPEATER_SLACK = 1000.0
+
 # Antenna rounds after the incremental route (one diode and one route each)
 export CLOSURE_ANTENNA_ROUNDS = 6

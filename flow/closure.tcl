@@ -26,10 +26,11 @@
 #      whose setup slack can spare a cell delay, gets a repeater halfway.
 # Every edit keeps the netlist's logic, and no register moves. Only the nets
 # whose pins change or move lose their wires and are routed again, so the
-# rest of the routed design stays as it was. The stage runs twice: the first
-# pass on the routed database, the second on the first pass's result, where
-# it sees the new routes; the second pass sizes no drivers (step 3) and gives
-# repeaters instead.
+# rest of the routed design stays as it was. The stage runs three times,
+# each pass on the result of the one before, where it sees the new routes.
+# The second pass sizes no drivers (step 3) and gives repeaters instead. The
+# third sizes drivers again and places no repeaters, so that a driver left
+# weak in front of a second-pass repeater is judged once more.
 
 # Extraction rewrites the order of the routed wires in the database, and the
 # detailed router of this version then misreads some of the rewritten wires
