@@ -386,6 +386,84 @@ foreach name [lsort [dict keys $clock_drivers]] {
 }
 
 # ------------------------------------------------------------------------------
+# Clock taps balanced on the routed parasitics (one pass)
+# ------------------------------------------------------------------------------
+
+# The global-route stage balances the taps on its own routes, and detailed
+# routing moves the arrivals again (run 21: 0.39 ns of spread at global
+# route, 0.71 ns routed). A tap whose earliest register sees the clock more
+# than CLOSURE_SKEW_TARGET before the latest register of its tree gets delay
+# cells ahead of it, one for each CLOSURE_BALANCE_STEP of the deficit, as
+# long as its own latest register stays at or before that latest one and the
+# paths that its registers launch keep the setup margin. The hold that the
+# cells cost is repaired by the later passes.
+proc launch_slack {sinks} {
+    set worst 1e9
+    foreach sink $sinks {
+        foreach pin [get_pins -of_objects [get_cells -of_objects $sink] -filter "direction == output"] {
+            set slack [get_property $pin slack_max]
+            if {[string is double -strict $slack] && $slack < $worst} {
+                set worst $slack
+            }
+        }
+    }
+    return $worst
+}
+
+if {$to eq $::env(CLOSURE_BALANCE_PASS)} {
+    source $::env(FLOW_DIR)/balance.tcl
+    balance_setup
+    set step $::env(CLOSURE_BALANCE_STEP)
+    set latest [dict create]
+    set spans {}
+    foreach sinks $balance_sinks tree $balance_trees {
+        set arrivals [lmap pin $sinks { get_property $pin arrival_max_rise }]
+        set low [tcl::mathfunc::min {*}$arrivals]
+        set high [tcl::mathfunc::max {*}$arrivals]
+        lappend spans [list $low $high]
+        if {![dict exists $latest $tree] || [dict get $latest $tree] < $high} {
+            dict set latest $tree $high
+        }
+    }
+    dict for {tree time} $latest {
+        note [format "clock balance: %s latest register %.3f ns at the slow corner" $tree $time]
+    }
+    set balance_cells 0
+    set balanced_taps 0
+    foreach tap $balance_taps_list sinks $balance_sinks tree $balance_trees span $spans {
+        lassign $span low high
+        set end [dict get $latest $tree]
+        set deficit [expr {$end - $::env(CLOSURE_SKEW_TARGET) - $low}]
+        if {$deficit <= 0} continue
+        set count [expr {int(ceil($deficit / $step))}]
+        set room [expr {int(floor(($end - $high) / $step))}]
+        set slack [launch_slack $sinks]
+        set allowed [expr {int(floor(($slack - $::env(CLOSURE_SETUP_MARGIN)) / $step))}]
+        set count [tcl::mathfunc::min $count $room $allowed]
+        set name [get_full_name $tap]
+        if {$count <= 0} {
+            note [format "clock balance: %s left, %.3f ns early, room %d cells, launch slack %.3f ns" \
+                      $name $deficit $room $slack]
+            continue
+        }
+        set input [get_pins -of_objects $tap -filter "lib_pin_name == CLK || lib_pin_name == A"]
+        set box [[sta::sta_to_db_inst $tap] getBBox]
+        set x [expr {double([$box xMin]) / [$block getDbUnitsPerMicron]}]
+        set y [expr {double([$box yMin]) / [$block getDbUnitsPerMicron]}]
+        for {set cell 0} {$cell < $count} {incr cell} {
+            insert_buffer -buffer_cell $::env(DELAY_CELL) -load_pins [list $input] \
+                -location [list $x $y] -buffer_name clock_balance_$to -net_name clock_balance_${to}_net
+            [[sta::sta_to_db_pin $input] getNet] setSigType CLOCK
+        }
+        note [format "clock balance: %s gets %d delay cells, %.3f ns early, launch slack %.3f ns" \
+                  $name $count $deficit $slack]
+        incr balance_cells $count
+        incr balanced_taps
+    }
+    note "clock balance: $balance_cells delay cells ahead of $balanced_taps taps"
+}
+
+# ------------------------------------------------------------------------------
 # 3. Signal nets over the slew limit at the slow corner
 # ------------------------------------------------------------------------------
 
