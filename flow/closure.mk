@@ -46,14 +46,6 @@ export CLOSURE_HOLD_MARGIN     = 0.04
 export CLOSURE_HOLD_CELL       = sky130_fd_sc_hd__dlygate4sd1_1
 export CLOSURE_HOLD_SETUP_ROOM = 1.0
 
-# Clock taps balanced on the routed parasitics: the pass that does it, the
-# spread aimed for within each clock at the slow corner, kept 0.1 ns inside
-# the specification's 0.6 ns, and the delay of one clkbuf_2 beside a tap
-# there (ns)
-export CLOSURE_BALANCE_PASS = closure_1
-export CLOSURE_SKEW_TARGET  = 0.5
-export CLOSURE_BALANCE_STEP = 0.19
-
 # The third pass sizes drivers and places no repeaters: its repeater slack
 # is out of reach
 export CLOSURE_NO_REPEATER_SLACK = 1000.0
