@@ -40,6 +40,7 @@ Run    Commit   Stage         WNS ns    TNS ns    Hold ns   Overflow  DRC    Cel
 18     13f7955  final         +0.026    0.000     +0.006    0         0      41,050, 0.274 mm2, 48.6%
 19     ca020fb  final         +0.120    0.000     -0.007    0         0      41,050, 0.274 mm2, 48.6%
 20     6eeb099  final         +0.022    0.000     +0.040    0         0      41,050, 0.274 mm2, 48.6%
+21     0a9b615  final         +0.068    0.000     +0.041    0         0      41,050, 0.274 mm2, 48.7%
 =====  =======  ============  ========  ========  ========  ========  =====  ======================
 
 Runs 07 and 08 were trials of the clock stage and of repair after routing
@@ -60,6 +61,9 @@ clock nets above the leaf buffers at a wide rule; its sign-off run found 63
 of them open and 145 minimum-area violations on them, so its timing figures
 judge nothing and the run is not kept. Run 20 is run 18's routed database
 with a closure stage that also repairs hold and buffers SRAM inputs; its
+row gives the sign-off command's figures. Run 21 keeps that placement and
+rebuilds the clock tree with copies of long and crowded tree cells and
+smaller gate regions, the routes and a closure stage of three passes; its
 row gives the sign-off command's figures, and it is the final database.
 
 Run 01a had electrical repair only. Run 01c is the chosen synthesis recipe
@@ -106,10 +110,13 @@ Record                      Subject
 ``19_clock_nets``           wide rule on the clock nets above the leaves,
                             opens after the closure route; not kept
 ``20_hold_cells``           hold cells and SRAM input buffers in closure on
-                            run 18's routes; the final database
+                            run 18's routes
+``21_clock_copies``         copies of long and crowded clock tree cells,
+                            smaller gate regions, a third closure pass; the
+                            final database
 ==========================  ===================================================
 
-``layout.png`` is the GDS of run 20 with met2 to met4 shown.
+``layout.png`` is the GDS of run 21 with met2 to met4 shown.
 ``place_units.png`` shows the placed design of run 01c: macros, pins, and
 registers coloured by unit (framer blue, return link teal, lanes red, swap
 orange, accumulator green, readout purple, control yellow, register file and

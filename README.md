@@ -11,16 +11,16 @@ macros, clocked at 83.33 MHz.
 ![Routed slice, met2 to met4](runs/layout.png)
 
 **Status: not signed off (SIGNOFF OPEN).** The final database is that of
-run 20 (commit 6eeb099): run 18's placement, scan chains, clock trees of
-inverters and routes, with the two-pass closure stage, which now also
-repairs hold at the fast corner and buffers slow SRAM inputs. The sign-off
-command passes 27 groups, among them setup and hold in both modes at every
-corner, clocks, antennas, DRC, LVS, power and IR drop. Two groups stay
-open, each with its row in `signoff/pending`: slew (40 pins at the slow
-corner, none at the typical and fast ones), and the throughput goal (576
-cycles per block against 512, design review finding 13). The clock tree
-misses its insertion and skew targets at the slow corner (4.92 ns and
-0.70 ns against 3.5 and 0.6). The table says which figures are measured
+run 21 (commit 0a9b615): the placement and scan chains of runs 17 to 20,
+a clock tree of inverters whose long and crowded cells are copied, and a
+closure stage of three passes on the routed database. The sign-off command
+passes 27 groups, among them setup and hold in both modes at every corner,
+clocks, antennas, DRC, LVS, power and IR drop. Two groups stay open, each
+with its row in `signoff/pending`: slew (9 pins at the slow corner and 5
+at the typical one, against 40 and 0 in run 20), and the throughput goal
+(576 cycles per block against 512, design review finding 13). The clock
+tree misses its insertion and skew targets at the slow corner (4.12 ns and
+0.71 ns against 3.5 and 0.6). The table says which figures are measured
 and by which run (`runs/`).
 
 **RTL freeze:** commit af38524, the RTL of the final database. After it, an
@@ -33,20 +33,20 @@ Each figure names the run (see `runs/`) and the commit it comes from.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Cycle behaviour | equal to the reference model at every port | 12 of 12 bench runs cycle-exact (696,283 clk cycles) on RTL, coverage and mutants pass; gate-level runs pass on the synthesized and final netlists; equivalence and RTL match pass | run 20 sign-off, 6eeb099 |
+| Cycle behaviour | equal to the reference model at every port | 12 of 12 bench runs cycle-exact (696,283 clk cycles) on RTL, coverage and mutants pass; gate-level runs pass on the synthesized and final netlists; equivalence and RTL match pass | run 21 sign-off, 0a9b615 |
 | Throughput | 512 cycles per block (31.25 Msps) | 576 cycles per block (27.78 Msps), open | bench `workload` |
-| Core clock | 83.33 MHz at ss, 1.60 V, 100 C, OCV 5% | setup met in both modes at every corner: +0.022 ns worst at ss (a scan output's port budget in the functional mode), +0.154 ns register to register (`inv_ready` to the framer buffer's read select), TNS 0 | run 20 sign-off, 6eeb099 |
-| Register clock, shift clock | 20 MHz asynchronous, 25 MHz | clk_reg paths and shift mode met at every corner | run 20 sign-off, 6eeb099 |
-| Hold | 50 ps uncertainty, at ff too | +0.040 ns worst over all modes and corners (run 18: +0.006) | run 20 sign-off, 6eeb099 |
-| Clock tree | skew 0.6 ns, insertion 3.5 ns | clk 0.696 ns skew and 4.918 ns insertion at ss, both missed (run 17: 0.875 and 5.758); 0.364 and 2.778 ns at tt; clk_reg 0.331 and 2.321 ns at ss; clock pins within the 150 ps slew limit at tt | `make clock-check` and sign-off, run 20, 6eeb099 |
-| Slew, load, fanout | constraints' 0.5 ns slew, Liberty loads | 40 slew misses at ss (33 on clock nets, 7 on five signal nets), worst 0.63 ns; none at tt and ff; load and fanout met | run 20 sign-off, 6eeb099 |
-| Idle power | at most 15% of sustained | 8.48% (5.41 mW idle against 63.84 mW sustained, standard cells and clock tree) | `make idle-power`, run 20, 6eeb099 |
+| Core clock | 83.33 MHz at ss, 1.60 V, 100 C, OCV 5% | setup met in both modes at every corner: +0.068 ns worst at ss (a scan output's port budget in the functional mode), +0.076 ns register to register (`inv_ready` to the framer's beat clock gate), TNS 0 | run 21 sign-off, 0a9b615 |
+| Register clock, shift clock | 20 MHz asynchronous, 25 MHz | clk_reg paths and shift mode met at every corner | run 21 sign-off, 0a9b615 |
+| Hold | 50 ps uncertainty, at ff too | +0.041 ns worst over all modes and corners | run 21 sign-off, 0a9b615 |
+| Clock tree | skew 0.6 ns, insertion 3.5 ns | clk 0.713 ns skew and 4.121 ns insertion at ss, both missed (run 20: 0.696 and 4.918); 0.430 and 2.378 ns at tt; clk_reg 0.251 and 2.173 ns at ss; clock pins within the 150 ps slew limit at tt (141 ps) | `make clock-check` and sign-off, run 21, 0a9b615 |
+| Slew, load, fanout | constraints' 0.5 ns slew, Liberty loads | 9 slew misses at ss (3 on one clock net, 6 on three signal nets), worst 0.77 ns; 5 at tt; none at ff; load and fanout met | run 21 sign-off, 0a9b615 |
+| Idle power | at most 15% of sustained | 9.30% (6.00 mW idle against 64.52 mW sustained, standard cells and clock tree) | `make idle-power`, run 21, 0a9b615 |
 | Outline | rectangle 1.2:1, 46% starting utilization | core 2728.3 x 2273.9 um (1.200), 45.9% | run 01c, 237e272 |
-| Layers | signals met1 to met4, met5 power | routed on met1 to met4; router violations 0, antenna nets 0 | run 20, 6eeb099 |
-| Static IR drop | 3% per rail, SRAM at 6 mW | 0.50% (8.0 mV); the SRAMs' share is an estimate | run 20 sign-off, 6eeb099 |
-| Layout checks | sign-off placement, macros, grid, routing, antenna, DRC, LVS | all pass (kit DRC deck, LVS with the SRAMs as black boxes) | run 20 sign-off, 6eeb099 |
+| Layers | signals met1 to met4, met5 power | routed on met1 to met4; router violations 0, antenna nets 0 | run 21, 0a9b615 |
+| Static IR drop | 3% per rail, SRAM at 6 mW | 0.51% (8.1 mV); the SRAMs' share is an estimate | run 21 sign-off, 0a9b615 |
+| Layout checks | sign-off placement, macros, grid, routing, antenna, DRC, LVS | all pass (kit DRC deck, LVS with the SRAMs as black boxes) | run 21 sign-off, 0a9b615 |
 | ECO | throttle, at most 200 cells | not started | |
-| Size | about 36,000 cells | 41,050 synthesized cells, 0.274 mm2 (limit file: 72,000) | run 20, 6eeb099 |
+| Size | about 36,000 cells | 41,050 synthesized cells, 0.274 mm2 (limit file: 72,000) | run 21, 0a9b615 |
 
 ## Using the repository
 
@@ -98,31 +98,32 @@ Other targets:
 - The throughput goal: 576 cycles per block, because the accumulator banks
   have no port slot left for the readout at 512 (design review findings 13
   and 16). Listed in `signoff/pending`.
-- Slew against the constraints' 0.5 ns: 40 pins at ss_100C_1v60 and none
-  at the other corners (72 in run 18). 33 are on clock nets: the root and
-  first-level nets of the inverter tree, which span half the die with two
-  loads each, the net of one region with eight inverter loads, and three
-  lane gates' clock nets into their leaf buffers. 7 are on five signal
-  nets, two of them left for their setup slack and one driven by a
-  `nand4_1` into a repeater of the closure stage's second pass, which sizes
-  no drivers (`runs/20_hold_cells.rst`). A wide routing rule on the clock
-  nets brought the top-tree nets to 0.47 ns at most, but the closure
-  stage's incremental routes then left 63 of the rule's nets open (run 19,
-  `runs/19_clock_nets.rst`), so the rule is not in the flow. Listed in
+- Slew against the constraints' 0.5 ns: 9 pins at ss_100C_1v60 and 5 at
+  tt_025C_1v80 (run 20: 40 and 0). Copies of long and crowded tree cells and
+  smaller gate regions brought the clock pins over the limit from 33 to 3.
+  Those three are the loads of one first-level net, whose route runs round
+  an accumulator SRAM on met2: the antenna repair of the global-route stage
+  routed it again, and nets that the router redoes incrementally leave the
+  clock layers (met3 and met4). The other six are two input nets of second-
+  pass repeaters and a scan enable net, which the third closure pass gave a
+  repeater although it was meant to place none, since its slack bar does not
+  stop a net without a timing constraint (`runs/21_clock_copies.rst`). A
+  wide routing rule on the clock nets left nets open in the closure stage's
+  incremental routes (run 19, `runs/19_clock_nets.rst`). Listed in
   `signoff/pending`.
-- Clock insertion delay and skew at the slow corner (4.92 ns and 0.70 ns
-  against 3.5 and 0.6): four tree structures tried (`runs/02_clock_tree.rst`,
-  `runs/07_top_tree.rst`, `runs/18_clock_top_tree.rst`). The taps span the
-  whole die, the gate and leaf buffer below a tap take up to 1.3 ns, and
-  the routed top-tree nets of one region came out 0.3 ns slower than the
-  global routes that the balancing judged. A balancing round on the
-  extracted parasitics, followed by the closure's hold step, was not
-  tried. At the typical corner both targets are met.
+- Clock insertion delay and skew at the slow corner (4.12 ns and 0.71 ns
+  against 3.5 and 0.6): five tree structures tried (`runs/02_clock_tree.rst`,
+  `runs/07_top_tree.rst`, `runs/18_clock_top_tree.rst`,
+  `runs/21_clock_copies.rst`). The taps span the whole die, and the gate
+  and leaf buffer below a tap take up to 1.0 ns. A balancing round on the
+  extracted parasitics in the closure stage was tried once; the pass after
+  it stopped in the antenna repair (segmentation fault), so it is not in
+  the flow. At the typical corner both targets are met.
 - The scripted, placed trunk for `advance` (plan section 11.2) is not
   built: the flow leaves the net to timing repair's buffering, and the
   closure stage sizes the cells of the advance paths on the routed database
-  (setup +0.142 ns at sign-off in run 18, +0.154 ns in run 20). The paths
-  to the framer stay the tightest register paths in the design, and their
+  (setup +0.154 ns at sign-off in run 20, +0.076 ns in run 21). The paths
+  from `inv_ready` stay the tightest register paths in the design, and their
   slack moved by tenths of a nanosecond from one routing to the next (runs
   11 to 13); a trunk is the way to make them repeatable.
 - `make signoff` from a clean checkout of commit 658dc47 rebuilt run 17's
@@ -133,8 +134,9 @@ Other targets:
   clean checkout of 669e5f9 (the flow of 13f7955) rebuilt `cts.odb`,
   `groute.odb`, `route.odb`, `closure_1.odb` and `closure.odb` byte for
   byte equal to run 18's (83 minutes at eight threads); the sign-off run
-  from that checkout was not made. Run 20 (commit 6eeb099) reran only the
-  closure stage and the finish in the build folder of run 18; it was not
+  from that checkout was not made. Run 21 (flow of commit 22db569, closure
+  and finish again at 0a9b615 with the same flow files) ran `make finish`
+  in the build folder of run 20 from the stitched database on; it was not
   rebuilt from a clean checkout. `make signoff` ends with a failure while
   the clock check fails at the slow corner.
 - The flow's own stage reports read the constraints before any parasitics,
@@ -146,7 +148,7 @@ Other targets:
   base RTL (plan section 8).
 - Synthesized size is 41,050 cells against the planned 36,000, with the
   carry-save lane products (`runs/10_carry_save.rst`).
-- The hand-off views (`make views`) are built from the database of run 20,
+- The hand-off views (`make views`) are built from the database of run 21,
   one corner a session; they have not been read back at a higher level.
 - Repair after routing by OpenROAD's own repair commands (run 14,
   `flow/repair.tcl`, run by hand, not in the flow) buffered long nets with
