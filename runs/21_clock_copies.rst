@@ -144,7 +144,10 @@ Cell area (um2)                        471,614       474,205
   met4. Its global route was on met3 and met4 (18 um of met2) until the
   antenna repair of the global-route stage routed it again, which left
   904 um of its guides on met2. Nets that the incremental routes redo
-  lose the clock layer range in this version of the router.
+  lose the clock layer range in this version of the router. A trial on the
+  final database that took the wires of this net and of two last-level
+  nets away, touched a pin of each and routed them again incrementally got
+  the same routes back (660 um of met2 on ``clk_tree_1``).
 * Two input nets of second-pass repeaters (``net32192``, 0.721 ns, and
   ``net32130``, 0.555 ns), 460 to 480 um from ``buf_16`` and ``buf_12``
   drivers.
