@@ -181,6 +181,12 @@ D      C, and copies for tree cells whose loads        3.592        stopped (GRT
        spread over 400 um (72 copies)
 =====  ==============================================  ===========  ==================================
 
+A further trial of the leaves stage alone placed each long-branch copy
+halfway between the cell that feeds it and its cluster, just outside any
+macro there. The copies then no longer stood together, so the level above
+copied again for each of them, and the port buffer's net took six root
+inverters; it went no further than the leaves stage.
+
 A closure stage that balanced the taps once more on the routed parasitics
 (commit 88b3f82, 54 delay cells ahead of 53 taps whose earliest register
 trailed the latest by more than 0.5 ns) was run on run 21's routes. Its
