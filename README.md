@@ -104,13 +104,13 @@ Other targets:
   Those three are the loads of one first-level net, whose route runs round
   an accumulator SRAM on met2: the antenna repair of the global-route stage
   routed it again, and nets that the router redoes incrementally leave the
-  clock layers (met3 and met4). The other six are two input nets of second-
-  pass repeaters and a scan enable net, which the third closure pass gave a
-  repeater although it was meant to place none, since its slack bar does not
-  stop a net without a timing constraint (`runs/21_clock_copies.rst`). A
-  wide routing rule on the clock nets left nets open in the closure stage's
-  incremental routes (run 19, `runs/19_clock_nets.rst`). Listed in
-  `signoff/pending`.
+  clock layers (met3 and met4). The other six are two input nets of
+  second-pass repeaters and a scan enable net, which the third closure pass
+  gave a repeater although it was meant to place none, since its slack bar
+  does not stop a net without a timing constraint
+  (`runs/21_clock_copies.rst`). A wide routing rule on the clock nets left
+  nets open in the closure stage's incremental routes (run 19,
+  `runs/19_clock_nets.rst`). Listed in `signoff/pending`.
 - Clock insertion delay and skew at the slow corner (4.12 ns and 0.71 ns
   against 3.5 and 0.6): five tree structures tried (`runs/02_clock_tree.rst`,
   `runs/07_top_tree.rst`, `runs/18_clock_top_tree.rst`,
