@@ -47,32 +47,6 @@ detailed_placement
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
-# Antenna diodes on the top trees
-# ------------------------------------------------------------------------------
-
-# The global router keeps clock nets on met3 and met4 only where it routes
-# them in full: a net that the antenna repair routed again came back on
-# met2 (run 21: clk_tree_1, 878 um of met2 guides, 0.77 ns of slew at ss).
-# Every input on a net of the top trees gets its diode now, beside the pin,
-# so that the antenna repair has nothing to mend there.
-set diode_count 0
-foreach net [$block getNets] {
-    if {![regexp {^clk(_reg)?_tree(_|$)} [$net getName]]} continue
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        lassign [[$iterm getInst] getLocation] x y
-        set diode [odb::dbInst_create $block [[ord::get_db] findMaster $::env(DIODE_CELL)] \
-                       "clock_diode_$diode_count"]
-        $diode setLocation $x $y
-        $diode setPlacementStatus PLACED
-        [$diode findITerm DIODE] connect $net
-        incr diode_count
-    }
-}
-puts "antenna diodes on the top trees: $diode_count"
-detailed_placement
-
-# ------------------------------------------------------------------------------
 # Constraints with the built tree
 # ------------------------------------------------------------------------------
 

@@ -46,26 +46,6 @@ stage_report groute_initial
 # Counts are rounded down: a cell placed and routed here adds more than the
 # step, and rounding to the nearest step overshot and raised the target
 # every round.
-# Legalization must not move the clock cells: a net whose pin moves is
-# routed again incrementally, and such routes leave the clock layers (run
-# 21: 568 um of met1 on one last-level net). Drivers of clock nets and the
-# diodes on them stand still until the end of this stage, and the delay
-# cells added below are placed round them.
-set held_cells {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-        if {[$iterm isOutputSignal] || [string match *diode* [[$inst getMaster] getName]]} {
-            $inst setPlacementStatus FIRM
-            lappend held_cells $inst
-            break
-        }
-    }
-}
-puts "clock cells held in place: [llength $held_cells]"
-
 # The placer's grid must exist before the first inserted cell is legalized
 detailed_placement
 balance_setup
@@ -102,9 +82,6 @@ repair_antennas $::env(DIODE_CELL) -iterations $::env(ANTENNA_ITERATIONS) \
     -ratio_margin $::env(ANTENNA_MARGIN)
 check_placement -verbose
 global_connect
-foreach inst $held_cells {
-    $inst setPlacementStatus PLACED
-}
 
 estimate_parasitics -global_routing
 stage_report groute
