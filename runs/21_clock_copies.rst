@@ -181,6 +181,21 @@ D      C, and copies for tree cells whose loads        3.592        stopped (GRT
        spread over 400 um (72 copies)
 =====  ==============================================  ===========  ==================================
 
+Trial B then ran through the whole flow as run 22 (commit 1f55990). Its
+global route matched the trial (clk 3.155 to 3.500 ns at ss, setup
++0.041 ns, hold +0.053 ns, no overflow), but detailed routing stopped after
+its optimization iterations:
+
+.. code-block:: text
+
+   Error: clk_tree_1011 3 pin not visited #guides = 52
+   Error: u_swap.u_block_gate.enable 1 pin not visited #guides = 4
+   Error: checkConnectivity break, net u_swap.u_block_gate.enable
+   [ERROR DRT-0206] checkConnectivity error.
+
+The errors name clock nets and some signal nets next to the held cells.
+The change was taken out (commit 71f2f92) and run 22 is not kept.
+
 A further trial of the leaves stage alone placed each long-branch copy
 halfway between the cell that feeds it and its cluster, just outside any
 macro there. The copies then no longer stood together, so the level above

@@ -41,6 +41,7 @@ Run    Commit   Stage         WNS ns    TNS ns    Hold ns   Overflow  DRC    Cel
 19     ca020fb  final         +0.120    0.000     -0.007    0         0      41,050, 0.274 mm2, 48.6%
 20     6eeb099  final         +0.022    0.000     +0.040    0         0      41,050, 0.274 mm2, 48.6%
 21     0a9b615  final         +0.068    0.000     +0.041    0         0      41,050, 0.274 mm2, 48.7%
+22     1f55990  global route  +0.041    0.000     +0.053    0         n/a    41,050, 0.274 mm2, 48.6%
 =====  =======  ============  ========  ========  ========  ========  =====  ======================
 
 Runs 07 and 08 were trials of the clock stage and of repair after routing
@@ -65,6 +66,10 @@ row gives the sign-off command's figures. Run 21 keeps that placement and
 rebuilds the clock tree with copies of long and crowded tree cells and
 smaller gate regions, the routes and a closure stage of three passes; its
 row gives the sign-off command's figures, and it is the final database.
+Run 22 added antenna diodes to the top trees and held the clock cells in
+place during the global-route stage; its row is the flow's global-route
+report, and its detailed routing stopped with DRT-0206, so it is not kept
+(``runs/21_clock_copies.rst``, section 6).
 
 Run 01a had electrical repair only. Run 01c is the chosen synthesis recipe
 with setup and hold repair at placement. Runs 02 and 03 started from the
