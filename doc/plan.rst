@@ -614,6 +614,21 @@ Each clock's tree is built by script in four parts
   global routes, which see the detours of the tree's nets round the
   macros, in rounds that route the changed nets before judging again.
 
+The clock nets are routed on met3 and met4. The incremental routes of the
+antenna repair and of the closure passes do not keep that layer range and
+take some top-tree nets down to met1 and met2, which have about five times
+the resistance per micron. Between the second and the third closure pass
+(``flow/reroute.py``), every top-tree net with more than 200 um on met1 and
+met2 gets guides on met3 and met4, found by a path search over the
+global-route grid round the macros, and is routed again by the detailed
+router. Signal nets whose far pins exceed 0.475 ns at the slow corner and
+trail their driver's slew by more than 0.15 ns are treated alike, and one
+whose route is longer than 1,200 um gets a repeater halfway along it. A
+net whose driver is overloaded is left alone, since met3 and met4 carry
+more capacitance per micron than met1. The antennas of the new routes are
+mended by diodes beside the pins, and the nets are routed again on the
+same guides.
+
 With every input idle the pipeline empties and every gated branch stops.
 Idle power must stay at or below 15% of the sustained-workload power,
 counting standard cells and the clock tree and excluding the macros.

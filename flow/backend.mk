@@ -84,7 +84,8 @@ CTS_IN         = $(BACKEND_COMMON) $(B)/stitch.key $(FLOW_DIR)/clock_leaves.py $
                  $(FLOW_DIR)/balance.tcl
 GROUTE_IN      = $(BACKEND_COMMON) $(B)/cts.key $(FLOW_DIR)/groute.tcl $(FLOW_DIR)/balance.tcl
 ROUTE_IN       = $(BACKEND_COMMON) $(B)/groute.key $(FLOW_DIR)/route.tcl
-CLOSURE_IN     = $(BACKEND_COMMON) $(FLOW_DIR)/closure.mk $(B)/route.key $(FLOW_DIR)/closure.tcl
+CLOSURE_IN     = $(BACKEND_COMMON) $(FLOW_DIR)/closure.mk $(B)/route.key $(FLOW_DIR)/closure.tcl \
+                 $(FLOW_DIR)/reroute.py
 FINISH_IN      = $(BACKEND_COMMON) $(B)/closure.key $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/stream.py
 
 # ------------------------------------------------------------------------------
@@ -131,6 +132,11 @@ $(B)/route.odb: $(B)/route.key
 	$(RUN) route      $(OPENROAD) $(FLOW_DIR)/route.tcl
 	@head -14 $(B)/reports/route.txt
 
+# Between the second and the third closure pass, slow nets and top-tree nets
+# that the incremental routes took down to met1 and met2 are routed again
+# on met3 and met4 (reroute.py). After that, repair_antennas of this
+# OpenROAD version stops with a segmentation fault (in setDiodeLoc), so the
+# third pass leaves antennas alone and reroute.py mends them with diodes.
 $(B)/closure.odb: $(B)/closure.key
 	$(RUN) closure_1  env CLOSURE_FROM=route CLOSURE_TO=closure_1 CLOSURE_SIZE_DRIVERS=1 \
 	    $(OPENROAD) $(FLOW_DIR)/closure.tcl
@@ -138,9 +144,15 @@ $(B)/closure.odb: $(B)/closure.key
 	$(RUN) closure_2  env CLOSURE_FROM=closure_1 CLOSURE_TO=closure_2 CLOSURE_SIZE_DRIVERS=0 \
 	    CLOSURE_REPEATER_SLACK=$(CLOSURE_LATE_REPEATER_SLACK) $(OPENROAD) $(FLOW_DIR)/closure.tcl
 	@head -9 $(B)/reports/closure_2.txt
-	$(RUN) closure    env CLOSURE_FROM=closure_2 CLOSURE_TO=closure CLOSURE_SIZE_DRIVERS=1 \
-	    CLOSURE_REPEATER_SLACK=$(CLOSURE_NO_REPEATER_SLACK) $(OPENROAD) $(FLOW_DIR)/closure.tcl
-	@head -14 $(B)/reports/closure.txt
+	$(RUN) reroute    env REROUTE_FROM=closure_2 REROUTE_TO=reroute $(OPENROAD_PY) $(FLOW_DIR)/reroute.py
+	@head -4 $(B)/reports/reroute.txt
+	$(RUN) closure_3  env CLOSURE_FROM=reroute CLOSURE_TO=closure_3 CLOSURE_SIZE_DRIVERS=1 \
+	    CLOSURE_REPEATER_SLACK=$(CLOSURE_NO_REPEATER_SLACK) CLOSURE_ANTENNA_ROUNDS=0 \
+	    $(OPENROAD) $(FLOW_DIR)/closure.tcl
+	@head -14 $(B)/reports/closure_3.txt
+	$(RUN) closure    env REROUTE_FROM=closure_3 REROUTE_TO=closure REROUTE_SELECT=0 \
+	    REROUTE_REPORT=$(B)/reports/closure_diodes.txt $(OPENROAD_PY) $(FLOW_DIR)/reroute.py
+	@head -1 $(B)/reports/closure_diodes.txt
 
 $(B)/final.gds: $(B)/finish.key
 	$(RUN) finish     $(OPENROAD) $(FLOW_DIR)/finish.tcl

@@ -50,5 +50,19 @@ export CLOSURE_HOLD_SETUP_ROOM = 1.0
 # is out of reach
 export CLOSURE_NO_REPEATER_SLACK = 1000.0
 
+# Nets routed again on met3 and met4 between the second and the third
+# pass: nets with a pin over REROUTE_SLEW at the slow corner (ns, the
+# constraints' 0.5 ns less 5%) that trails the driver's own slew by more
+# than REROUTE_WIRE_SLEW (ns), and top-tree nets with more wire than
+# REROUTE_LOW_WIRE on met1 and met2 (um). A signal net whose route to its
+# nearest load is longer than REROUTE_SPLIT_LENGTH (um) gets a repeater
+# halfway along it. Antennas of the new routes get diodes in up to
+# REROUTE_ANTENNA_ROUNDS rounds.
+export REROUTE_SLEW           = 0.475
+export REROUTE_WIRE_SLEW      = 0.15
+export REROUTE_LOW_WIRE       = 200
+export REROUTE_SPLIT_LENGTH   = 1200
+export REROUTE_ANTENNA_ROUNDS = 4
+
 # Antenna rounds after the incremental route (one diode and one route each)
 export CLOSURE_ANTENNA_ROUNDS = 6
