@@ -42,6 +42,7 @@ Run    Commit   Stage         WNS ns    TNS ns    Hold ns   Overflow  DRC    Cel
 20     6eeb099  final         +0.022    0.000     +0.040    0         0      41,050, 0.274 mm2, 48.6%
 21     0a9b615  final         +0.068    0.000     +0.041    0         0      41,050, 0.274 mm2, 48.7%
 22     1f55990  global route  +0.041    0.000     +0.053    0         n/a    41,050, 0.274 mm2, 48.6%
+23     01edbfb  final         +0.197    0.000     +0.066    0         0      41,050, 0.274 mm2, 48.7%
 =====  =======  ============  ========  ========  ========  ========  =====  ======================
 
 Runs 07 and 08 were trials of the clock stage and of repair after routing
@@ -65,11 +66,14 @@ with a closure stage that also repairs hold and buffers SRAM inputs; its
 row gives the sign-off command's figures. Run 21 keeps that placement and
 rebuilds the clock tree with copies of long and crowded tree cells and
 smaller gate regions, the routes and a closure stage of three passes; its
-row gives the sign-off command's figures, and it is the final database.
+row gives the sign-off command's figures.
 Run 22 added antenna diodes to the top trees and held the clock cells in
 place during the global-route stage; its row is the flow's global-route
 report, and its detailed routing stopped with DRT-0206, so it is not kept
-(``runs/21_clock_copies.rst``, section 6).
+(``runs/21_clock_copies.rst``, section 6). Run 23 keeps run 21's
+database up to the second closure pass and routes slow and top-tree nets
+again on met3 and met4 before the third; its row gives the sign-off
+command's figures, and it is the final database.
 
 Run 01a had electrical repair only. Run 01c is the chosen synthesis recipe
 with setup and hold repair at placement. Runs 02 and 03 started from the
@@ -117,11 +121,12 @@ Record                      Subject
 ``20_hold_cells``           hold cells and SRAM input buffers in closure on
                             run 18's routes
 ``21_clock_copies``         copies of long and crowded clock tree cells,
-                            smaller gate regions, a third closure pass; the
-                            final database
+                            smaller gate regions, a third closure pass
+``23_reroute``              slow and top-tree nets routed again on met3 and
+                            met4 between closure passes; the final database
 ==========================  ===================================================
 
-``layout.png`` is the GDS of run 21 with met2 to met4 shown.
+``layout.png`` is the GDS of run 23 with met2 to met4 shown.
 ``place_units.png`` shows the placed design of run 01c: macros, pins, and
 registers coloured by unit (framer blue, return link teal, lanes red, swap
 orange, accumulator green, readout purple, control yellow, register file and

@@ -11,17 +11,16 @@ macros, clocked at 83.33 MHz.
 ![Routed slice, met2 to met4](runs/layout.png)
 
 **Status: not signed off (SIGNOFF OPEN).** The final database is that of
-run 21 (commit 0a9b615): the placement and scan chains of runs 17 to 20,
-a clock tree of inverters whose long and crowded cells are copied, and a
-closure stage of three passes on the routed database. The sign-off command
-passes 27 groups, among them setup and hold in both modes at every corner,
-clocks, antennas, DRC, LVS, power and IR drop. Two groups stay open, each
-with its row in `signoff/pending`: slew (9 pins at the slow corner and 5
-at the typical one, against 40 and 0 in run 20), and the throughput goal
-(576 cycles per block against 512, design review finding 13). The clock
-tree misses its insertion and skew targets at the slow corner (4.12 ns and
-0.71 ns against 3.5 and 0.6). The table says which figures are measured
-and by which run (`runs/`).
+run 23 (commit 01edbfb): the placement and scan chains of runs 17 to 20,
+the clock tree and routes of run 21, and a closure stage that routes slow
+and top-tree nets again on met3 and met4 between its second and third
+pass. The sign-off command passes 28 groups, among them setup and hold in
+both modes at every corner, slew, clocks, antennas, DRC, LVS, power and IR
+drop. One group stays open, with its row in `signoff/pending`: the
+throughput goal (576 cycles per block against 512, design review finding
+13). The clock tree meets its skew target at the slow corner (0.451 ns
+against 0.6) and misses its insertion target (3.853 ns against 3.5). The
+table says which figures are measured and by which run (`runs/`).
 
 **RTL freeze:** commit af38524, the RTL of the final database. After it, an
 RTL change needs a reason from a report, a review finding or a failing test.
@@ -33,20 +32,20 @@ Each figure names the run (see `runs/`) and the commit it comes from.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Cycle behaviour | equal to the reference model at every port | 12 of 12 bench runs cycle-exact (696,283 clk cycles) on RTL, coverage and mutants pass; gate-level runs pass on the synthesized and final netlists; equivalence and RTL match pass | run 21 sign-off, 0a9b615 |
+| Cycle behaviour | equal to the reference model at every port | 12 of 12 bench runs cycle-exact (696,283 clk cycles) on RTL, coverage and mutants pass; gate-level runs pass on the synthesized and final netlists; equivalence and RTL match pass | run 23 sign-off, 01edbfb |
 | Throughput | 512 cycles per block (31.25 Msps) | 576 cycles per block (27.78 Msps), open | bench `workload` |
-| Core clock | 83.33 MHz at ss, 1.60 V, 100 C, OCV 5% | setup met in both modes at every corner: +0.068 ns worst at ss (a scan output's port budget in the functional mode), +0.076 ns register to register (`inv_ready` to the framer's beat clock gate), TNS 0 | run 21 sign-off, 0a9b615 |
-| Register clock, shift clock | 20 MHz asynchronous, 25 MHz | clk_reg paths and shift mode met at every corner | run 21 sign-off, 0a9b615 |
-| Hold | 50 ps uncertainty, at ff too | +0.041 ns worst over all modes and corners | run 21 sign-off, 0a9b615 |
-| Clock tree | skew 0.6 ns, insertion 3.5 ns | clk 0.713 ns skew and 4.121 ns insertion at ss, both missed (run 20: 0.696 and 4.918); 0.430 and 2.378 ns at tt; clk_reg 0.251 and 2.173 ns at ss; clock pins within the 150 ps slew limit at tt (141 ps) | `make clock-check` and sign-off, run 21, 0a9b615 |
-| Slew, load, fanout | constraints' 0.5 ns slew, Liberty loads | 9 slew misses at ss (3 on one clock net, 6 on three signal nets), worst 0.77 ns; 5 at tt; none at ff; load and fanout met | run 21 sign-off, 0a9b615 |
-| Idle power | at most 15% of sustained | 9.30% (6.00 mW idle against 64.52 mW sustained, standard cells and clock tree) | `make idle-power`, run 21, 0a9b615 |
+| Core clock | 83.33 MHz at ss, 1.60 V, 100 C, OCV 5% | setup met in both modes at every corner: +0.197 ns worst at ss (`inv_ready` to the framer's `reading` register), +0.238 ns on output ports (`scan_out[5]`), TNS 0 | run 23 sign-off, 01edbfb |
+| Register clock, shift clock | 20 MHz asynchronous, 25 MHz | clk_reg paths and shift mode met at every corner | run 23 sign-off, 01edbfb |
+| Hold | 50 ps uncertainty, at ff too | +0.066 ns worst over all modes and corners | run 23 sign-off, 01edbfb |
+| Clock tree | skew 0.6 ns, insertion 3.5 ns | clk 0.451 ns skew at ss, met; 3.853 ns insertion at ss, missed (run 21: 0.713 and 4.121); 0.249 and 2.194 ns at tt; clk_reg 0.251 and 2.173 ns at ss; clock pins within the 150 ps slew limit at tt (141 ps) | `make clock-check` and sign-off, run 23, 01edbfb |
+| Slew, load, fanout | constraints' 0.5 ns slew, Liberty loads | met at every corner and mode, worst 0.493 ns at an SRAM address pin at ss (run 21: 9 pins over) | run 23 sign-off, 01edbfb |
+| Idle power | at most 15% of sustained | 9.31% (6.01 mW idle against 64.52 mW sustained, standard cells and clock tree) | `make idle-power`, run 23, 01edbfb |
 | Outline | rectangle 1.2:1, 46% starting utilization | core 2728.3 x 2273.9 um (1.200), 45.9% | run 01c, 237e272 |
-| Layers | signals met1 to met4, met5 power | routed on met1 to met4; router violations 0, antenna nets 0 | run 21, 0a9b615 |
-| Static IR drop | 3% per rail, SRAM at 6 mW | 0.51% (8.1 mV); the SRAMs' share is an estimate | run 21 sign-off, 0a9b615 |
-| Layout checks | sign-off placement, macros, grid, routing, antenna, DRC, LVS | all pass (kit DRC deck, LVS with the SRAMs as black boxes) | run 21 sign-off, 0a9b615 |
+| Layers | signals met1 to met4, met5 power | routed on met1 to met4; router violations 0, antenna nets 0 | run 23, 01edbfb |
+| Static IR drop | 3% per rail, SRAM at 6 mW | 0.51% (8.1 mV); the SRAMs' share is an estimate | run 23 sign-off, 01edbfb |
+| Layout checks | sign-off placement, macros, grid, routing, antenna, DRC, LVS | all pass (kit DRC deck, LVS with the SRAMs as black boxes) | run 23 sign-off, 01edbfb |
 | ECO | throttle, at most 200 cells | not started | |
-| Size | about 36,000 cells | 41,050 synthesized cells, 0.274 mm2 (limit file: 72,000) | run 21, 0a9b615 |
+| Size | about 36,000 cells | 41,050 synthesized cells with the 10 SRAMs (41,040 standard cells at sign-off), 0.274 mm2 (limit file: 72,000) | run 23, 01edbfb |
 
 ## Using the repository
 
@@ -98,31 +97,31 @@ Other targets:
 - The throughput goal: 576 cycles per block, because the accumulator banks
   have no port slot left for the readout at 512 (design review findings 13
   and 16). Listed in `signoff/pending`.
-- Slew against the constraints' 0.5 ns: 9 pins at ss_100C_1v60 and 5 at
-  tt_025C_1v80 (run 20: 40 and 0). Copies of long and crowded tree cells and
-  smaller gate regions brought the clock pins over the limit from 33 to 3.
-  Those three are the loads of one first-level net, whose route runs round
-  an accumulator SRAM on met2: the antenna repair of the global-route stage
-  routed it again, and nets that the router redoes incrementally leave the
-  clock layers (met3 and met4). The other six are two input nets of
-  second-pass repeaters and a scan enable net, which the third closure pass
-  gave a repeater although it was meant to place none, since its slack bar
-  does not stop a net without a timing constraint
-  (`runs/21_clock_copies.rst`). A wide routing rule on the clock nets left
-  nets open in the closure stage's incremental routes (run 19,
-  `runs/19_clock_nets.rst`). Listed in `signoff/pending`.
-- Clock insertion delay and skew at the slow corner (4.12 ns and 0.71 ns
-  against 3.5 and 0.6): five tree structures tried (`runs/02_clock_tree.rst`,
-  `runs/07_top_tree.rst`, `runs/18_clock_top_tree.rst`,
-  `runs/21_clock_copies.rst`). The taps span the whole die, and the gate
-  and leaf buffer below a tap take up to 1.0 ns. A balancing round on the
-  extracted parasitics in the closure stage was tried once; the pass after
-  it stopped in the antenna repair (segmentation fault), so it is not in
-  the flow. At the typical corner both targets are met.
+- Clock insertion delay at the slow corner (3.853 ns against 3.5); skew
+  is met there (0.451 ns against 0.6). Six tree structures tried
+  (`runs/02_clock_tree.rst`, `runs/07_top_tree.rst`,
+  `runs/18_clock_top_tree.rst`, `runs/21_clock_copies.rst`,
+  `runs/23_reroute.rst`). The earliest register already sees the clock at
+  3.401 ns: the port buffer, six inverters, the gate and the leaf buffer
+  below each tap take that much at ss, so the target needs a tree with
+  fewer levels. A balancing round on the extracted parasitics in the
+  closure stage was tried once; the pass after it stopped in the antenna
+  repair (segmentation fault), so it is not in the flow. At the typical
+  corner both targets are met. Listed in `signoff/pending`.
+- OpenROAD's `repair_antennas` stops with a segmentation fault
+  (`grt::RepairAntennas::setDiodeLoc`) on a database whose nets were routed
+  again on the closure stage's own guides, so the third closure pass leaves
+  antennas to the diode rounds of `flow/reroute.py`
+  (`runs/23_reroute.rst`). The global router of this version drops the
+  clock layer range (met3 and met4) when it routes a net again
+  incrementally; `flow/reroute.py` restores the top-tree nets after the
+  second pass, but any net that the third pass routes again is left to the
+  global router.
 - The scripted, placed trunk for `advance` (plan section 11.2) is not
   built: the flow leaves the net to timing repair's buffering, and the
   closure stage sizes the cells of the advance paths on the routed database
-  (setup +0.154 ns at sign-off in run 20, +0.076 ns in run 21). The paths
+  (setup +0.154 ns at sign-off in run 20, +0.076 ns in run 21, +0.197 ns
+  in run 23). The paths
   from `inv_ready` stay the tightest register paths in the design, and their
   slack moved by tenths of a nanosecond from one routing to the next (runs
   11 to 13); a trunk is the way to make them repeatable.
@@ -137,6 +136,9 @@ Other targets:
   from that checkout was not made. Run 21 (flow of commit 22db569, closure
   and finish again at 0a9b615 with the same flow files) ran `make finish`
   in the build folder of run 20 from the stitched database on; it was not
+  rebuilt from a clean checkout. Run 23 (flow of commit 01edbfb) ran the
+  closure stage from its reroute step on in the build folder of run 21,
+  whose earlier stages and first two closure passes it keeps; it was not
   rebuilt from a clean checkout. `make signoff` ends with a failure while
   the clock check fails at the slow corner.
 - The flow's own stage reports read the constraints before any parasitics,
@@ -148,7 +150,7 @@ Other targets:
   base RTL (plan section 8).
 - Synthesized size is 41,050 cells against the planned 36,000, with the
   carry-save lane products (`runs/10_carry_save.rst`).
-- The hand-off views (`make views`) are built from the database of run 21,
+- The hand-off views (`make views`) are built from the database of run 23,
   one corner a session; they have not been read back at a higher level.
 - Repair after routing by OpenROAD's own repair commands (run 14,
   `flow/repair.tcl`, run by hand, not in the flow) buffered long nets with
