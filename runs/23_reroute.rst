@@ -167,10 +167,14 @@ faster top tree lowered by 0.17 ns, so ``scan_out[5]`` lost 0.11 ns. The
 third pass, which sizes cells on failing paths, therefore runs after the
 new routes.
 
-6. Not run
+6. Rebuild
 ==========
 
-The stages up to the second closure pass were not run again: their
-databases are those of run 21, whose flow files were unchanged except for
-``flow/backend.mk``, where only the closure stage's recipe and inputs
-changed. The run was not rebuilt from a clean checkout.
+The run itself kept the databases of run 21 up to the second closure pass,
+whose flow files were the same except for ``flow/backend.mk``, where only
+the closure stage's recipe and inputs changed. ``make signoff`` from a
+clean checkout of commit 5b37a0a then rebuilt every database byte for byte
+(``synth.odb``, ``place.odb``, ``stitch.odb``, ``cts.odb``, ``groute.odb``,
+``route.odb``, the closure steps, ``final.odb`` and ``final.v``), in 5,000 s
+of stage time at eight threads. ``final.gds`` differs only in the date of
+its header: KLayout's layout comparison finds the two identical.

@@ -138,9 +138,13 @@ Other targets:
   in the build folder of run 20 from the stitched database on; it was not
   rebuilt from a clean checkout. Run 23 (flow of commit 01edbfb) ran the
   closure stage from its reroute step on in the build folder of run 21,
-  whose earlier stages and first two closure passes it keeps; it was not
-  rebuilt from a clean checkout. `make signoff` ends with a failure while
-  the clock check fails at the slow corner.
+  whose earlier stages and first two closure passes it keeps. `make
+  signoff` from a clean checkout of commit 5b37a0a then rebuilt every
+  database of run 23 byte for byte, from `synth.odb` to `final.odb` and
+  `final.v`, in 83 minutes at eight threads; its GDS differs only in the
+  header's date (KLayout's layout comparison finds them identical).
+  `make signoff` ends with a failure while the clock check fails at the
+  slow corner.
 - The flow's own stage reports read the constraints before any parasitics,
   so their port budgets take another reference register than sign-off's
   and their setup figures differ from sign-off's by up to 0.3 ns on port
