@@ -177,4 +177,8 @@ clean checkout of commit 5b37a0a then rebuilt every database byte for byte
 (``synth.odb``, ``place.odb``, ``stitch.odb``, ``cts.odb``, ``groute.odb``,
 ``route.odb``, the closure steps, ``final.odb`` and ``final.v``), in 5,000 s
 of stage time at eight threads. ``final.gds`` differs only in the date of
-its header: KLayout's layout comparison finds the two identical.
+its header: KLayout's layout comparison finds the two identical. The whole
+``make signoff`` took 109 minutes and gave the same sign-off verdict and
+figures (setup +0.197 ns, hold +0.066 ns, 165.39 mW); of the project's
+own scripts only the clock check failed, at ss_100C_1v60 on the insertion
+delay (3.853 ns).

@@ -142,9 +142,11 @@ Other targets:
   signoff` from a clean checkout of commit 5b37a0a then rebuilt every
   database of run 23 byte for byte, from `synth.odb` to `final.odb` and
   `final.v`, in 83 minutes at eight threads; its GDS differs only in the
-  header's date (KLayout's layout comparison finds them identical).
-  `make signoff` ends with a failure while the clock check fails at the
-  slow corner.
+  header's date (KLayout's layout comparison finds them identical). The
+  whole `make signoff` took 109 minutes: the sign-off command gave the same
+  verdict (OPEN, 28 groups passed, the goal open) and figures, and of the
+  own scripts only the clock check failed, on the insertion delay at the
+  slow corner, so `make signoff` ends with a failure.
 - The flow's own stage reports read the constraints before any parasitics,
   so their port budgets take another reference register than sign-off's
   and their setup figures differ from sign-off's by up to 0.3 ns on port
