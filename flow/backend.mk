@@ -28,12 +28,17 @@ export LEAF_SPAN            = 160
 # four in 300 um, sdlclkp_4 reached 0.56 ns of slew at ss_100C_1v60
 export GATE_LEAVES          = 3
 export GATE_SPAN            = 200
+# Leaf buffers stand this fraction of the way from their group to the gate
+export LEAF_PULL            = 0.7
 export TRUNK_STEP           = 2500
+export PORT_CELL_clk        = sky130_fd_sc_hd__clkinv_16
+export PORT_CELL_clk_reg    = sky130_fd_sc_hd__clkbuf_16
 # Top trees of clock inverters, cut by geometry: halvings of the region at
 # each level from the root down, then one inverter for each group of at
-# most TAP_FANOUT taps of a region (an even count of inverters to a tap)
+# most TAP_FANOUT taps of a region (with the port cell, an even count of
+# inverters to a tap)
 export TREE_CELL            = sky130_fd_sc_hd__clkinv_16
-export TOP_TREE_SPLITS_clk     = 1 1 1 1
+export TOP_TREE_SPLITS_clk     = 1 1 1
 export TOP_TREE_SPLITS_clk_reg = 1 1
 export TAP_FANOUT           = 5
 # A tree cell whose net reaches further than TREE_SPLIT_SPAN um gets a copy

@@ -21,13 +21,13 @@ dbu = block.getDbUnitsPerMicron()
 leaf_size = int(os.environ["LEAF_SIZE"])
 leaf_span = float(os.environ["LEAF_SPAN"]) * dbu
 port_buffer = db.findMaster("sky130_fd_sc_hd__clkbuf_16")
-leaf_buffer = db.findMaster("sky130_fd_sc_hd__clkbuf_8")
 large_buffer = db.findMaster("sky130_fd_sc_hd__clkbuf_16")
 small_buffer = db.findMaster("sky130_fd_sc_hd__clkbuf_4")
 gate_master = db.findMaster(os.environ["CLOCK_GATE"])
 trunk_step = float(os.environ["TRUNK_STEP"]) * dbu
 gate_leaves = int(os.environ["GATE_LEAVES"])
 gate_span = float(os.environ["GATE_SPAN"]) * dbu
+leaf_pull = float(os.environ["LEAF_PULL"])
 
 # Every sink of the tree sits exactly two cells below a tap of the top
 # tree: a clock gate and one leaf buffer, or, where the RTL has no gate, a
@@ -96,7 +96,7 @@ def centroid(sinks):
             sum(point[1] for point in points) / len(points))
 
 
-def add_leaves(name, driver_net, leaf_groups):
+def add_leaves(name, driver_net, leaf_groups, driver=None):
     """One leaf buffer for each group of sinks, all on the driver's net."""
     for index, group in enumerate(leaf_groups):
         net = new_net(f"{name}_leaf_{index}")
@@ -104,7 +104,10 @@ def add_leaves(name, driver_net, leaf_groups):
             sink.disconnect()
             sink.connect(net)
         x, y = centroid(group)
-        master = large_buffer if len(group) > 16 else leaf_buffer if len(group) > 6 else small_buffer
+        if driver is not None:
+            x += leaf_pull * (driver[0] - x)
+            y += leaf_pull * (driver[1] - y)
+        master = large_buffer if len(group) > 6 else small_buffer
         new_buffer(master, f"{name}_leaf_buffer_{index}", x, y, driver_net, net)
     return len(leaf_groups)
 
@@ -115,6 +118,9 @@ def add_leaves(name, driver_net, leaf_groups):
 # Each clock enters on the south edge. A buffer at the pin and repeaters at
 # most trunk_step apart carry it to the middle of its taps, where the top
 # tree starts, so that neither the port nor one long wire sets the slew.
+# The cell at the pin is PORT_CELL_<clock>. An inverter there takes one
+# stage less than clkbuf_16 for the same load, and the top tree below it
+# then has an odd count of inverters.
 report = []
 roots = {}
 for port_name in ("clk", "clk_reg"):
@@ -140,7 +146,8 @@ for port_name in ("clk", "clk_reg"):
         y = y_start + fraction * (y_end - y_start)
         output = tree_net if step == steps - 1 else new_net(f"{port_name}_trunk_{step}")
         name = f"{port_name}_port_buffer" if step == 0 else f"{port_name}_trunk_buffer_{step}"
-        buffer = new_buffer(port_buffer, name, x, y, previous, output)
+        master = db.findMaster(os.environ[f"PORT_CELL_{port_name}"]) if step == 0 else port_buffer
+        new_buffer(master, name, x, y, previous, output)
 
         previous = output
     roots[port_name] = tree_net
@@ -152,6 +159,9 @@ for port_name in ("clk", "clk_reg"):
 # A gate whose registers spread wide is cloned, each copy driving the
 # leaves of one region, so that no gate drives a long star of leaves. The
 # copies share the clock, enable and test enable of the original.
+# Each leaf buffer stands LEAF_PULL of the way from its group to its gate,
+# so that most of the wire hangs on a clkbuf_16 and not on the gate: at
+# ss_100C_1v60 sdlclkp_4 loses about 3.3 ns per pF and clkbuf_16 about 1.1.
 gates = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("sky130_fd_sc_hd__sdlclkp")]
 for gate in gates:
     gate.swapMaster(gate_master)
@@ -179,7 +189,7 @@ for gate in gates:
         x, y = centroid(region_sinks)
         copy.setLocation(int(x - gate_master.getWidth() / 2), int(y))
         copy.setPlacementStatus("PLACED")
-        leaves = add_leaves(f"{base}_{index}", output, region)
+        leaves = add_leaves(f"{base}_{index}", output, region, (x, y))
         report.append((copy.getName(), len(region_sinks), leaves))
 
 # ------------------------------------------------------------------------------
@@ -189,7 +199,8 @@ for gate in gates:
 for port_name, tree_net in roots.items():
     sinks = [iterm for iterm in tree_net.getITerms()
              if iterm.isInputSignal() and not iterm.getInst().getMaster().getName().startswith("sky130_fd_sc_hd__sdlclkp")
-             and iterm.getInst().getMaster().getName() != port_buffer.getName()]
+             and iterm.getInst().getMaster().getName() != port_buffer.getName()
+             and iterm.getInst().getName() != f"{port_name}_port_buffer"]
     flops = [sink for sink in sinks if not sink.getInst().getMaster().isBlock()]
     macro_pins = [sink for sink in sinks if sink.getInst().getMaster().isBlock()]
 
@@ -288,9 +299,10 @@ def build_level(port_name, input_net, taps_with_points, splits, path):
 
 for port_name, tree_net in roots.items():
     splits = [int(each) for each in os.environ[f"TOP_TREE_SPLITS_{port_name}"].split()]
-    # An inverting tree needs an even number of stages from root to tap
-    if tree_cell.findMTerm("Y") and len(splits) % 2:
-        raise SystemExit(f"{port_name}: an inverter tree needs an even count of levels, got {splits}")
+    # Every tap needs an even count of inversions from the port
+    port_inverts = db.findMaster(os.environ[f"PORT_CELL_{port_name}"]).findMTerm("Y") is not None
+    if tree_cell.findMTerm("Y") and (len(splits) + port_inverts) % 2:
+        raise SystemExit(f"{port_name}: {splits} gives an odd count of inverters from the port to a tap")
     taps = [iterm for iterm in tree_net.getITerms() if iterm.isInputSignal()]
     taps_with_points = [(pin_point(tap), tap) for tap in taps]
     root_net = new_net(f"{port_name}_tree_root")
@@ -360,6 +372,8 @@ copies = 0
 for depth, net in sorted(depths.values(), key=lambda pair: (-pair[0], pair[1].getName())):
     drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
     loads = tree_loads(net)
+    if net.getName() in [each.getName() for each in roots.values()]:
+        continue
     if len(drivers) != 1 or drivers[0].getInst().getMaster() != tree_cell or len(loads) < 2:
         continue
     driver = drivers[0].getInst()
