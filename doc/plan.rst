@@ -583,21 +583,29 @@ group's own write enable outside the lanes, and whose test enable is
 Each clock's tree is built by script in four parts
 (``flow/clock_leaves.py``, ``flow/cts.tcl``, ``flow/balance.tcl``):
 
-- A port buffer (``clkbuf_16``) at the clock pin on the south edge drives
-  the root of the top tree. A trunk longer than 2.5 mm would get repeaters.
+- A port cell at the clock pin on the south edge drives the root of the
+  top tree: a clock inverter (``clkinv_16``) for ``clk`` and a buffer
+  (``clkbuf_16``) for ``clk_reg``. For the same load the inverter takes
+  one stage less than the buffer. A trunk longer than 2.5 mm would get
+  repeaters.
 - Taps. Every clock gate is a tap; a gate whose registers spread wide is
   copied, so that each copy drives at most three leaf buffers within
   200 um (with four in 300 um, ``sdlclkp_4`` exceeded the slew limit at
-  the slow corner). Each group of ungated registers hangs on a stand-in buffer, and
-  each SRAM clock pin on a stand-in and a leaf buffer just outside the
-  macro edge. Below every tap there is exactly one leaf buffer level.
+  the slow corner). Each leaf buffer (``clkbuf_16`` for more than six
+  registers, ``clkbuf_4`` otherwise) stands 0.7 of the way from its
+  registers' centroid to its gate, so that most of the wire hangs on the
+  leaf buffer. At the slow corner ``sdlclkp_4`` loses about 3.3 ns per pF
+  of load and ``clkbuf_16`` about 1.1 ns. Each group of ungated registers
+  hangs on a stand-in buffer, and each SRAM clock pin on a stand-in and a
+  leaf buffer just outside the macro edge. Below every tap there is
+  exactly one leaf buffer level.
 - The top tree, of clock inverters (``clkinv_16``), cut by geometry rather
   than by count: each level halves its region at the middle of its taps'
-  extent along the longer side, four times for ``clk`` and twice for
+  extent along the longer side, three times for ``clk`` and twice for
   ``clk_reg``, and a last region gets one inverter for each group of at
-  most five taps. Every tap of ``clk`` is six inverters below the port
-  buffer, every tap of ``clk_reg`` four. A cell that would fall on a macro
-  stands just outside its edge.
+  most five taps. Every tap of ``clk`` is five inverters below the port
+  inverter, every tap of ``clk_reg`` four below the port buffer. A cell
+  that would fall on a macro stands just outside its edge.
 - Copies. A ``clkinv_16`` exceeds the slew limit at the slow corner with
   about 0.45 pF of load, which eight inverter inputs or two branches a
   millimetre apart reach. A tree cell is therefore copied on its own input
@@ -613,6 +621,9 @@ Each clock's tree is built by script in four parts
   The global-route stage takes those cells out and balances afresh on the
   global routes, which see the detours of the tree's nets round the
   macros, in rounds that route the changed nets before judging again.
+  On the routed database, each closure pass takes out the delay cell
+  ahead of a tap whose registers see the clock after 3.45 ns (derated),
+  where the setup slack at those registers covers the cell's delay.
 
 The clock nets are routed on met3 and met4. The incremental routes of the
 antenna repair and of the closure passes do not keep that layer range and
@@ -622,7 +633,8 @@ the resistance per micron. Between the second and the third closure pass
 met2 gets guides on met3 and met4, found by a path search over the
 global-route grid round the macros, and is routed again by the detailed
 router. Signal nets whose far pins exceed 0.475 ns at the slow corner and
-trail their driver's slew by more than 0.15 ns are treated alike, and one
+trail their driver's slew by more than 0.15 ns, or exceed the 0.5 ns limit
+itself, are treated alike, and one
 whose route is longer than 1,200 um gets a repeater halfway along it. A
 net whose driver is overloaded is left alone, since met3 and met4 carry
 more capacitance per micron than met1. The antennas of the new routes are

@@ -14,6 +14,10 @@ export TYP_LIB              = $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
 export CLOSURE_SRAM_BUFFER  = sky130_fd_sc_hd__buf_8
 export CLOSURE_SRAM_LOAD    = 0.024
 export CLOSURE_CLOCK_SLEW   = 0.14
+# Clock insertion bar at the slow corner, with the constraints' derate: the
+# specification's 3.5 ns less the difference between the flow's extraction
+# and sign-off's
+export CLOSURE_INSERTION_LIMIT = 3.45
 export CLOSURE_SETUP_MARGIN = 0.05
 export CLOSURE_PASSES       = 4
 
@@ -53,13 +57,14 @@ export CLOSURE_NO_REPEATER_SLACK = 1000.0
 # Nets routed again on met3 and met4 between the second and the third
 # pass: nets with a pin over REROUTE_SLEW at the slow corner (ns, the
 # constraints' 0.5 ns less 5%) that trails the driver's own slew by more
-# than REROUTE_WIRE_SLEW (ns), and top-tree nets with more wire than
-# REROUTE_LOW_WIRE on met1 and met2 (um). A signal net whose route to its
-# nearest load is longer than REROUTE_SPLIT_LENGTH (um) gets a repeater
-# halfway along it. Antennas of the new routes get diodes in up to
-# REROUTE_ANTENNA_ROUNDS rounds.
+# than REROUTE_WIRE_SLEW (ns) or exceeds REROUTE_MAX_SLEW (ns), and
+# top-tree nets with more wire than REROUTE_LOW_WIRE on met1 and met2 (um).
+# A signal net whose route to its nearest load is longer than
+# REROUTE_SPLIT_LENGTH (um) gets a repeater halfway along it. Antennas of
+# the new routes get diodes in up to REROUTE_ANTENNA_ROUNDS rounds.
 export REROUTE_SLEW           = 0.475
 export REROUTE_WIRE_SLEW      = 0.15
+export REROUTE_MAX_SLEW       = 0.5
 export REROUTE_LOW_WIRE       = 200
 export REROUTE_SPLIT_LENGTH   = 1200
 export REROUTE_ANTENNA_ROUNDS = 4

@@ -24,6 +24,8 @@
 #      the antenna diodes near the pin are removed;
 #   8. a long signal net whose far pins still exceed the slew limit, and
 #      whose setup slack can spare a cell delay, gets a repeater halfway.
+#   9. a clock tap whose registers see the clock after the insertion limit
+#      loses the delay cell just ahead of it.
 # Every edit keeps the netlist's logic, and no register moves. Only the nets
 # whose pins change or move lose their wires and are routed again, so the
 # rest of the routed design stays as it was. The stage runs three times,
@@ -740,6 +742,60 @@ foreach net_name [lsort [dict keys $far_nets]] {
               $name [llength $far] $net_name $x $y $slack]
     incr repeater_count
 }
+
+# ------------------------------------------------------------------------------
+# 9. Clock taps over the insertion limit
+# ------------------------------------------------------------------------------
+
+# The taps were balanced on the global routes, and a few of those with delay
+# cells come out of detailed routing later than the latest tap without
+# one. Such a tap loses the delay cell just ahead of it where the setup
+# slack at its sinks covers that cell's delay.
+source $::env(FLOW_DIR)/balance.tcl
+balance_setup
+set trimmed 0
+foreach tap $balance_taps_list sinks $balance_sinks {
+    set latest 0.0
+    foreach sink $sinks {
+        set latest [expr {max($latest, [get_property $sink arrival_max_rise])}]
+    }
+    if {$latest <= $::env(CLOSURE_INSERTION_LIMIT)} continue
+    set input [get_pins -of_objects $tap -filter "lib_pin_name == CLK || lib_pin_name == A"]
+    set driver [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+    set cell [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if {![string match clock_balance* [$cell getName]]} {
+        note [format "insertion: %s at %.3f ns has no delay cell ahead" [get_full_name $tap] $latest]
+        continue
+    }
+    set cell_input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+    set delay [expr {[get_property $driver arrival_max_rise] - [get_property $cell_input arrival_max_rise]}]
+    set slack 1e30
+    foreach sink $sinks {
+        foreach pin [get_pins -of_objects [get_cells -of_objects $sink] -filter "direction == input"] {
+            set pin_slack [get_property $pin slack_max]
+            if {[string is double -strict $pin_slack]} {
+                set slack [expr {min($slack, $pin_slack)}]
+            }
+        }
+    }
+    if {$slack < $delay + $::env(CLOSURE_SETUP_MARGIN)} {
+        note [format "insertion: %s at %.3f ns kept, setup slack %.3f ns at its sinks" [get_full_name $tap] $latest $slack]
+        continue
+    }
+    set input_net [[$cell findITerm A] getNet]
+    set output_net [[$cell findITerm X] getNet]
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm getInst] eq $cell} continue
+        $iterm disconnect
+        $iterm connect $input_net
+    }
+    note [format "insertion: %s at %.3f ns loses %s (%.3f ns), setup slack %.3f ns at its sinks" \
+              [get_full_name $tap] $latest [$cell getName] $delay $slack]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output_net
+    incr trimmed
+}
+note "insertion: $trimmed delay cells removed"
 
 # ------------------------------------------------------------------------------
 # Legalize: only new and resized cells move

@@ -19,6 +19,7 @@ tree_cell = os.environ["TREE_CELL"]
 diode_cell = os.environ["DIODE_CELL"]
 antenna_rounds = int(os.environ["REROUTE_ANTENNA_ROUNDS"])
 wire_slew = float(os.environ["REROUTE_WIRE_SLEW"])
+max_slew = float(os.environ["REROUTE_MAX_SLEW"])
 split_length = float(os.environ["REROUTE_SPLIT_LENGTH"])
 repeater_cell = os.environ["CLOSURE_REPEATER"]
 
@@ -112,7 +113,9 @@ def driver_of(net):
 # Only nets whose far pins trail the driver's own slew by more than
 # REROUTE_WIRE_SLEW are taken: the resistance of met1 and met2 is then the
 # cause. Where the driver's load is the cause, met3 and met4 carry more
-# capacitance per um and made the slew worse.
+# capacitance per um and made the slew worse. A net with a pin over the
+# limit itself (REROUTE_MAX_SLEW) is taken all the same, since as routed it
+# fails, and a long one gets a repeater.
 reasons = {}
 macro_nets = set()
 load_nets = set()
@@ -127,7 +130,7 @@ with open(slow_list) as handle:
         if not standard_cell_net(net):
             macro_nets.add(net.getName())
             continue
-        if float(slew) - float(driver_slew) <= wire_slew:
+        if float(slew) - float(driver_slew) <= wire_slew and float(slew) <= max_slew:
             load_nets.add(net.getName())
             continue
         reasons.setdefault(net.getName(), f"slew {float(slew):.3f} ns at {pin}, {float(driver_slew):.3f} at the driver")
