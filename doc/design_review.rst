@@ -104,7 +104,7 @@ named as in ``design.json``, where each is a ``+test=`` plusarg.
      - Every register group has a clock gate on its own enable
        (plan 11.1).
      - Idle power run (``idle``) against the sustained workload on the
-       routed design: 9.31% in run 23 (``make idle-power``)
+       routed design: 8.47% in run 25 (``make idle-power``)
    * - 11
      - The advance path was budgeted at the SRAM select and misses the
        clock-gate enable, whose clock arrives early.
@@ -117,13 +117,14 @@ named as in ``design.json``, where each is a ``+test=`` plusarg.
        buffer selects were the worst at sign-off (-0.101 ns, run 10) and
        meet after the closure stage (+0.154 ns in run 20, +0.076 ns in
        run 21 to the framer's beat gate, +0.197 ns in run 23 to the
-       framer's ``reading`` register)
+       framer's ``reading`` register, +0.089 ns in run 25 to the framer's
+       beat gate)
    * - 12
      - Feeding the IR analysis along every met5 strap hides the drop.
      - medium
      - Sources at the ends of the met5 straps on the block edges
        (plan 11.3).
-     - Sign-off ``ir`` check with ``power.sources``: 0.51% in run 23
+     - Sign-off ``ir`` check with ``power.sources``: 0.51% in run 25
    * - 13
      - The 512-cycle block needs a fifth access per bank and cycle.
      - high

@@ -43,6 +43,8 @@ Run    Commit   Stage         WNS ns    TNS ns    Hold ns   Overflow  DRC    Cel
 21     0a9b615  final         +0.068    0.000     +0.041    0         0      41,050, 0.274 mm2, 48.7%
 22     1f55990  global route  +0.041    0.000     +0.053    0         n/a    41,050, 0.274 mm2, 48.6%
 23     01edbfb  final         +0.197    0.000     +0.066    0         0      41,050, 0.274 mm2, 48.7%
+24     87feb2b  final         +0.086    0.000     +0.045    0         0      41,050, 0.274 mm2, 48.7%
+25     74fcc77  final         +0.089    0.000     +0.045    0         0      41,050, 0.274 mm2, 48.7%
 =====  =======  ============  ========  ========  ========  ========  =====  ======================
 
 Runs 07 and 08 were trials of the clock stage and of repair after routing
@@ -72,8 +74,13 @@ place during the global-route stage; its row is the flow's global-route
 report, and its detailed routing stopped with DRT-0206, so it is not kept
 (``runs/21_clock_copies.rst``, section 6). Run 23 keeps run 21's
 database up to the second closure pass and routes slow and top-tree nets
-again on met3 and met4 before the third; its row gives the sign-off
-command's figures, and it is the final database.
+again on met3 and met4 before the third. Run 24 keeps that placement and rebuilds the clock tree
+with one stage less to the taps and leaf buffers beside their gates, the
+routes and the closure; the sign-off command failed it on one slew pin.
+Run 25 is run 24's routed database with two more closure edits (delay
+cells taken from taps over the insertion bar, nets over the slew limit
+routed again); it is the final database. The rows of runs 23 to 25 give the
+sign-off command's figures.
 
 Run 01a had electrical repair only. Run 01c is the chosen synthesis recipe
 with setup and hold repair at placement. Runs 02 and 03 started from the
@@ -123,10 +130,13 @@ Record                      Subject
 ``21_clock_copies``         copies of long and crowded clock tree cells,
                             smaller gate regions, a third closure pass
 ``23_reroute``              slow and top-tree nets routed again on met3 and
-                            met4 between closure passes; the final database
+                            met4 between closure passes
+``24_clock_stages``         one clock stage less to the taps, leaves beside
+                            their gates, closure edits against late taps;
+                            the final database (run 25)
 ==========================  ===================================================
 
-``layout.png`` is the GDS of run 23 with met2 to met4 shown.
+``layout.png`` is the GDS of run 25 with met2 to met4 shown.
 ``place_units.png`` shows the placed design of run 01c: macros, pins, and
 registers coloured by unit (framer blue, return link teal, lanes red, swap
 orange, accumulator green, readout purple, control yellow, register file and

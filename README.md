@@ -11,16 +11,16 @@ macros, clocked at 83.33 MHz.
 ![Routed slice, met2 to met4](runs/layout.png)
 
 **Status: not signed off (SIGNOFF OPEN).** The final database is that of
-run 23 (commit 01edbfb): the placement and scan chains of runs 17 to 20,
-the clock tree and routes of run 21, and a closure stage that routes slow
-and top-tree nets again on met3 and met4 between its second and third
-pass. The sign-off command passes 28 groups, among them setup and hold in
+run 25 (commit 74fcc77): the placement and scan chains of runs 17 to 23, a
+clock tree with one stage less to the taps than before (run 24, commit
+87feb2b), and a closure stage that also takes delay cells from late clock
+taps. The sign-off command passes 28 groups, among them setup and hold in
 both modes at every corner, slew, clocks, antennas, DRC, LVS, power and IR
 drop. One group stays open, with its row in `signoff/pending`: the
 throughput goal (576 cycles per block against 512, design review finding
-13). The clock tree meets its skew target at the slow corner (0.451 ns
-against 0.6) and misses its insertion target (3.853 ns against 3.5). The
-table says which figures are measured and by which run (`runs/`).
+13). The clock tree meets both targets at the slow corner (skew 0.480 ns
+against 0.6, insertion 3.495 ns against 3.5). The table says which figures
+are measured and by which run (`runs/`).
 
 **RTL freeze:** commit af38524, the RTL of the final database. After it, an
 RTL change needs a reason from a report, a review finding or a failing test.
@@ -32,20 +32,20 @@ Each figure names the run (see `runs/`) and the commit it comes from.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Cycle behaviour | equal to the reference model at every port | 12 of 12 bench runs cycle-exact (696,283 clk cycles) on RTL, coverage and mutants pass; gate-level runs pass on the synthesized and final netlists; equivalence and RTL match pass | run 23 sign-off, 01edbfb |
+| Cycle behaviour | equal to the reference model at every port | 12 of 12 bench runs cycle-exact (696,283 clk cycles) on RTL, coverage and mutants pass; gate-level runs pass on the synthesized and final netlists; equivalence and RTL match pass | run 25 sign-off, 74fcc77 (cycle count from the bench logs of run 23) |
 | Throughput | 512 cycles per block (31.25 Msps) | 576 cycles per block (27.78 Msps), open | bench `workload` |
-| Core clock | 83.33 MHz at ss, 1.60 V, 100 C, OCV 5% | setup met in both modes at every corner: +0.197 ns worst at ss (`inv_ready` to the framer's `reading` register), +0.238 ns on output ports (`scan_out[5]`), TNS 0 | run 23 sign-off, 01edbfb |
-| Register clock, shift clock | 20 MHz asynchronous, 25 MHz | clk_reg paths and shift mode met at every corner | run 23 sign-off, 01edbfb |
-| Hold | 50 ps uncertainty, at ff too | +0.066 ns worst over all modes and corners | run 23 sign-off, 01edbfb |
-| Clock tree | skew 0.6 ns, insertion 3.5 ns | clk 0.451 ns skew at ss, met; 3.853 ns insertion at ss, missed (run 21: 0.713 and 4.121); 0.249 and 2.194 ns at tt; clk_reg 0.251 and 2.173 ns at ss; clock pins within the 150 ps slew limit at tt (141 ps) | `make clock-check` and sign-off, run 23, 01edbfb |
-| Slew, load, fanout | constraints' 0.5 ns slew, Liberty loads | met at every corner and mode, worst 0.493 ns at an SRAM address pin at ss (run 21: 9 pins over) | run 23 sign-off, 01edbfb |
-| Idle power | at most 15% of sustained | 9.31% (6.01 mW idle against 64.52 mW sustained, standard cells and clock tree) | `make idle-power`, run 23, 01edbfb |
+| Core clock | 83.33 MHz at ss, 1.60 V, 100 C, OCV 5% | setup met in both modes at every corner: +0.089 ns worst at ss (`inv_ready` to the framer's beat gate), +0.103 ns on output ports (`scan_out[5]`), TNS 0 | run 25 sign-off, 74fcc77 |
+| Register clock, shift clock | 20 MHz asynchronous, 25 MHz | clk_reg paths and shift mode met at every corner | run 25 sign-off, 74fcc77 |
+| Hold | 50 ps uncertainty, at ff too | +0.045 ns worst over all modes and corners | run 25 sign-off, 74fcc77 |
+| Clock tree | skew 0.6 ns, insertion 3.5 ns | clk at ss: skew 0.480 ns and insertion 3.495 ns, both met (run 23: 0.451 and 3.853); 0.284 and 1.999 ns at tt; clk_reg 0.315 and 2.066 ns at ss; clock pins within the 150 ps slew limit at tt (139 ps) | `make clock-check` and sign-off, run 25, 74fcc77 |
+| Slew, load, fanout | constraints' 0.5 ns slew, Liberty loads | met at every corner and mode, worst 0.488 ns at an SRAM address pin at ss | run 25 sign-off, 74fcc77 |
+| Idle power | at most 15% of sustained | 8.47% (5.47 mW idle against 64.62 mW sustained, standard cells and clock tree) | `make idle-power`, run 25, 74fcc77 |
 | Outline | rectangle 1.2:1, 46% starting utilization | core 2728.3 x 2273.9 um (1.200), 45.9% | run 01c, 237e272 |
-| Layers | signals met1 to met4, met5 power | routed on met1 to met4; router violations 0, antenna nets 0 | run 23, 01edbfb |
-| Static IR drop | 3% per rail, SRAM at 6 mW | 0.51% (8.1 mV); the SRAMs' share is an estimate | run 23 sign-off, 01edbfb |
-| Layout checks | sign-off placement, macros, grid, routing, antenna, DRC, LVS | all pass (kit DRC deck, LVS with the SRAMs as black boxes) | run 23 sign-off, 01edbfb |
+| Layers | signals met1 to met4, met5 power | routed on met1 to met4; router violations 0, antenna nets 0 | run 25, 74fcc77 |
+| Static IR drop | 3% per rail, SRAM at 6 mW | 0.51% (8.2 mV); the SRAMs' share is an estimate | run 25 sign-off, 74fcc77 |
+| Layout checks | sign-off placement, macros, grid, routing, antenna, DRC, LVS | all pass (kit DRC deck, LVS with the SRAMs as black boxes) | run 25 sign-off, 74fcc77 |
 | ECO | throttle, at most 200 cells | not started | |
-| Size | about 36,000 cells | 41,050 synthesized cells with the 10 SRAMs (41,040 standard cells at sign-off), 0.274 mm2 (limit file: 72,000) | run 23, 01edbfb |
+| Size | about 36,000 cells | 41,050 synthesized cells with the 10 SRAMs (41,040 standard cells at sign-off), 0.274 mm2 (limit file: 72,000) | run 25, 74fcc77 |
 
 ## Using the repository
 
@@ -97,17 +97,12 @@ Other targets:
 - The throughput goal: 576 cycles per block, because the accumulator banks
   have no port slot left for the readout at 512 (design review findings 13
   and 16). Listed in `signoff/pending`.
-- Clock insertion delay at the slow corner (3.853 ns against 3.5); skew
-  is met there (0.451 ns against 0.6). Six tree structures tried
-  (`runs/02_clock_tree.rst`, `runs/07_top_tree.rst`,
-  `runs/18_clock_top_tree.rst`, `runs/21_clock_copies.rst`,
-  `runs/23_reroute.rst`). The earliest register already sees the clock at
-  3.401 ns: the port buffer, six inverters, the gate and the leaf buffer
-  below each tap take that much at ss, so the target needs a tree with
-  fewer levels. A balancing round on the extracted parasitics in the
-  closure stage was tried once; the pass after it stopped in the antenna
-  repair (segmentation fault), so it is not in the flow. At the typical
-  corner both targets are met. Listed in `signoff/pending`.
+- The clock insertion delay at the slow corner meets its target by 5 ps
+  only (3.495 ns against 3.5, with the constraints' 5% late derate, on the
+  sign-off command's parasitics). The latest registers hang below taps
+  without delay cells, and every cell on their paths is the largest of its
+  family (`runs/24_clock_stages.rst`). A routing that comes out a little
+  slower can miss it again; `make clock-check` fails the run then.
 - OpenROAD's `repair_antennas` stops with a segmentation fault
   (`grt::RepairAntennas::setDiodeLoc`) on a database whose nets were routed
   again on the closure stage's own guides, so the third closure pass leaves
@@ -121,7 +116,7 @@ Other targets:
   built: the flow leaves the net to timing repair's buffering, and the
   closure stage sizes the cells of the advance paths on the routed database
   (setup +0.154 ns at sign-off in run 20, +0.076 ns in run 21, +0.197 ns
-  in run 23). The paths
+  in run 23, +0.089 ns in run 25). The paths
   from `inv_ready` stay the tightest register paths in the design, and their
   slack moved by tenths of a nanosecond from one routing to the next (runs
   11 to 13); a trunk is the way to make them repeatable.
@@ -146,7 +141,12 @@ Other targets:
   whole `make signoff` took 109 minutes: the sign-off command gave the same
   verdict (OPEN, 28 groups passed, the goal open) and figures, and of the
   own scripts only the clock check failed, on the insertion delay at the
-  slow corner, so `make signoff` ends with a failure.
+  slow corner, so `make signoff` ends with a failure. Run 24 (flow of
+  commit 87feb2b) ran `make finish` in the build folder of run 23 from the
+  stitched database on, and run 25 (flow of 74fcc77) the closure stage and
+  finish in the build folder of run 24. Neither has been rebuilt from a
+  clean checkout. The global-route stage's setup repair no longer removes
+  buffers, since with the new tree that move stopped the run (GRT-0703).
 - The flow's own stage reports read the constraints before any parasitics,
   so their port budgets take another reference register than sign-off's
   and their setup figures differ from sign-off's by up to 0.3 ns on port
@@ -156,7 +156,7 @@ Other targets:
   base RTL (plan section 8).
 - Synthesized size is 41,050 cells against the planned 36,000, with the
   carry-save lane products (`runs/10_carry_save.rst`).
-- The hand-off views (`make views`) are built from the database of run 23,
+- The hand-off views (`make views`) are built from the database of run 25,
   one corner a session; they have not been read back at a higher level.
 - Repair after routing by OpenROAD's own repair commands (run 14,
   `flow/repair.tcl`, run by hand, not in the flow) buffered long nets with
