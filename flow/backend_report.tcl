@@ -58,6 +58,7 @@ proc stage_report {stage} {
     puts $summary [format "%-24s %10d"      "instances"         $cells]
     puts $summary [format "%-24s %10d"      "slew_violations"   [sta::max_slew_violation_count]]
     puts $summary [format "%-24s %10d"      "capacitance_violations" [sta::max_capacitance_violation_count]]
+    puts $summary [format "%-24s %10d"      "advance_trunk_cells"    [llength [get_cells -quiet advance_trunk_*]]]
 
     # Sink arrivals, registers and macros, at each corner
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {

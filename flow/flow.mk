@@ -15,12 +15,13 @@ KEY          = $(FLOW_DIR)/key.sh
 RUN          = $(FLOW_DIR)/run.sh
 
 .DELETE_ON_ERROR:
-.PHONY: synth scan floorplan global place ci-flow ci-flow-cases ci-early check-place FORCE
+.PHONY: synth scan floorplan global trunk place ci-flow ci-flow-cases ci-early check-place FORCE
 
 synth:     $(B)/synth.odb
 scan:      $(B)/scan.odb
 floorplan: $(B)/floorplan.odb
 global:    $(B)/global.odb
+trunk:     $(B)/trunk.odb
 place:     $(B)/reports/place.txt
 
 # ------------------------------------------------------------------------------
@@ -37,7 +38,8 @@ SCAN_IN      = $(COMMON) $(B)/synth.key $(FLOW_DIR)/scan_swap.py
 FLOORPLAN_IN = $(COMMON) $(B)/scan.key $(FLOW_DIR)/floorplan.py $(FLOW_DIR)/place_macros.py \
                $(FLOW_DIR)/place_pins.py $(FLOW_DIR)/power.tcl
 GLOBAL_IN    = $(COMMON) $(B)/floorplan.key $(FLOW_DIR)/open.tcl $(FLOW_DIR)/global_place.tcl $(SDC_FILE)
-PLACE_IN     = $(COMMON) $(B)/global.key $(FLOW_DIR)/place.tcl
+TRUNK_IN     = $(COMMON) $(B)/global.key $(FLOW_DIR)/open.tcl $(FLOW_DIR)/advance_trunk.tcl $(SDC_FILE)
+PLACE_IN     = $(COMMON) $(B)/trunk.key $(FLOW_DIR)/place.tcl
 REPORT_IN    = $(COMMON) $(B)/place.key $(FLOW_DIR)/report.tcl
 
 # ------------------------------------------------------------------------------
@@ -57,7 +59,10 @@ $(B)/floorplan.key: $(B)/scan.odb FORCE
 $(B)/global.key: $(B)/floorplan.odb FORCE
 	@$(KEY) $@ -- $(GLOBAL_IN)
 
-$(B)/place.key: $(B)/global.odb FORCE
+$(B)/trunk.key: $(B)/global.odb FORCE
+	@$(KEY) $@ -- $(TRUNK_IN)
+
+$(B)/place.key: $(B)/trunk.odb FORCE
 	@$(KEY) $@ -- $(PLACE_IN)
 
 $(B)/report_place.key: $(B)/place.odb FORCE
@@ -87,6 +92,10 @@ $(B)/floorplan.odb: $(B)/floorplan.key
 $(B)/global.odb: $(B)/global.key
 	$(RUN) global     $(OPENROAD) $(FLOW_DIR)/global_place.tcl
 
+$(B)/trunk.odb: $(B)/trunk.key
+	$(RUN) trunk      $(OPENROAD) $(FLOW_DIR)/advance_trunk.tcl
+	@tail -1 $(B)/reports/advance_trunk.txt
+
 $(B)/place.odb: $(B)/place.key
 	$(RUN) place      $(OPENROAD) $(FLOW_DIR)/place.tcl
 
@@ -106,7 +115,7 @@ GLOBAL_DB    = $(B)/global.odb
 
 
 ci-flow: export CHECK_UNPLACED = 1
-ci-flow: $(GLOBAL_DB)
+ci-flow: $(GLOBAL_DB) $(B)/trunk.odb
 	$(FLOW_DIR)/ci_check.sh ci_func  $(GLOBAL_DB) $(SDC_FILE) func
 	$(FLOW_DIR)/ci_check.sh ci_shift $(GLOBAL_DB) $(SHIFT_SDC) shift
 	FLOORPLAN_DB=$(FLOORPLAN_DB) PLACED_DB=$(GLOBAL_DB) \
@@ -135,6 +144,9 @@ ci-flow-cases: $(GLOBAL_DB)
 	! $(FLOW_DIR)/ci_check.sh case_macro_overlap_check $(CASE_DIR)/macro_overlap.odb $(SDC_FILE) func
 	CASE_DB=$(CASE_DIR)/supply_open.odb $(RUN) case_supply_open $(OPENROAD_PY) $(CASES)/supply_open.py
 	! $(FLOW_DIR)/ci_check.sh case_supply_open_check $(CASE_DIR)/supply_open.odb $(SDC_FILE) func
+	! TRUNK_PORT=spare_in[0] TRUNK_OUT=$(CASE_DIR)/trunk_no_cone.odb TRUNK_REPORT=$(CASE_DIR)/trunk_no_cone.txt \
+	    $(RUN) case_trunk_no_cone $(OPENROAD) $(FLOW_DIR)/advance_trunk.tcl
+	@grep FAIL $(CASE_DIR)/trunk_no_cone.txt
 	CASE_DB=$(CASE_DIR)/pin_wrong_edge.odb $(RUN) case_pin_wrong_edge $(OPENROAD_PY) $(CASES)/pin_wrong_edge.py
 	! FLOORPLAN_DB=$(FLOORPLAN_DB) PLACED_DB=$(CASE_DIR)/pin_wrong_edge.odb \
 	    $(RUN) case_pin_wrong_edge_check $(OPENROAD_PY) $(FLOW_DIR)/check_floorplan.py

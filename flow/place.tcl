@@ -3,7 +3,7 @@
 # Electrical and timing repair, detailed placement
 # ==============================================================================
 
-set database $::env(BUILD_DIR)/global.odb
+set database $::env(BUILD_DIR)/trunk.odb
 source $::env(FLOW_DIR)/open.tcl
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 

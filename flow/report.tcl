@@ -45,6 +45,7 @@ puts $summary [format "%-24s %10.1f %%"  "utilization"            $utilization]
 puts $summary [format "%-24s %10d"      "instances"              $cells]
 puts $summary [format "%-24s %10d"      "slew_violations"        [sta::max_slew_violation_count]]
 puts $summary [format "%-24s %10d"      "capacitance_violations" [sta::max_capacitance_violation_count]]
+puts $summary [format "%-24s %10d"      "advance_trunk_cells"    [llength [get_cells -quiet advance_trunk_*]]]
 close $summary
 
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
