@@ -665,6 +665,41 @@ Left for decision logic, wire and fan-out, before OCV     6.125
 The decision logic is placed at the centre of gravity of its loads, and
 ``advance`` is distributed as a placed, buffered trunk built by script.
 
+``inv_ready`` changes ``advance`` only in the readout step: in the eight
+lane steps the readout is not due, so ``advance`` is 1 and
+``lane_advance`` equals ``lane_cycle``, a registered term. Synthesis finds
+this, and the cone of ``inv_ready`` in the netlist ends at 20 endpoints:
+six clock gates (readout pointer, step counter, the accumulator's readout
+mask, readout and load, and the framer's beat gate), ten chip selects
+(both ports of the four accumulator macros and the read port of the two
+framer buffers) and four registers. The lane clock gates and the weight
+macros' selects are not in it.
+
+``flow/advance_trunk.tcl`` builds the trunk between global placement and
+the placement stage's repairs:
+
+* it traces the cone from the ``inv_ready`` pin to registers, clock gates
+  and macro pins, and removes the buffers that timing-driven global
+  placement put inside it;
+* the decision is the cone net that reaches the most endpoints among the
+  nets whose driver also reads state; its cell, and the cone cells that
+  feed only it, move to the median of the decision's endpoint pins in x and
+  in y (the point of least Manhattan wire to them), or to the nearest free
+  site outside a macro and its halo;
+* each cone net with a sink group more than ``TRUNK_SEGMENT`` (1.2 mm)
+  from its driver gets a chain of ``TRUNK_BUFFER`` cells (buf_16): the
+  first beside the driving cell, so that no weak gate drives the long wire,
+  the others at equal steps along an L-shaped path, none on a macro.
+
+Nothing in the trunk is dont_touch: OpenROAD's repairs stop with ODB-0372
+or RSZ-3006 at a dont_touch net or buffer, and ``global_connect`` skips a
+dont_touch cell. Every stage report counts the trunk cells that remain
+(``advance_trunk_cells``). The script writes
+``reports/advance_trunk.txt`` and stops with an error when it finds no
+cone, no decision or no free site; the flow's CI runs it on the globally
+placed design and on a port without a cone (``spare_in[0]``), which must
+fail.
+
 11.3 Power grid
 ---------------
 
