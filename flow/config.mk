@@ -60,6 +60,7 @@ export GROUND_NET       = vssd1
 export MIN_ROUTING_LAYER     = met1
 export MAX_ROUTING_LAYER     = met4
 export PLACE_DENSITY         = 0.55
+export ADVANCE_TRUNK        ?= 0
 export TRUNK_PORT            = inv_ready
 export TRUNK_BUFFER          = sky130_fd_sc_hd__buf_16
 export TRUNK_SEGMENT         = 1200

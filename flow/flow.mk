@@ -39,7 +39,15 @@ FLOORPLAN_IN = $(COMMON) $(B)/scan.key $(FLOW_DIR)/floorplan.py $(FLOW_DIR)/plac
                $(FLOW_DIR)/place_pins.py $(FLOW_DIR)/power.tcl
 GLOBAL_IN    = $(COMMON) $(B)/floorplan.key $(FLOW_DIR)/open.tcl $(FLOW_DIR)/global_place.tcl $(SDC_FILE)
 TRUNK_IN     = $(COMMON) $(B)/global.key $(FLOW_DIR)/open.tcl $(FLOW_DIR)/advance_trunk.tcl $(SDC_FILE)
-PLACE_IN     = $(COMMON) $(B)/trunk.key $(FLOW_DIR)/place.tcl
+PLACE_IN     = $(COMMON) $(B)/$(PLACE_FROM).key $(FLOW_DIR)/place.tcl
+
+# The placement stage starts from global placement, or with ADVANCE_TRUNK=1
+# from the scripted advance trunk (plan 11.2; run 26 did not close with it)
+ifeq ($(ADVANCE_TRUNK),1)
+export PLACE_FROM = trunk
+else
+export PLACE_FROM = global
+endif
 REPORT_IN    = $(COMMON) $(B)/place.key $(FLOW_DIR)/report.tcl
 
 # ------------------------------------------------------------------------------
@@ -62,7 +70,7 @@ $(B)/global.key: $(B)/floorplan.odb FORCE
 $(B)/trunk.key: $(B)/global.odb FORCE
 	@$(KEY) $@ -- $(TRUNK_IN)
 
-$(B)/place.key: $(B)/trunk.odb FORCE
+$(B)/place.key: $(B)/$(PLACE_FROM).odb FORCE
 	@$(KEY) $@ -- $(PLACE_IN)
 
 $(B)/report_place.key: $(B)/place.odb FORCE

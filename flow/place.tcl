@@ -3,7 +3,8 @@
 # Electrical and timing repair, detailed placement
 # ==============================================================================
 
-set database $::env(BUILD_DIR)/trunk.odb
+# PLACE_FROM is global, or trunk for the scripted advance trunk
+set database $::env(BUILD_DIR)/$::env(PLACE_FROM).odb
 source $::env(FLOW_DIR)/open.tcl
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 
