@@ -118,7 +118,9 @@ named as in ``design.json``, where each is a ``+test=`` plusarg.
        meet after the closure stage (+0.154 ns in run 20, +0.076 ns in
        run 21 to the framer's beat gate, +0.197 ns in run 23 to the
        framer's ``reading`` register, +0.089 ns in run 25 to the framer's
-       beat gate)
+       beat gate); the scripted trunk of plan 11.2 in run 26 gave +0.025 ns
+       to the framer buffer's select after the first closure pass, against
+       run 25's +0.087 ns, and that run was not kept
    * - 12
      - Feeding the IR analysis along every met5 strap hides the drop.
      - medium

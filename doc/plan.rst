@@ -134,14 +134,14 @@ Unit                Function
 
 The ten macros are listed below with the accesses that each port carries.
 
-===============================  ================================  ==================  ==================
-Instance                         Macro                             Port 0 (RW)         Port 1 (R)
-===============================  ================================  ==================  ==================
-``u_frm0``, ``u_frm1``           sky130_sram_2kbyte_1rw1r_32x512_8  sample writes       block reads
-``u_w00 u_w01 u_w10 u_w11``      sky130_sram_2kbyte_1rw1r_32x512_8  weight writes       lane reads
-``u_acc00 u_acc01 u_acc10 u_acc11`` sky130_sram_1kbyte_1rw1r_32x256_8  lane writes,        lane reads,
-                                                                   readout reads       readout reads
-===============================  ================================  ==================  ==================
+===================================  =================================  =============  =============
+Instance                             Macro                              Port 0 (RW)    Port 1 (R)
+===================================  =================================  =============  =============
+``u_frm0``, ``u_frm1``               sky130_sram_2kbyte_1rw1r_32x512_8  sample writes  block reads
+``u_w00 u_w01 u_w10 u_w11``          sky130_sram_2kbyte_1rw1r_32x512_8  weight writes  lane reads
+``u_acc00 u_acc01 u_acc10 u_acc11``  sky130_sram_1kbyte_1rw1r_32x256_8  lane writes,   lane reads,
+                                                                        readout reads  readout reads
+===================================  =================================  =============  =============
 
 ``u_frm0`` holds even samples and ``u_frm1`` odd samples, at address
 {input, ring pair}. ``u_w<l><b>`` holds the weights of lane *l* and beam
@@ -178,7 +178,7 @@ restart after an overrun (section 4.4).
 
 A two-bit slot counter counts every cycle from 0 after reset. In a cycle
 with count *s*, ``u_frm0`` port 0 serves input *s* and ``u_frm1`` port 0
-serves input (*s*+2) mod 4. An input is served when its queue is not empty
+serves input (*s* + 2) mod 4. An input is served when its queue is not empty
 and the parity of its next sample index ``w[n]`` equals the buffer's
 (``u_frm0`` even, ``u_frm1`` odd). A served sample leaves the queue.
 
@@ -204,9 +204,9 @@ Beat *t* is ready when its pair has been written, that is
 ``w[n]`` >= 192 *k* + 2 *p* + 2 for *n* = *t* mod 4. In cycle *c* the beat
 is issued when ``advance`` is high, the beat is ready (or the framer is
 flushing), and the forward queue has room: the queue count in cycle *c*
-plus one if a beat was issued in cycle *c*-1 is below four. An issued beat
+plus one if a beat was issued in cycle *c* - 1 is below four. An issued beat
 reads both buffers through port 1 at {*n*, (96 *k* + *p*) mod 128} and
-enters the forward queue at the end of cycle *c*+1. After beat 511 is issued
+enters the forward queue at the end of cycle *c* + 1. After beat 511 is issued
 the framer is idle and *k* increments.
 
 The sample count of the oldest unread sample of input *n* is
@@ -429,7 +429,7 @@ so the goal stays open with this figure, as design review finding 13 gives.
 The register map is in the interface specification. The clk-domain
 register file executes a request in the cycle in which it sees the
 synchronized request (section 9.3). A register written in cycle *c* shows
-its new value from cycle *c*+1. Status bits are sticky. A write of 1 to a
+its new value from cycle *c* + 1. Status bits are sticky. A write of 1 to a
 status bit clears it unless the same bit is set in the same cycle.
 
 8. Throttle provision
@@ -676,7 +676,11 @@ framer buffers) and four registers. The lane clock gates and the weight
 macros' selects are not in it.
 
 ``flow/advance_trunk.tcl`` builds the trunk between global placement and
-the placement stage's repairs:
+the placement stage's repairs, when the flow runs with ``ADVANCE_TRUNK=1``.
+The final database is built without it: in run 26 the trunk gave the worst
+``inv_ready`` endpoint less slack than timing repair's buffering after the
+first closure pass, and the changed placement left a top-tree clock net on
+met1 and met2 (``runs/26_advance_trunk.rst``). The script:
 
 * it traces the cone from the ``inv_ready`` pin to registers, clock gates
   and macro pins, and removes the buffers that timing-driven global

@@ -3,9 +3,9 @@
 .. Trial: multiply stage split into byte products
 .. ===========================================================================
 
-==================================
+===================================
 Run 05: split lane products (trial)
-==================================
+===================================
 
 The lane multiply stage (stage 3, four 16x16 products per beam) is the
 worst setup path after the clock tree (-1.36 ns at global route, run 04).

@@ -3,9 +3,9 @@
 .. First detailed route, fill and GDS of the slice
 .. ===========================================================================
 
-===========================
+============================
 Run 06: first detailed route
-===========================
+============================
 
 The back-end stages ran from the placement of run 04 (commit 53f1b83) with
 the corrected clock tree, at eight threads, in a build folder of their own

@@ -3,9 +3,9 @@
 .. Beat count enable and inv_ready pin, not kept
 .. ===========================================================================
 
-==================================
+===================================
 Run 13: advance paths to the framer
-==================================
+===================================
 
 The four setup misses of run 10 all run from ``inv_ready`` on the east
 edge (y = 767 um) to the framer in the north-west corner, 3.5 mm away.

@@ -45,6 +45,7 @@ Run    Commit   Stage         WNS ns    TNS ns    Hold ns   Overflow  DRC    Cel
 23     01edbfb  final         +0.197    0.000     +0.066    0         0      41,050, 0.274 mm2, 48.7%
 24     87feb2b  final         +0.086    0.000     +0.045    0         0      41,050, 0.274 mm2, 48.7%
 25     74fcc77  final         +0.089    0.000     +0.045    0         0      41,050, 0.274 mm2, 48.7%
+26     767dfed  closure 1     -0.082    -0.112    +0.015    0         0      41,050, 0.274 mm2, 48.7%
 =====  =======  ============  ========  ========  ========  ========  =====  ======================
 
 Runs 07 and 08 were trials of the clock stage and of repair after routing
@@ -80,7 +81,13 @@ routes and the closure; the sign-off command failed it on one slew pin.
 Run 25 is run 24's routed database with two more closure edits (delay
 cells taken from taps over the insertion bar, nets over the slew limit
 routed again); it is the final database. The rows of runs 23 to 25 give the
-sign-off command's figures.
+sign-off command's figures. ``make signoff`` from a clean checkout of
+commit be715e3 rebuilt every database of run 25 byte for byte and gave the
+same sign-off figures (``runs/26_advance_trunk.rst``, section 5). Run 26
+placed the advance decision and its trunk by script, from a clean checkout;
+it stopped in the second closure pass on OpenROAD's ``repair_antennas``
+fault, after its clock spread had reached 0.873 ns, and is not kept. Its
+row is the flow's report of the first closure pass.
 
 Run 01a had electrical repair only. Run 01c is the chosen synthesis recipe
 with setup and hold repair at placement. Runs 02 and 03 started from the
@@ -134,6 +141,8 @@ Record                      Subject
 ``24_clock_stages``         one clock stage less to the taps, leaves beside
                             their gates, closure edits against late taps;
                             the final database (run 25)
+``26_advance_trunk``        the advance decision and trunk placed by script,
+                            not kept; run 25 from a clean checkout
 ==========================  ===================================================
 
 ``layout.png`` is the GDS of run 25 with met2 to met4 shown.

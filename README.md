@@ -14,13 +14,15 @@ macros, clocked at 83.33 MHz.
 run 25 (commit 74fcc77): the placement and scan chains of runs 17 to 23, a
 clock tree with one stage less to the taps than before (run 24, commit
 87feb2b), and a closure stage that also takes delay cells from late clock
-taps. The sign-off command passes 28 groups, among them setup and hold in
+taps. `make signoff` from a clean checkout of commit be715e3 rebuilds it
+byte for byte. The sign-off command passes 28 groups, among them setup and hold in
 both modes at every corner, slew, clocks, antennas, DRC, LVS, power and IR
 drop. One group stays open, with its row in `signoff/pending`: the
 throughput goal (576 cycles per block against 512, design review finding
 13). The clock tree meets both targets at the slow corner (skew 0.480 ns
-against 0.6, insertion 3.495 ns against 3.5). The table says which figures
-are measured and by which run (`runs/`).
+against 0.6, insertion 3.495 ns against 3.5). The scripted advance trunk
+is built but not in the final database (run 26, open items). The table
+says which figures are measured and by which run (`runs/`).
 
 **RTL freeze:** commit af38524, the RTL of the final database. After it, an
 RTL change needs a reason from a report, a review finding or a failing test.
@@ -71,6 +73,7 @@ Other targets:
 | `make vectors` | regenerates the bench vectors from the reference model |
 | `make bench` | runs the bench through the sign-off command |
 | `make synth scan floorplan global place` | flow stages to detailed placement, one database each under `build/osc_slice/` |
+| `make trunk`, `make ... ADVANCE_TRUNK=1` | the scripted advance trunk (`flow/advance_trunk.tcl`, plan 11.2) on the global placement; with `ADVANCE_TRUNK=1` the placement stage starts from it (run 26, not kept) |
 | `make stitch cts groute route closure finish` | scan chains, clock tree, global and detailed route, closure edits on the routed database, fill and GDS |
 | `make views` | hand-off views (GDS, LEF, Liberty and SPEF at three corners, netlist, SDC) from the final database |
 | `make clock-check` | skew and insertion over all clock sinks at every corner, after a sign-off run |
@@ -112,14 +115,19 @@ Other targets:
   incrementally; `flow/reroute.py` restores the top-tree nets after the
   second pass, but any net that the third pass routes again is left to the
   global router.
-- The scripted, placed trunk for `advance` (plan section 11.2) is not
-  built: the flow leaves the net to timing repair's buffering, and the
-  closure stage sizes the cells of the advance paths on the routed database
-  (setup +0.154 ns at sign-off in run 20, +0.076 ns in run 21, +0.197 ns
-  in run 23, +0.089 ns in run 25). The paths
-  from `inv_ready` stay the tightest register paths in the design, and their
-  slack moved by tenths of a nanosecond from one routing to the next (runs
-  11 to 13); a trunk is the way to make them repeatable.
+- The scripted, placed trunk for `advance` (plan section 11.2) is built by
+  `flow/advance_trunk.tcl` but is not in the final database. Run 26
+  (commit 767dfed, from a clean checkout) placed the decision at the median
+  of its 19 endpoints and two `buf_16` on its 1.5 mm net to the framer; the
+  worst `inv_ready` endpoint after the first closure pass was +0.025 ns
+  against run 25's +0.087 ns, the changed placement left the top-tree net
+  `clk_tree_1` on met1 and met2 after global routing (clock spread
+  0.873 ns against the 0.6 ns target), and the second closure pass stopped
+  on OpenROAD's `repair_antennas` fault (`runs/26_advance_trunk.rst`). The
+  default flow leaves the net to timing repair's buffering, as in run 25
+  (setup +0.089 ns at sign-off to the framer's beat gate); the trunk is a
+  stage taken with `ADVANCE_TRUNK=1`. Taking it needs the global-route
+  stage to route top-tree nets again on met3 and met4.
 - `make signoff` from a clean checkout of commit 658dc47 rebuilt run 17's
   database byte for byte and gave the same sign-off figures
   (`runs/17_closure_two_passes.rst`, section 5). For run 18 (commit
@@ -144,8 +152,12 @@ Other targets:
   slow corner, so `make signoff` ends with a failure. Run 24 (flow of
   commit 87feb2b) ran `make finish` in the build folder of run 23 from the
   stitched database on, and run 25 (flow of 74fcc77) the closure stage and
-  finish in the build folder of run 24. Neither has been rebuilt from a
-  clean checkout. The global-route stage's setup repair no longer removes
+  finish in the build folder of run 24. `make signoff` from a clean
+  checkout of commit be715e3 (the flow of run 25 with its records) then
+  rebuilt every database of run 25 byte for byte, from `synth.odb` to
+  `final.odb` and `final.v`, and gave the same sign-off verdict and
+  figures; the own scripts passed (120 minutes at eight threads, beside
+  run 26; `runs/26_advance_trunk.rst`, section 5). The global-route stage's setup repair no longer removes
   buffers, since with the new tree that move stopped the run (GRT-0703).
 - The flow's own stage reports read the constraints before any parasitics,
   so their port budgets take another reference register than sign-off's
