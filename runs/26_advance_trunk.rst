@@ -139,3 +139,10 @@ sign-off command gave the same verdict and figures (SIGNOFF OPEN, 28
 passed, open: goals; setup +0.089071 ns, hold +0.044925 ns, 165.485 mW,
 cell area 474,387 um2), and the project's own scripts passed (clock check
 at ss: skew 0.480 ns, insertion 3.495 ns).
+
+``make finish`` from a clean checkout of commit f8ea064, whose default flow
+starts the placement stage from global placement again (the trunk only
+with ``ADVANCE_TRUNK=1``), rebuilt every ``.odb`` of run 25, ``final.v``
+and ``final.def`` byte for byte, in 84 minutes at eight threads. The
+sign-off command was not run on that checkout; its inputs are the same
+files.

@@ -157,7 +157,9 @@ Other targets:
   rebuilt every database of run 25 byte for byte, from `synth.odb` to
   `final.odb` and `final.v`, and gave the same sign-off verdict and
   figures; the own scripts passed (120 minutes at eight threads, beside
-  run 26; `runs/26_advance_trunk.rst`, section 5). The global-route stage's setup repair no longer removes
+  run 26; `runs/26_advance_trunk.rst`, section 5), and `make finish` from a
+  clean checkout of f8ea064, whose flow has the optional trunk stage,
+  rebuilt them byte for byte again (84 minutes). The global-route stage's setup repair no longer removes
   buffers, since with the new tree that move stopped the run (GRT-0703).
 - The flow's own stage reports read the constraints before any parasitics,
   so their port budgets take another reference register than sign-off's
