@@ -67,6 +67,10 @@ export LAYER_ADJUST_MET2    = 0.20
 export LAYER_ADJUST_MET3    = 0.05
 export LAYER_ADJUST_MET4    = 0.05
 
+# Top-tree nets with more guide length than this on met1 and met2 (um) get
+# guides on met3 and met4 after the global-route stage
+export GROUTE_TREE_LOW_GUIDE = 200
+
 # Antennas and detailed route
 export DIODE_CELL           = sky130_fd_sc_hd__diode_2
 export ANTENNA_ITERATIONS   = 5
@@ -87,7 +91,8 @@ BACKEND_COMMON = $(COMMON) $(FLOW_DIR)/backend.mk $(FLOW_DIR)/open.tcl \
 STITCH_IN      = $(BACKEND_COMMON) $(PLACED_DB) $(FLOW_DIR)/scan_stitch.py
 CTS_IN         = $(BACKEND_COMMON) $(B)/stitch.key $(FLOW_DIR)/clock_leaves.py $(FLOW_DIR)/cts.tcl \
                  $(FLOW_DIR)/balance.tcl
-GROUTE_IN      = $(BACKEND_COMMON) $(B)/cts.key $(FLOW_DIR)/groute.tcl $(FLOW_DIR)/balance.tcl
+GROUTE_IN      = $(BACKEND_COMMON) $(B)/cts.key $(FLOW_DIR)/groute.tcl $(FLOW_DIR)/balance.tcl \
+                 $(FLOW_DIR)/reroute.py
 ROUTE_IN       = $(BACKEND_COMMON) $(B)/groute.key $(FLOW_DIR)/route.tcl
 CLOSURE_IN     = $(BACKEND_COMMON) $(FLOW_DIR)/closure.mk $(B)/route.key $(FLOW_DIR)/closure.tcl \
                  $(FLOW_DIR)/reroute.py
@@ -129,9 +134,18 @@ $(B)/cts.odb: $(B)/cts.key
 	$(RUN) cts        $(OPENROAD) $(FLOW_DIR)/cts.tcl
 	@head -14 $(B)/reports/cts.txt
 
+# The global router of this version drops the clock layer range (met3 and
+# met4) when it routes a net again incrementally, after repair, legalization
+# and antenna repair. Top-tree nets with more than GROUTE_TREE_LOW_GUIDE um
+# of guides on met1 and met2 then get guides on met3 and met4 from
+# reroute.py's own path search (run 26 left clk_tree_1 on met1 and met2).
 $(B)/groute.odb: $(B)/groute.key
 	$(RUN) groute     $(OPENROAD) $(FLOW_DIR)/groute.tcl
 	@head -14 $(B)/reports/groute.txt
+	$(RUN) tree_guides env REROUTE_MODE=guides REROUTE_FROM=groute_grt REROUTE_TO=groute \
+	    REROUTE_LOW_WIRE=$(GROUTE_TREE_LOW_GUIDE) REROUTE_REPORT=$(B)/reports/groute_tree_guides.txt \
+	    $(OPENROAD_PY) $(FLOW_DIR)/reroute.py
+	@head -1 $(B)/reports/groute_tree_guides.txt
 
 $(B)/route.odb: $(B)/route.key
 	$(RUN) route      $(OPENROAD) $(FLOW_DIR)/route.tcl
@@ -139,15 +153,20 @@ $(B)/route.odb: $(B)/route.key
 
 # Between the second and the third closure pass, slow nets and top-tree nets
 # that the incremental routes took down to met1 and met2 are routed again
-# on met3 and met4 (reroute.py). After that, repair_antennas of this
-# OpenROAD version stops with a segmentation fault (in setDiodeLoc), so the
-# third pass leaves antennas alone and reroute.py mends them with diodes.
+# on met3 and met4 (reroute.py). repair_antennas of this OpenROAD version
+# stops with a segmentation fault (in setDiodeLoc) on some databases: in
+# the third pass, on nets that the reroute step had routed again (run 23),
+# and in the second pass (run 26). The second and
+# third passes therefore leave antennas alone, and reroute.py mends them
+# with diodes after each (a diode beside each pin over the ratio, the net
+# routed again on its own guides).
 $(B)/closure.odb: $(B)/closure.key
 	$(RUN) closure_1  env CLOSURE_FROM=route CLOSURE_TO=closure_1 CLOSURE_SIZE_DRIVERS=1 \
 	    $(OPENROAD) $(FLOW_DIR)/closure.tcl
 	@head -9 $(B)/reports/closure_1.txt
 	$(RUN) closure_2  env CLOSURE_FROM=closure_1 CLOSURE_TO=closure_2 CLOSURE_SIZE_DRIVERS=0 \
-	    CLOSURE_REPEATER_SLACK=$(CLOSURE_LATE_REPEATER_SLACK) $(OPENROAD) $(FLOW_DIR)/closure.tcl
+	    CLOSURE_REPEATER_SLACK=$(CLOSURE_LATE_REPEATER_SLACK) CLOSURE_ANTENNA_ROUNDS=0 \
+	    $(OPENROAD) $(FLOW_DIR)/closure.tcl
 	@head -9 $(B)/reports/closure_2.txt
 	$(RUN) reroute    env REROUTE_FROM=closure_2 REROUTE_TO=reroute $(OPENROAD_PY) $(FLOW_DIR)/reroute.py
 	@head -4 $(B)/reports/reroute.txt

@@ -88,4 +88,7 @@ global_connect
 estimate_parasitics -global_routing
 stage_report groute
 
-write_db $::env(BUILD_DIR)/groute.odb
+# The top-tree nets that the incremental routes took down to met1 and met2
+# get guides on met3 and met4 in the next step (reroute.py, guides mode),
+# which writes groute.odb
+write_db $::env(BUILD_DIR)/groute_grt.odb

@@ -13,15 +13,26 @@ from openroad import Design, Tech
 build = os.environ["BUILD_DIR"]
 source = os.environ["REROUTE_FROM"]
 target = os.environ["REROUTE_TO"]
-slew_limit = float(os.environ["REROUTE_SLEW"])
 low_wire_limit = float(os.environ["REROUTE_LOW_WIRE"])
 tree_cell = os.environ["TREE_CELL"]
-diode_cell = os.environ["DIODE_CELL"]
-antenna_rounds = int(os.environ["REROUTE_ANTENNA_ROUNDS"])
-wire_slew = float(os.environ["REROUTE_WIRE_SLEW"])
-max_slew = float(os.environ["REROUTE_MAX_SLEW"])
-split_length = float(os.environ["REROUTE_SPLIT_LENGTH"])
-repeater_cell = os.environ["CLOSURE_REPEATER"]
+
+# REROUTE_MODE=guides serves the global-route stage: top-tree nets whose
+# guides run on met1 and met2 get new guides on met3 and met4, and nothing
+# else is done (no wires, no repeaters, no detailed route, no antennas).
+# REROUTE_MODE=closure (the default) serves the closure stage on routed
+# wires.
+mode = os.environ.get("REROUTE_MODE", "closure")
+if mode not in ("closure", "guides"):
+    raise SystemExit(f"reroute: unknown REROUTE_MODE {mode}")
+guides_mode = mode == "guides"
+if not guides_mode:
+    slew_limit = float(os.environ["REROUTE_SLEW"])
+    diode_cell = os.environ["DIODE_CELL"]
+    antenna_rounds = int(os.environ["REROUTE_ANTENNA_ROUNDS"])
+    wire_slew = float(os.environ["REROUTE_WIRE_SLEW"])
+    max_slew = float(os.environ["REROUTE_MAX_SLEW"])
+    split_length = float(os.environ["REROUTE_SPLIT_LENGTH"])
+    repeater_cell = os.environ["CLOSURE_REPEATER"]
 
 tech = Tech()
 design = Design(tech)
@@ -45,7 +56,7 @@ report_path = os.environ.get("REROUTE_REPORT", f"{build}/reports/{target}.txt")
 # very wires, in the functional mode at the slow corner
 os.environ["OSC_MODE"] = "func"
 slow_list = f"{build}/reports/{target}_slow_pins.txt"
-if select:
+if select and not guides_mode:
     design.evalTclString(f"read_spef {build}/{source}_slow.spef")
     design.evalTclString("set ::clock_tree_built 1")
     design.evalTclString(f"read_sdc {os.environ['SDC_FILE']}")
@@ -89,6 +100,23 @@ def low_wire(net):
         elif op in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
             last = None
     return length / dbu
+
+
+def low_guide(net):
+    """Length of a net's global-route guides on met1 and met2, in um: each
+    guide counts its extent less one global cell, so that the via stacks of
+    pin access count nothing."""
+    step = block.getGCellGrid().getGridX()[1] - block.getGCellGrid().getGridX()[0]
+    length = 0
+    for guide in net.getGuides():
+        if guide.getLayer().getName() in ("met1", "met2"):
+            box = guide.getBox()
+            length += max(box.dx(), box.dy()) - step
+    return length / dbu
+
+
+def low_length(net):
+    return low_guide(net) if guides_mode else low_wire(net)
 
 
 def find(kind, name):
@@ -135,8 +163,10 @@ with open(slow_list) as handle:
             continue
         reasons.setdefault(net.getName(), f"slew {float(slew):.3f} ns at {pin}, {float(driver_slew):.3f} at the driver")
 
-# The top tree's nets should run on met3 and met4 only, but the incremental
-# routes of the antenna repair take them down to met1 and met2
+# The top tree's nets should run on met3 and met4 only, but incremental
+# global routes (antenna repair, timing repair, legalization) take them down
+# to met1 and met2: the global router of this version drops the clock layer
+# range when it routes a net again incrementally
 if select:
     for net in block.getNets():
         driver = driver_of(net)
@@ -144,12 +174,12 @@ if select:
             continue
         if driver.getInst().getMaster().getName() != tree_cell:
             continue
-        length = low_wire(net)
+        length = low_length(net)
         if length > low_wire_limit:
             reasons.setdefault(net.getName(), f"top-tree net with {length:.0f} um on met1 and met2")
 for name in sorted(load_nets - set(reasons)):
     report.append(f"{name}: over the slew bar by its driver's load, left as routed")
-if select:
+if select and not guides_mode:
     report.append(f"{len(macro_nets)} nets over the slew bar with a macro pin, left as routed")
 
 # ------------------------------------------------------------------------------
@@ -386,9 +416,10 @@ def legalize(new_cells):
     design.evalTclString("global_connect")
 
 
-repeater_master = db.findMaster(repeater_cell)
 repeaters = []
-for name in sorted(reasons):
+if not guides_mode:
+    repeater_master = db.findMaster(repeater_cell)
+for name in sorted(reasons) if not guides_mode else []:
     net = block.findNet(name)
     if net.getSigType() != "SIGNAL":
         continue
@@ -421,7 +452,7 @@ before = {}
 rerouted = []
 for name in sorted(reasons):
     net = block.findNet(name)
-    before[name] = low_wire(net)
+    before[name] = low_length(net)
     if reroute(net):
         rerouted.append(name)
     else:
@@ -433,7 +464,7 @@ design.evalTclString(f"set_placement_padding -masters {os.environ['TIE_CELL']} -
 drc_report = f"{build}/reports/{target}_drc.rpt"
 antenna_report = f"{build}/reports/{target}_antenna_check.txt"
 route_command = f"detailed_route -output_drc {drc_report} -droute_end_iter 64 -verbose 1"
-if select:
+if select and not guides_mode:
     design.evalTclString(route_command)
 
 # ------------------------------------------------------------------------------
@@ -464,44 +495,50 @@ def antenna_pins(path):
     return found
 
 
-diode_master = db.findMaster(diode_cell)
 diodes = 0
-violations = int(design.evalTclString(f"check_antennas -report_file {antenna_report}") or 0)
-for round_index in range(antenna_rounds):
-    if violations == 0:
-        break
-    touched = set()
-    new_cells = []
-    for net_name, pin_name in antenna_pins(antenna_report):
-        net = find("net", net_name)
-        inst_name, _, term_name = pin_name.rpartition("/")
-        load = find("inst", inst_name)
-        if net is None or load is None:
-            raise SystemExit(f"reroute: antenna report names {net_name} {pin_name}, not in the database")
-        diode = odb.dbInst_create(block, diode_master, f"{target}_diode_{round_index}_{diodes}")
-        diodes += 1
-        diode.setLocation(*load.getLocation())
-        diode.setPlacementStatus("PLACED")
-        diode.findITerm("DIODE").connect(net)
-        new_cells.append(diode)
-        touched.add(net.getName())
-        report.append(f"{net.getName()}: diode {diode.getName()} beside {pin_name}")
-    legalize(new_cells)
-    for name in sorted(touched):
-        if not reroute(block.findNet(name)):
-            raise SystemExit(f"reroute: no path on met3 and met4 for {name} after its diodes")
-    design.evalTclString(route_command)
+violations = None
+if not guides_mode:
+    diode_master = db.findMaster(diode_cell)
     violations = int(design.evalTclString(f"check_antennas -report_file {antenna_report}") or 0)
+    for round_index in range(antenna_rounds):
+        if violations == 0:
+            break
+        touched = set()
+        new_cells = []
+        for net_name, pin_name in antenna_pins(antenna_report):
+            net = find("net", net_name)
+            inst_name, _, term_name = pin_name.rpartition("/")
+            load = find("inst", inst_name)
+            if net is None or load is None:
+                raise SystemExit(f"reroute: antenna report names {net_name} {pin_name}, not in the database")
+            diode = odb.dbInst_create(block, diode_master, f"{target}_diode_{round_index}_{diodes}")
+            diodes += 1
+            diode.setLocation(*load.getLocation())
+            diode.setPlacementStatus("PLACED")
+            diode.findITerm("DIODE").connect(net)
+            new_cells.append(diode)
+            touched.add(net.getName())
+            report.append(f"{net.getName()}: diode {diode.getName()} beside {pin_name}")
+        legalize(new_cells)
+        for name in sorted(touched):
+            if not reroute(block.findNet(name)):
+                raise SystemExit(f"reroute: no path on met3 and met4 for {name} after its diodes")
+        design.evalTclString(route_command)
+        violations = int(design.evalTclString(f"check_antennas -report_file {antenna_report}") or 0)
 
 # ------------------------------------------------------------------------------
 # Report and database
 # ------------------------------------------------------------------------------
 
-summary = (f"{len(rerouted)} nets routed again on met3 and met4, {len(repeaters)} repeaters "
-           f"and {diodes} diodes added, {violations} antenna violations left")
+if guides_mode:
+    summary = (f"{len(rerouted)} top-tree nets given guides on met3 and met4 "
+               f"(global routes only; antennas are checked after detailed routing)")
+else:
+    summary = (f"{len(rerouted)} nets routed again on met3 and met4, {len(repeaters)} repeaters "
+               f"and {diodes} diodes added, {violations} antenna violations left")
 table = [f"{'net':56s} {'met1+met2 um before':>20s} {'after':>8s}  reason"]
 for name in rerouted:
-    table.append(f"{name:56s} {before[name]:20.0f} {low_wire(block.findNet(name)):8.0f}  {reasons[name]}")
+    table.append(f"{name:56s} {before[name]:20.0f} {low_length(block.findNet(name)):8.0f}  {reasons[name]}")
 report = [summary, ""] + report + ([""] + table if rerouted else [])
 with open(report_path, "w") as handle:
     handle.write("\n".join(report) + "\n")
