@@ -14,12 +14,15 @@
 #   2. The decision cell, and the cone cells that feed only it, move to the
 #      centre of the decision's endpoints (the median of their pins in x and
 #      in y, which gives the least Manhattan wire to them).
-#   3. Each cone net with a sink more than TRUNK_SEGMENT from its driver is
+#   3. Each cone net with a sink more than TRUNK_DRIVE from its driver is
 #      buffered: its far sinks are grouped, and each group is reached by a
 #      chain of TRUNK_BUFFER cells, the first beside the driving cell and
 #      the others at equal steps along an L-shaped path, west or east first,
 #      so that no step is longer than TRUNK_SEGMENT. A step that would fall
-#      on a macro moves back along the path to the macro's halo.
+#      on a macro moves back along the path to the macro's halo. A group
+#      between TRUNK_DRIVE and TRUNK_SEGMENT gets only the buffer beside the
+#      driving cell, so that no cone gate drives a long wire itself (left
+#      to it, timing repair strings small wire buffers along the net).
 #
 # Nothing is dont_touch: OpenROAD's repairs stop with ODB-0372 or RSZ-3006
 # at a dont_touch net or buffer, and global_connect skips a dont_touch cell.
@@ -39,6 +42,7 @@ set block     [ord::get_db_block]
 set dbu       [$block getDbUnitsPerMicron]
 set port_name $::env(TRUNK_PORT)
 set segment   [expr {round($::env(TRUNK_SEGMENT) * $dbu)}]
+set drive     [expr {round($::env(TRUNK_DRIVE) * $dbu)}]
 set group_r   [expr {round($::env(TRUNK_GROUP_RADIUS) * $dbu)}]
 set buffer    $::env(TRUNK_BUFFER)
 set halo      [expr {round($::env(MACRO_HALO) * $dbu)}]
@@ -424,7 +428,7 @@ foreach net $cone {
         }
         set to     [list [expr {$gx / [llength $group]}] [expr {$gy / [llength $group]}]]
         set length [distance $from $to]
-        if {$length <= $segment} {
+        if {$length <= $drive} {
             continue
         }
         # Steps from the far end back to the driver, each no longer than a

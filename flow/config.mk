@@ -60,10 +60,17 @@ export GROUND_NET       = vssd1
 export MIN_ROUTING_LAYER     = met1
 export MAX_ROUTING_LAYER     = met4
 export PLACE_DENSITY         = 0.55
+# The scripted advance trunk (flow/advance_trunk.tcl, plan 11.2): a cone net
+# whose sink group lies more than TRUNK_DRIVE um from its driver gets a
+# TRUNK_BUFFER beside the driver, and one more every TRUNK_SEGMENT um. With
+# TRUNK_DRIVE at TRUNK_SEGMENT (run 27), timing repair strung seven small
+# wire buffers on an 850 um net from an a21oi_4 to a macro chip select;
+# at 400 um the chip selects gained 0.5 to 1.4 ns at placement.
 export ADVANCE_TRUNK        ?= 0
 export TRUNK_PORT            = inv_ready
 export TRUNK_BUFFER          = sky130_fd_sc_hd__buf_16
 export TRUNK_SEGMENT         = 1200
+export TRUNK_DRIVE           = 400
 export TRUNK_GROUP_RADIUS    = 200
 export PORT_BUFFER           = sky130_fd_sc_hd__buf_4
 export PLACE_SLEW_MARGIN     = 20

@@ -513,7 +513,17 @@ if not guides_mode:
                 raise SystemExit(f"reroute: antenna report names {net_name} {pin_name}, not in the database")
             diode = odb.dbInst_create(block, diode_master, f"{target}_diode_{round_index}_{diodes}")
             diodes += 1
-            diode.setLocation(*load.getLocation())
+            if load.getMaster().isBlock():
+                # Beside the pin itself: a macro's origin lies far from most
+                # of its pins (run 27: four rounds of diodes at the origin of
+                # u_w10 left its din0[2] over the ratio)
+                pin = load.findITerm(term_name)
+                if pin is None:
+                    raise SystemExit(f"reroute: antenna report names pin {pin_name}, not in the database")
+                box = pin.getBBox()
+                diode.setLocation((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
+            else:
+                diode.setLocation(*load.getLocation())
             diode.setPlacementStatus("PLACED")
             diode.findITerm("DIODE").connect(net)
             new_cells.append(diode)
