@@ -66,7 +66,7 @@ export PLACE_DENSITY         = 0.55
 # TRUNK_DRIVE at TRUNK_SEGMENT (run 27), timing repair strung seven small
 # wire buffers on an 850 um net from an a21oi_4 to a macro chip select;
 # at 400 um the chip selects gained 0.5 to 1.4 ns at placement.
-export ADVANCE_TRUNK        ?= 0
+export ADVANCE_TRUNK        ?= 1
 export TRUNK_PORT            = inv_ready
 export TRUNK_BUFFER          = sky130_fd_sc_hd__buf_16
 export TRUNK_SEGMENT         = 1200
