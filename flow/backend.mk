@@ -160,11 +160,20 @@ $(B)/route.odb: $(B)/route.key
 # third passes therefore leave antennas alone, and reroute.py mends them
 # with diodes after each (a diode beside each pin over the ratio, the net
 # routed again on its own guides).
+#
+# The first pass's own incremental route can take a net a long way round
+# (runs 28 and 29: nets of 0.86 and 0.58 pF behind a buf_16), and the
+# second pass then placed a repeater on it that stayed on the path once the
+# net was short again (run 29: scan_out[5] 0.18 ns short). The reroute step
+# therefore runs after the first pass too, so that the second pass judges
+# such nets on met3 and met4 routes.
 $(B)/closure.odb: $(B)/closure.key
 	$(RUN) closure_1  env CLOSURE_FROM=route CLOSURE_TO=closure_1 CLOSURE_SIZE_DRIVERS=1 \
 	    $(OPENROAD) $(FLOW_DIR)/closure.tcl
 	@head -9 $(B)/reports/closure_1.txt
-	$(RUN) closure_2  env CLOSURE_FROM=closure_1 CLOSURE_TO=closure_2 CLOSURE_SIZE_DRIVERS=0 \
+	$(RUN) reroute_1  env REROUTE_FROM=closure_1 REROUTE_TO=reroute_1 $(OPENROAD_PY) $(FLOW_DIR)/reroute.py
+	@head -4 $(B)/reports/reroute_1.txt
+	$(RUN) closure_2  env CLOSURE_FROM=reroute_1 CLOSURE_TO=closure_2 CLOSURE_SIZE_DRIVERS=0 \
 	    CLOSURE_REPEATER_SLACK=$(CLOSURE_LATE_REPEATER_SLACK) CLOSURE_ANTENNA_ROUNDS=0 \
 	    $(OPENROAD) $(FLOW_DIR)/closure.tcl
 	@head -9 $(B)/reports/closure_2.txt
