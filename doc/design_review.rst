@@ -104,7 +104,7 @@ named as in ``design.json``, where each is a ``+test=`` plusarg.
      - Every register group has a clock gate on its own enable
        (plan 11.1).
      - Idle power run (``idle``) against the sustained workload on the
-       routed design: 8.47% in run 25 (``make idle-power``)
+       routed design: 8.29% in run 31 (``make idle-power``)
    * - 11
      - The advance path was budgeted at the SRAM select and misses the
        clock-gate enable, whose clock arrives early.
@@ -120,13 +120,17 @@ named as in ``design.json``, where each is a ``+test=`` plusarg.
        framer's ``reading`` register, +0.089 ns in run 25 to the framer's
        beat gate); the scripted trunk of plan 11.2 in run 26 gave +0.025 ns
        to the framer buffer's select after the first closure pass, against
-       run 25's +0.087 ns, and that run was not kept
+       run 25's +0.087 ns, and that run was not kept; with a buffer beside
+       every cone driver over 400 um (run 31, the final database) the
+       sign-off gives +0.209 ns to the beat gate and +0.300 ns to the
+       framer buffer's select, against +0.11 and +0.17 ns without the
+       trunk after run 28's last closure pass
    * - 12
      - Feeding the IR analysis along every met5 strap hides the drop.
      - medium
      - Sources at the ends of the met5 straps on the block edges
        (plan 11.3).
-     - Sign-off ``ir`` check with ``power.sources``: 0.51% in run 25
+     - Sign-off ``ir`` check with ``power.sources``: 0.51% in run 31
    * - 13
      - The 512-cycle block needs a fifth access per bank and cycle.
      - high

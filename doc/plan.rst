@@ -626,20 +626,27 @@ Each clock's tree is built by script in four parts
   where the setup slack at those registers covers the cell's delay.
 
 The clock nets are routed on met3 and met4. The incremental routes of the
-antenna repair and of the closure passes do not keep that layer range and
-take some top-tree nets down to met1 and met2, which have about five times
-the resistance per micron. Between the second and the third closure pass
-(``flow/reroute.py``), every top-tree net with more than 200 um on met1 and
-met2 gets guides on met3 and met4, found by a path search over the
-global-route grid round the macros, and is routed again by the detailed
-router. Signal nets whose far pins exceed 0.475 ns at the slow corner and
+global-route stage (tap balancing, repair and, above all, antenna repair)
+and of the closure passes do not keep that layer range and take some
+top-tree nets down to met1 and met2, which have about five times the
+resistance per micron. The global-route stage therefore ends with a step
+(``flow/reroute.py`` in its guides mode) that gives every top-tree net
+with more than 200 um of guides on met1 and met2 new guides on met3 and
+met4, found by a path search over the global-route grid round the macros,
+before detailed routing. After the first and after the second closure
+pass the same script does this for the routed top-tree nets with more than
+200 um of wire on met1 and met2, and the detailed router routes them
+again. Signal nets whose far pins exceed 0.475 ns at the slow corner and
 trail their driver's slew by more than 0.15 ns, or exceed the 0.5 ns limit
 itself, are treated alike, and one
 whose route is longer than 1,200 um gets a repeater halfway along it. A
 net whose driver is overloaded is left alone, since met3 and met4 carry
 more capacitance per micron than met1. The antennas of the new routes are
 mended by diodes beside the pins, and the nets are routed again on the
-same guides.
+same guides. The step runs after the first pass too, because that pass's
+incremental route took some nets a long way round (0.6 to 0.9 pF behind a
+``buf_16``), and the second pass then buffered them instead of routing them
+again (run 29).
 
 With every input idle the pipeline empties and every gated branch stops.
 Idle power must stay at or below 15% of the sustained-workload power,
@@ -676,11 +683,13 @@ framer buffers) and four registers. The lane clock gates and the weight
 macros' selects are not in it.
 
 ``flow/advance_trunk.tcl`` builds the trunk between global placement and
-the placement stage's repairs, when the flow runs with ``ADVANCE_TRUNK=1``.
-The final database is built without it: in run 26 the trunk gave the worst
-``inv_ready`` endpoint less slack than timing repair's buffering after the
-first closure pass, and the changed placement left a top-tree clock net on
-met1 and met2 (``runs/26_advance_trunk.rst``). The script:
+the placement stage's repairs (``ADVANCE_TRUNK=1``, the default since
+run 31; ``ADVANCE_TRUNK=0`` leaves the fan-out to timing repair's
+buffering, as in run 28). In the final database (run 31) the 13 trunk
+buffers remain, and at sign-off the paths from ``inv_ready`` keep +0.209 ns
+to the framer's beat gate and +0.300 ns to ``u_frm0``'s chip select, about
+0.1 ns more than without the trunk (run 28: +0.11 and +0.17 ns after the
+third closure pass; ``runs/27_tree_guides.rst``). The script:
 
 * it traces the cone from the ``inv_ready`` pin to registers, clock gates
   and macro pins, and removes the buffers that timing-driven global
@@ -690,10 +699,13 @@ met1 and met2 (``runs/26_advance_trunk.rst``). The script:
   feed only it, move to the median of the decision's endpoint pins in x and
   in y (the point of least Manhattan wire to them), or to the nearest free
   site outside a macro and its halo;
-* each cone net with a sink group more than ``TRUNK_SEGMENT`` (1.2 mm)
-  from its driver gets a chain of ``TRUNK_BUFFER`` cells (buf_16): the
-  first beside the driving cell, so that no weak gate drives the long wire,
-  the others at equal steps along an L-shaped path, none on a macro.
+* each cone net with a sink group more than ``TRUNK_DRIVE`` (400 um) from
+  its driver gets a ``TRUNK_BUFFER`` (buf_16) beside the driving cell, so
+  that no cone gate drives a long wire itself, and a chain of them at
+  equal steps of at most ``TRUNK_SEGMENT`` (1.2 mm) along an L-shaped path,
+  none on a macro. Left to timing repair, a net of 850 um from an
+  ``a21oi_4`` to a chip select got seven small wire buffers that took
+  1.65 ns (run 27).
 
 Nothing in the trunk is dont_touch: OpenROAD's repairs stop with ODB-0372
 or RSZ-3006 at a dont_touch net or buffer, and ``global_connect`` skips a

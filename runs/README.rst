@@ -46,6 +46,10 @@ Run    Commit   Stage         WNS ns    TNS ns    Hold ns   Overflow  DRC    Cel
 24     87feb2b  final         +0.086    0.000     +0.045    0         0      41,050, 0.274 mm2, 48.7%
 25     74fcc77  final         +0.089    0.000     +0.045    0         0      41,050, 0.274 mm2, 48.7%
 26     767dfed  closure 1     -0.082    -0.112    +0.015    0         0      41,050, 0.274 mm2, 48.7%
+27     fa2f593  closure 2     -0.196    -0.196    +0.041    0         0      41,050, 0.274 mm2, 48.7%
+28     052fe20  final         +0.106    0.000     +0.044    0         0      41,050, 0.274 mm2, 48.7%
+29     9ca4429  closure 3     -0.179    -0.179    +0.042    0         0      41,050, 0.274 mm2, 48.7%
+31     78c0428  final         +0.041    0.000     +0.041    0         0      41,050, 0.274 mm2, 48.7%
 =====  =======  ============  ========  ========  ========  ========  =====  ======================
 
 Runs 07 and 08 were trials of the clock stage and of repair after routing
@@ -80,14 +84,28 @@ with one stage less to the taps and leaf buffers beside their gates, the
 routes and the closure; the sign-off command failed it on one slew pin.
 Run 25 is run 24's routed database with two more closure edits (delay
 cells taken from taps over the insertion bar, nets over the slew limit
-routed again); it is the final database. The rows of runs 23 to 25 give the
+routed again); it was the final database until run 31. The rows of runs 23 to 25 give the
 sign-off command's figures. ``make signoff`` from a clean checkout of
 commit be715e3 rebuilt every database of run 25 byte for byte and gave the
 same sign-off figures (``runs/26_advance_trunk.rst``, section 5). Run 26
 placed the advance decision and its trunk by script, from a clean checkout;
 it stopped in the second closure pass on OpenROAD's ``repair_antennas``
 fault, after its clock spread had reached 0.873 ns, and is not kept. Its
-row is the flow's report of the first closure pass.
+row is the flow's report of the first closure pass. Runs 27 to 30 come from
+clean checkouts with a global-route stage that gives top-tree nets that
+were routed down to met1 and met2 new guides on met3 and met4
+(``runs/27_tree_guides.rst``). Run 27 (the trunk of run 26) stopped in the
+reroute step on an antenna at an SRAM pin; its row is the second closure
+pass. Run 28 is run 25's placement flow without the trunk; its row gives
+the sign-off command's figures. Run 29 has the trunk with a buffer beside
+each cone driver over 400 um; its row is the third closure pass read as
+the closure stage reads it (``scan_out[5]`` short), and it is not kept.
+Run 30 is ``make finish`` from a clean checkout of commit c2e330b, which
+rebuilt run 28 byte for byte, and has no row of its own. Run 31 is run 29's
+routed database with the reroute step after the first
+closure pass too, closure and finish again in a copy of run 29's build
+folder; it is the final database, and its row gives the sign-off command's
+figures.
 
 Run 01a had electrical repair only. Run 01c is the chosen synthesis recipe
 with setup and hold repair at placement. Runs 02 and 03 started from the
@@ -140,12 +158,16 @@ Record                      Subject
                             met4 between closure passes
 ``24_clock_stages``         one clock stage less to the taps, leaves beside
                             their gates, closure edits against late taps;
-                            the final database (run 25)
+                            run 25, the final database until run 31
 ``26_advance_trunk``        the advance decision and trunk placed by script,
                             not kept; run 25 from a clean checkout
+``27_tree_guides``          top-tree guides at global route, the trunk with
+                            a buffer beside each cone driver, the reroute step
+                            after the first closure pass; the final database
+                            (run 31)
 ==========================  ===================================================
 
-``layout.png`` is the GDS of run 25 with met2 to met4 shown.
+``layout.png`` is the GDS of run 31 with met2 to met4 shown.
 ``place_units.png`` shows the placed design of run 01c: macros, pins, and
 registers coloured by unit (framer blue, return link teal, lanes red, swap
 orange, accumulator green, readout purple, control yellow, register file and

@@ -8,21 +8,22 @@ the four inputs per beam and streams both combined spectra to the inverse
 transform. It is one flat block, `osc_slice`, in sky130hd with ten kit SRAM
 macros, clocked at 83.33 MHz.
 
-![Routed slice, met2 to met4](runs/layout.png)
+![Routed slice (run 31), met2 to met4](runs/layout.png)
 
 **Status: not signed off (SIGNOFF OPEN).** The final database is that of
-run 25 (commit 74fcc77): the placement and scan chains of runs 17 to 23, a
-clock tree with one stage less to the taps than before (run 24, commit
-87feb2b), and a closure stage that also takes delay cells from late clock
-taps. `make signoff` from a clean checkout of commit be715e3 rebuilds it
-byte for byte. The sign-off command passes 28 groups, among them setup and hold in
-both modes at every corner, slew, clocks, antennas, DRC, LVS, power and IR
-drop. One group stays open, with its row in `signoff/pending`: the
-throughput goal (576 cycles per block against 512, design review finding
-13). The clock tree meets both targets at the slow corner (skew 0.480 ns
-against 0.6, insertion 3.495 ns against 3.5). The scripted advance trunk
-is built but not in the final database (run 26, open items). The table
-says which figures are measured and by which run (`runs/`).
+run 31 (commit 78c0428): the global placement of runs 17 to 25, with the
+advance decision and its fan-out then placed and buffered by script
+(`flow/advance_trunk.tcl`, 13 `buf_16` in the final database), the clock
+tree of run 24, a global-route stage that gives top-tree nets routed down
+to met1 and met2 new guides on met3 and met4, and a closure stage that
+routes long and slow nets again after its first and second passes. The
+sign-off command passes 27 groups, among them setup and hold in both modes
+at every corner, slew, clocks, antennas, DRC, LVS, power and IR drop. One
+group stays open, with its row in `signoff/pending`: the throughput goal
+(576 cycles per block against 512, design review finding 13). The clock
+tree meets both targets at the slow corner (skew 0.488 ns against 0.6,
+insertion 3.447 ns against 3.5). The table says which figures are measured
+and by which run (`runs/`).
 
 **RTL freeze:** commit af38524, the RTL of the final database. After it, an
 RTL change needs a reason from a report, a review finding or a failing test.
@@ -34,20 +35,20 @@ Each figure names the run (see `runs/`) and the commit it comes from.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Cycle behaviour | equal to the reference model at every port | 12 of 12 bench runs cycle-exact (696,283 clk cycles) on RTL, coverage and mutants pass; gate-level runs pass on the synthesized and final netlists; equivalence and RTL match pass | run 25 sign-off, 74fcc77 (cycle count from the bench logs of run 23) |
+| Cycle behaviour | equal to the reference model at every port | 12 of 12 bench runs cycle-exact (696,283 clk cycles) on RTL, coverage and mutants pass; gate-level runs pass on the synthesized and final netlists; equivalence and RTL match pass | run 31 sign-off, 78c0428 (cycle count from the bench logs of run 23) |
 | Throughput | 512 cycles per block (31.25 Msps) | 576 cycles per block (27.78 Msps), open | bench `workload` |
-| Core clock | 83.33 MHz at ss, 1.60 V, 100 C, OCV 5% | setup met in both modes at every corner: +0.089 ns worst at ss (`inv_ready` to the framer's beat gate), +0.103 ns on output ports (`scan_out[5]`), TNS 0 | run 25 sign-off, 74fcc77 |
-| Register clock, shift clock | 20 MHz asynchronous, 25 MHz | clk_reg paths and shift mode met at every corner | run 25 sign-off, 74fcc77 |
-| Hold | 50 ps uncertainty, at ff too | +0.045 ns worst over all modes and corners | run 25 sign-off, 74fcc77 |
-| Clock tree | skew 0.6 ns, insertion 3.5 ns | clk at ss: skew 0.480 ns and insertion 3.495 ns, both met (run 23: 0.451 and 3.853); 0.284 and 1.999 ns at tt; clk_reg 0.315 and 2.066 ns at ss; clock pins within the 150 ps slew limit at tt (139 ps) | `make clock-check` and sign-off, run 25, 74fcc77 |
-| Slew, load, fanout | constraints' 0.5 ns slew, Liberty loads | met at every corner and mode, worst 0.488 ns at an SRAM address pin at ss | run 25 sign-off, 74fcc77 |
-| Idle power | at most 15% of sustained | 8.47% (5.47 mW idle against 64.62 mW sustained, standard cells and clock tree) | `make idle-power`, run 25, 74fcc77 |
+| Core clock | 83.33 MHz at ss, 1.60 V, 100 C, OCV 5% | setup met in both modes at every corner: +0.041 ns worst at ss (output port `scan_out[5]`), +0.209 ns from `inv_ready` to the framer's beat gate, TNS 0 | run 31 sign-off, 78c0428 |
+| Register clock, shift clock | 20 MHz asynchronous, 25 MHz | clk_reg paths and shift mode met at every corner (shift +0.845 ns at ss) | run 31 sign-off, 78c0428 |
+| Hold | 50 ps uncertainty, at ff too | +0.041 ns worst over all modes and corners | run 31 sign-off, 78c0428 |
+| Clock tree | skew 0.6 ns, insertion 3.5 ns | clk at ss: skew 0.488 ns and insertion 3.447 ns, both met (run 25: 0.480 and 3.495); 0.298 and 1.977 ns at tt; clk_reg 0.316 and 2.062 ns at ss; clock pins within the 150 ps slew limit at tt (140 ps) | `make clock-check` and sign-off, run 31, 78c0428 |
+| Slew, load, fanout | constraints' 0.5 ns slew, Liberty loads | met at every corner and mode, worst 0.485 ns at an SRAM address pin at ss | run 31 sign-off, 78c0428 |
+| Idle power | at most 15% of sustained | 8.29% (5.35 mW idle against 64.53 mW sustained, standard cells and clock tree) | `make idle-power`, run 31, 78c0428 |
 | Outline | rectangle 1.2:1, 46% starting utilization | core 2728.3 x 2273.9 um (1.200), 45.9% | run 01c, 237e272 |
-| Layers | signals met1 to met4, met5 power | routed on met1 to met4; router violations 0, antenna nets 0 | run 25, 74fcc77 |
-| Static IR drop | 3% per rail, SRAM at 6 mW | 0.51% (8.2 mV); the SRAMs' share is an estimate | run 25 sign-off, 74fcc77 |
-| Layout checks | sign-off placement, macros, grid, routing, antenna, DRC, LVS | all pass (kit DRC deck, LVS with the SRAMs as black boxes) | run 25 sign-off, 74fcc77 |
+| Layers | signals met1 to met4, met5 power | routed on met1 to met4; router violations 0, antenna nets 0 | run 31, 78c0428 |
+| Static IR drop | 3% per rail, SRAM at 6 mW | 0.51% (8.2 mV); the SRAMs' share is an estimate | run 31 sign-off, 78c0428 |
+| Layout checks | sign-off placement, macros, grid, routing, antenna, DRC, LVS | all pass (kit DRC deck, LVS with the SRAMs as black boxes) | run 31 sign-off, 78c0428 |
 | ECO | throttle, at most 200 cells | not started | |
-| Size | about 36,000 cells | 41,050 synthesized cells with the 10 SRAMs (41,040 standard cells at sign-off), 0.274 mm2 (limit file: 72,000) | run 25, 74fcc77 |
+| Size | about 36,000 cells | 41,050 synthesized cells with the 10 SRAMs (41,040 standard cells at sign-off), 0.274 mm2 (limit file: 72,000) | run 31, 78c0428 |
 
 ## Using the repository
 
@@ -73,7 +74,7 @@ Other targets:
 | `make vectors` | regenerates the bench vectors from the reference model |
 | `make bench` | runs the bench through the sign-off command |
 | `make synth scan floorplan global place` | flow stages to detailed placement, one database each under `build/osc_slice/` |
-| `make trunk`, `make ... ADVANCE_TRUNK=1` | the scripted advance trunk (`flow/advance_trunk.tcl`, plan 11.2) on the global placement; with `ADVANCE_TRUNK=1` the placement stage starts from it (run 26, not kept) |
+| `make trunk`, `make ... ADVANCE_TRUNK=0` | the scripted advance trunk (`flow/advance_trunk.tcl`, plan 11.2) on the global placement, from which the placement stage starts; with `ADVANCE_TRUNK=0` it starts from global placement and leaves the fan-out to timing repair (run 28) |
 | `make stitch cts groute route closure finish` | scan chains, clock tree, global and detailed route, closure edits on the routed database, fill and GDS |
 | `make views` | hand-off views (GDS, LEF, Liberty and SPEF at three corners, netlist, SDC) from the final database |
 | `make clock-check` | skew and insertion over all clock sinks at every corner, after a sign-off run |
@@ -100,34 +101,30 @@ Other targets:
 - The throughput goal: 576 cycles per block, because the accumulator banks
   have no port slot left for the readout at 512 (design review findings 13
   and 16). Listed in `signoff/pending`.
-- The clock insertion delay at the slow corner meets its target by 5 ps
-  only (3.495 ns against 3.5, with the constraints' 5% late derate, on the
-  sign-off command's parasitics). The latest registers hang below taps
-  without delay cells, and every cell on their paths is the largest of its
-  family (`runs/24_clock_stages.rst`). A routing that comes out a little
-  slower can miss it again; `make clock-check` fails the run then.
+- The clock insertion delay at the slow corner meets its target by 53 ps
+  (3.447 ns against 3.5, with the constraints' 5% late derate, on the
+  sign-off command's parasitics; run 25: 3.495 ns). The latest registers
+  hang below taps without delay cells, and every cell on their paths is
+  the largest of its family (`runs/24_clock_stages.rst`). A routing that
+  comes out slower can miss it again; `make clock-check` fails the run
+  then.
+- The worst setup path of the final database is the output port
+  `scan_out[5]` in the functional mode (+0.041 ns at ss): the last register
+  of chain 5 lies in lane 1, far from its port, and the path runs through
+  ten buffers. The scan stitch orders chains by placement and does not
+  place a chain's end near its port (`runs/27_tree_guides.rst`).
 - OpenROAD's `repair_antennas` stops with a segmentation fault
-  (`grt::RepairAntennas::setDiodeLoc`) on a database whose nets were routed
-  again on the closure stage's own guides, so the third closure pass leaves
-  antennas to the diode rounds of `flow/reroute.py`
-  (`runs/23_reroute.rst`). The global router of this version drops the
-  clock layer range (met3 and met4) when it routes a net again
-  incrementally; `flow/reroute.py` restores the top-tree nets after the
-  second pass, but any net that the third pass routes again is left to the
-  global router.
-- The scripted, placed trunk for `advance` (plan section 11.2) is built by
-  `flow/advance_trunk.tcl` but is not in the final database. Run 26
-  (commit 767dfed, from a clean checkout) placed the decision at the median
-  of its 19 endpoints and two `buf_16` on its 1.5 mm net to the framer; the
-  worst `inv_ready` endpoint after the first closure pass was +0.025 ns
-  against run 25's +0.087 ns, the changed placement left the top-tree net
-  `clk_tree_1` on met1 and met2 after global routing (clock spread
-  0.873 ns against the 0.6 ns target), and the second closure pass stopped
-  on OpenROAD's `repair_antennas` fault (`runs/26_advance_trunk.rst`). The
-  default flow leaves the net to timing repair's buffering, as in run 25
-  (setup +0.089 ns at sign-off to the framer's beat gate); the trunk is a
-  stage taken with `ADVANCE_TRUNK=1`. Taking it needs the global-route
-  stage to route top-tree nets again on met3 and met4.
+  (`grt::RepairAntennas::setDiodeLoc`) on some routed databases (run 23 in
+  the third closure pass, run 26 in the second), so the second and third
+  closure passes leave antennas to the diode rounds of `flow/reroute.py`
+  (`runs/23_reroute.rst`, `runs/27_tree_guides.rst`). The global router of
+  this version drops the clock layer range (met3 and met4) when it routes a
+  net again incrementally, above all in antenna repair; `flow/reroute.py`
+  gives top-tree nets met3 and met4 guides at the end of the global-route
+  stage and routes them again after the first and second closure passes,
+  but the detailed-route stage's own antenna repair can take them down
+  again until then (run 28: `clk_tree_101_7`), and any net that the third
+  pass routes again is left to the global router.
 - `make signoff` from a clean checkout of commit 658dc47 rebuilt run 17's
   database byte for byte and gave the same sign-off figures
   (`runs/17_closure_two_passes.rst`, section 5). For run 18 (commit
@@ -159,8 +156,16 @@ Other targets:
   figures; the own scripts passed (120 minutes at eight threads, beside
   run 26; `runs/26_advance_trunk.rst`, section 5), and `make finish` from a
   clean checkout of f8ea064, whose flow has the optional trunk stage,
-  rebuilt them byte for byte again (84 minutes). The global-route stage's setup repair no longer removes
-  buffers, since with the new tree that move stopped the run (GRT-0703).
+  rebuilt them byte for byte again (84 minutes). Runs 27, 28 and 29 are
+  `make` from clean checkouts of fa2f593, 052fe20 and 9ca4429; `make
+  finish` from a clean checkout of c2e330b (run 30) rebuilt every database
+  of run 28 byte for byte (78 minutes). Run 31 (flow of 78c0428) ran the closure
+  stage and finish in a copy of run 29's build folder, whose stages up to
+  detailed routing have the same inputs at 78c0428 but for the closure
+  recipe in `flow/backend.mk`; it has not been rebuilt from a clean
+  checkout of 78c0428. The global-route stage's
+  setup repair no longer removes buffers, since with the new tree that move
+  stopped the run (GRT-0703).
 - The flow's own stage reports read the constraints before any parasitics,
   so their port budgets take another reference register than sign-off's
   and their setup figures differ from sign-off's by up to 0.3 ns on port
