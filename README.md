@@ -175,8 +175,9 @@ Other targets:
   base RTL (plan section 8).
 - Synthesized size is 41,050 cells against the planned 36,000, with the
   carry-save lane products (`runs/10_carry_save.rst`).
-- The hand-off views (`make views`) are built from the database of run 25,
-  one corner a session; they have not been read back at a higher level.
+- The hand-off views (`make views`) were built from the database of run 31
+  (from a copy of `final.odb` and `final.gds`, one corner a session); they
+  have not been read back at a higher level.
 - Repair after routing by OpenROAD's own repair commands (run 14,
   `flow/repair.tcl`, run by hand, not in the flow) buffered long nets with
   overloaded cells at sign-off; the closure stage replaced it.
