@@ -301,7 +301,11 @@ default flow has no trunk, ``ADVANCE_TRUNK=0``) rebuilt every ``.odb`` of run 28
 ``final.v`` and ``final.def`` byte for byte, in 78 minutes at eight
 threads; run 28 itself came from commit 052fe20, and the commits between
 them change the trunk script and the diode placement for macro pins, which
-neither stage of run 28 used. Run 31 has not been rebuilt from a clean
-checkout of 78c0428: its stages up to detailed routing come from the clean
-checkout of run 29, and the closure stage and finish ran in a copy of that
-build folder.
+neither stage of run 28 used.
+
+``make finish`` from a clean checkout of commit 78c0428 rebuilt every
+``.odb`` of run 31, from ``synth.odb`` through ``trunk.odb``, the closure
+passes and reroute steps to ``final.odb``, and ``final.v`` and
+``final.def``, byte for byte, in 90 minutes at eight threads (beside other
+runs). The sign-off command was not run on that checkout; its inputs are
+the same files.

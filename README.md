@@ -162,8 +162,10 @@ Other targets:
   of run 28 byte for byte (78 minutes). Run 31 (flow of 78c0428) ran the closure
   stage and finish in a copy of run 29's build folder, whose stages up to
   detailed routing have the same inputs at 78c0428 but for the closure
-  recipe in `flow/backend.mk`; it has not been rebuilt from a clean
-  checkout of 78c0428. The global-route stage's
+  recipe in `flow/backend.mk`. `make finish` from a clean checkout of
+  78c0428 then rebuilt every database of run 31 byte for byte, from
+  `synth.odb` to `final.odb`, `final.v` and `final.def` (90 minutes at
+  eight threads); the sign-off command was not run on that checkout. The global-route stage's
   setup repair no longer removes buffers, since with the new tree that move
   stopped the run (GRT-0703).
 - The flow's own stage reports read the constraints before any parasitics,
