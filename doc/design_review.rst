@@ -134,11 +134,12 @@ named as in ``design.json``, where each is a ``+test=`` plusarg.
    * - 13
      - The 512-cycle block needs a fifth access per bank and cycle.
      - high
-     - None with the stated macros: the fixed 576-cycle schedule is kept
-       and the throughput goal is listed open with that figure
-       (plan 6.9).
-     - ``workload`` prints ``FIGURE block_cycles``; ``signoff/pending``
-       lists the goal
+     - Superseded by finding 16 in revision 2. The first revision kept a
+       fixed 576-cycle schedule. Revision 2 reads each full block in the
+       next block's free read slots, so the banks need no fifth access
+       (plan 6.7, 6.9).
+     - ``workload`` prints ``FIGURE block_cycles 512``; the model's
+       self-test derives the port counts
    * - 14
      - One input starts 1000 cycles late or pauses: every block is dropped
        for ever, although all inputs run.
@@ -157,10 +158,13 @@ named as in ``design.json``, where each is a ``+test=`` plusarg.
      - The 512-cycle block could be reached with a 385-word reorder queue
        in flip-flops read in first-touch slots.
      - high
-     - Not adopted in this revision: it changes the accumulator, readout
-       and ``advance`` and needs forwarding into the readout at every block
-       boundary. Listed open with finding 13.
-     - ``workload`` figure; ``signoff/pending``
+     - Adopted in revision 2: two readout queues of 97 word pairs in
+       clock-gated flip-flops, filled in the free read slots with the
+       accumulate reads' forwarding, and a fixed output distance of five
+       lane advances (plan 6.7, 6.8).
+     - ``workload`` (block_cycles 512), ``offsets_a``, ``offsets_b``;
+       bench assertions on queue overflow and underflow; the model's
+       self-test of the read slots over 3,000 random offset sets
    * - 17
      - A weight data write replayed after a core reset writes the reset
        address (word 0).
@@ -182,3 +186,70 @@ named as in ``design.json``, where each is a ``+test=`` plusarg.
        changes at a clock edge (plan 2.2).
      - ``reset_core``, ``reset_both``; the SDC times ``rst_n`` into its
        synchronizer only
+
+2. Revision 2
+=============
+
+The change to a 512-cycle block was reviewed in the same way. Each finding
+below was fixed in the specification before the RTL was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Cover
+   * - R1
+     - The framer starts a block only in an idle cycle, so each block
+       takes 513 cycles, and uplinks at exactly 31.25 Msps gain 0.375
+       samples of backlog per block and overrun after about 330 blocks.
+     - high
+     - A block can start in the cycle that issues the previous block's
+       beat 511 (plan 4.3).
+     - ``workload`` at 31.25 Msps per input (no OVERRUN, block_cycles
+       512); the model's self-test of the framer rules over 1,000 blocks,
+       which fails with the idle-cycle rule
+   * - R2
+     - In revision 2 ``inv_ready`` low holds the lanes in the same cycle,
+       so its cone takes in every lane clock gate, the weight selects and
+       the return skid; run 31 had only +0.209 ns on the framer branch
+       with 20 endpoints.
+     - high
+     - Every term of ``advance`` but ``inv_ready`` is registered, the raw
+       ``inv_ready`` runs on its own placed, repeated spine to a final
+       gate at each endpoint group, and the framer branch is kept apart
+       from the lane branches (plan 6.2, 11.2). A placed trial of the
+       whole cone meets the slow corner before detailed routing.
+     - Placed, global-route and sign-off timing from ``inv_ready`` to
+       every endpoint of its cone, by region, in ``runs/``
+   * - R3
+     - A block cut short after a full one is followed at once by another
+       block, which under the first revision's rule takes the half still
+       being read out and corrupts about 220 of its 512 words.
+     - medium
+     - A short block is not read out and leaves its half to the next
+       block (plan 6.6).
+     - A short block right after a full one at offsets (0, 64, 128, 192);
+       bench assertion that a half's last readout read precedes its next
+       write
+   * - R4
+     - With the ECO throttle, a word offered in a cycle without an advance
+       is sent twice or leaves faster than the lanes, and a readout queue
+       runs dry.
+     - medium
+     - The output moves only with an advance, and ``inv_valid`` takes the
+       throttle term as ``advance`` does (plan 6.8, 8).
+     - ECO revision's bench runs with the throttle toggling every cycle
+       and every few cycles at spread and close offsets
+   * - R5
+     - An engine that pairs bins k and k+128 with correct input tags
+       leaves TAG clear, the lanes address by tag, blocks touch only part
+       of each bank, and the readout falls behind its free slots.
+     - medium
+     - The bin tag is checked against the position as well, and the lanes
+       address from the position (plan 5, 6.3).
+     - ``tags`` with such an engine at close offsets, checking TAG and the
+       following blocks' output

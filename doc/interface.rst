@@ -91,6 +91,16 @@ Each block gives 512 words, bin-major with the beams interleaved: beam 0
 bin 0, beam 1 bin 0, beam 0 bin 1, and so on to beam 1 bin 255.
 ``inv_data`` and ``inv_last`` are zero while ``inv_valid`` is low.
 
+The words of a block leave at a fixed distance from its last return beat,
+counted in lane advances, the cycles in which the slice's pipeline moves.
+Word *w* enters the output register at the end of the (11 + *w*)-th lane
+advance after the one that took the block's beat at position 511 from the
+return skid. It is offered from the next cycle and leaves in the next lane
+advance. The pipeline holds exactly in the
+cycles in which a word is offered and ``inv_ready`` is low, so the engine
+sees one word per cycle in sustained traffic and a block every 512
+cycles.
+
 1.5 Register port and spare inputs
 ----------------------------------
 
@@ -134,7 +144,8 @@ events below and cleared by writing 1.
 Bit        Set when
 =========  =================================================================
 OVERRUN    a served uplink sample would overwrite a sample not yet read
-TAG        a return beat's input tag differs from its block position mod 4
+TAG        a return beat's tags differ from its block position *t*: input
+           tag not *t* mod 4, or bin tag not 2 (*t* div 4)
 LOST       an uplink sample arrives while its skid queue is full
 =========  =================================================================
 
@@ -186,15 +197,16 @@ is fixed as follows.
        restart together at their next samples.
    * - Uplink sample while its skid queue is full
      - The sample is lost and LOST is set.
-   * - Return beat with a wrong input tag
-     - The beat is used with its tags, and TAG is set.
+   * - Return beat with a wrong input or bin tag
+     - The beat is used at its block position, and TAG is set.
    * - Return beats after a core reset that restart in mid-block
      - Discarded until a beat tagged input 0, bin 0 arrives.
    * - Block that ends before position 511
-     - Not read out. The next block starts at the beat tagged input 0, bin 0.
+     - Not read out. The next block starts at the beat tagged input 0, bin 0
+       and takes the same accumulator half.
    * - Accumulator read of an entry whose write is in flight
      - The newest write in flight to that entry supplies the value. The
        macro is not read.
-   * - Lane write and readout read of one accumulator bank
-     - Never in one cycle: lane writes happen in lane cycles, readout reads
-       in readout cycles.
+   * - Lane write and readout read of one accumulator entry
+     - The readout read compares with the writes in flight like a lane
+       read and takes the newest match. The macro is not read.

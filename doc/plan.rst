@@ -21,7 +21,7 @@ reached through a request/acknowledge register port in its own clock domain.
 
 The slice is one flat level in sky130hd with ten SRAM macros from the kit's
 ``sky130_sram_macros``. The top parameter ``LANES`` is 2, the number of bins
-that the lanes take in each lane cycle. The value 1 is reserved for a smaller
+that the lanes take in each lane advance. The value 1 is reserved for a smaller
 variant and is rejected at elaboration in this revision.
 
 Ports and registers are listed in the interface specification
@@ -77,7 +77,7 @@ While the core is in reset, ``fwd_tx_valid``, ``fwd_rx_ready`` and
 ``inv_valid`` are low, so no transfer takes place on a clk-domain link. In
 the two cycles between ``rst_n`` falling and the core entering reset the
 slice runs normally. A core reset returns the clk domain to idle: framer,
-forward queue, return skid, lanes, schedule, readout queue, status,
+forward queue, return skid, lanes, readout queues, output register, status,
 offsets and the weight address with its valid bit. SRAM contents are kept.
 The register port front end keeps running (section 9.4).
 
@@ -125,9 +125,10 @@ Unit                Function
 ``osc_lane``        weight read and two complex multiplies, one per beam
 ``osc_swap``        bin offset add, parity swap, accumulator address
 ``osc_accum``       four accumulator banks, read-modify-write, forwarding,
-                    first-touch maps, readout reads
-``osc_readout``     eight-entry readout queue and the inverse send link
-``osc_ctrl``        ``advance``, the lane-cycle schedule, readout control
+                    first-touch maps, readout reads in free read slots
+``osc_readout``     two readout queues of 97 word pairs, the output
+                    register and the inverse send link
+``osc_ctrl``        ``advance``, stage valid bits and block positions
 ``osc_regs``        register file in the clk domain
 ``osc_regport``     clk_reg front end and the request/acknowledge crossing
 ==================  =========================================================
@@ -140,7 +141,7 @@ Instance                             Macro                              Port 0 (
 ``u_frm0``, ``u_frm1``               sky130_sram_2kbyte_1rw1r_32x512_8  sample writes  block reads
 ``u_w00 u_w01 u_w10 u_w11``          sky130_sram_2kbyte_1rw1r_32x512_8  weight writes  lane reads
 ``u_acc00 u_acc01 u_acc10 u_acc11``  sky130_sram_1kbyte_1rw1r_32x256_8  lane writes,   lane reads,
-                                                                        readout reads  readout reads
+                                                                                       readout reads
 ===================================  =================================  =============  =============
 
 ``u_frm0`` holds even samples and ``u_frm1`` odd samples, at address
@@ -196,9 +197,14 @@ in the order *t* = 0..511, where beat *t* carries input *t* mod 4 and pair
 *p* = *t* div 4, that is, samples 2 *p* and 2 *p* + 1 of the block in bits
 31..0 and 63..32. Beat 0 carries ``fwd_tx_first``.
 
-The framer is idle or reading one block. Block *k* starts in a cycle in
-which the framer is idle, is not flushing, and every input has
-``w[n]`` >= 192 *k* + 128. Its first beat can be issued in the next cycle.
+The framer is idle or reading one block. Block *k* starts at the end of a
+cycle in which the framer is idle or issues beat 511 of block *k* - 1, is
+not flushing, and every input has ``w[n]`` >= 192 *k* + 128. Its first beat
+can be issued in the next cycle. A block can therefore follow the previous
+one without an idle cycle, and 512 cycles per block are sustained with
+every uplink at 31.25 Msps. If a block could start only in an idle cycle,
+each block would take 513 cycles and such uplinks would overrun after
+about 330 blocks.
 
 Beat *t* is ready when its pair has been written, that is
 ``w[n]`` >= 192 *k* + 2 *p* + 2 for *n* = *t* mod 4. In cycle *c* the beat
@@ -259,41 +265,39 @@ beat is discarded until one arrives with input 0 and bin 0. That beat and
 every later one is pushed into the skid with a block position: 0 for a beat
 tagged input 0 and bin 0, otherwise the previous position plus one, modulo
 512. A pushed beat whose input tag differs from its position mod 4 sets
-status bit ``TAG``. A beat at position 0 starts a block, and a beat at
+status bit ``TAG``, and so does one whose bin tag differs from
+2 (position div 4). A beat at position 0 starts a block, and a beat at
 position 511 ends one. The lanes address weights and accumulators from the
-tags, never from the position.
+position, never from the tags (section 6.3).
 
 6. Pipeline and ``advance``
 ===========================
 
-6.1 Schedule
-------------
+6.1 Lane advances
+-----------------
 
-The lanes and the readout share one schedule of nine steps, counted by
-``step`` from 0 after reset. Steps 0 to 7 are lane cycles and step 8 is a
-readout cycle. The schedule moves on in each cycle in which ``advance`` is
-high, and then ``step`` becomes (``step`` + 1) mod 9.
+Every cycle in which ``advance`` is high is a lane advance. In a lane
+advance every lane register moves on by one stage, the skid gives its
+oldest beat to the first stage or, if it is empty, an empty beat, the
+macros on the lane ports are selected, the readout reads in its free
+slots (section 6.7) and the output register takes its next word
+(section 6.8). The framer issues beats only in lane advances
+(section 4.3). A block takes 512 lane advances.
 
 6.2 The advance decision
 ------------------------
 
 ``advance`` is computed in each cycle as an AND of named terms:
 
-``advance = readout_ok & throttle_ok``
+``advance = ready_ok & throttle_ok``
 
-``readout_ok`` is low only in a readout cycle with a block waiting to be
-read out (``ro_pending``) whose eight words would not find the readout
-queue empty: it is high unless ``step`` = 8 and ``ro_pending`` and neither
-the queue is empty nor it holds one word with ``inv_ready`` high.
+``ready_ok = inv_ready | !out_full``
+
+``out_full`` is the register that shows a word in the output register
+(section 6.8). The lanes therefore hold only in a cycle in which a word is
+offered on the inverse link and the engine does not take it.
 ``throttle_ok`` is 1 in this revision. ``inv_ready`` enters ``advance``
-with no register between them.
-
-A lane cycle with ``advance`` high is a lane advance. In a lane advance
-every lane register moves on by one stage, the skid gives its oldest beat
-to the first stage or, if empty, an empty beat, and the macros on the lane
-ports are selected. In a readout cycle with ``advance`` high and
-``ro_pending``, the readout reads. The framer issues beats only when
-``advance`` is high (section 4.3).
+with no register between them, and every other term is registered.
 
 6.3 Lane stages
 ---------------
@@ -305,7 +309,7 @@ advance moves it on by one stage.
 =====  ==============================================================
 Stage  Work
 =====  ==============================================================
-1      weight read issue at {input, bin div 2} in all four banks
+1      weight read issue at {input, pair} in all four banks
 2      weight capture through the fresh-or-held select
 3      four 16x16 products per beam, each as a carry-save pair
 4      complex combine, rounding and saturation
@@ -319,12 +323,18 @@ The products of a beat are written at the end of the lane advance in which
 it leaves stage 8, the eighth lane advance after the one that took it from
 the skid.
 
+The lanes take a beat's input and pair from its block position *t*
+(section 5): input *t* mod 4 and pair *t* div 4. The beat's tags are only
+checked. A wrongly tagged beat therefore sets TAG and still touches the
+entries of its position, and every block of 512 beats touches every
+accumulator entry.
+
 6.4 Weights and products
 ------------------------
 
-Lane *l* (0 or 1) takes bin *k* = ``fwd_rx_bin`` + *l* with data *x* from
-its half of the beat, and beam *b* takes weight *w* from ``u_w<l><b>`` at
-address {input, ``fwd_rx_bin`` div 2}. With *w* = (*wr*, *wi*) in Q1.15 and
+Lane *l* (0 or 1) takes bin *k* = 2 *p* + *l* of the beat's input with data
+*x* from its half of the beat, and beam *b* takes weight *w* from
+``u_w<l><b>`` at address {input, *p*}. With *w* = (*wr*, *wi*) in Q1.15 and
 *x* = (*xr*, *xi*):
 
 | *yr* = sat16((*wr* *xr* - *wi* *xi* + 2\ :sup:`14`) >> 15)
@@ -348,7 +358,7 @@ the cycle in which the beat leaves stage 1 or earlier (section 9.3).
 -------------------
 
 For input *n* with offset *o*, the product of lane *l* goes to output bin
-*j* = (``fwd_rx_bin`` + *l* + *o*) mod 256, in bank ``u_acc<b><e>`` with
+*j* = (2 *p* + *l* + *o*) mod 256, in bank ``u_acc<b><e>`` with
 *e* = *j* mod 2, at pair *j* div 2. The two lanes of a beat always reach
 different parities. The offsets used for a block are the OFFSET register's
 value in the cycle in which the block's first beat leaves stage 5, and they
@@ -357,71 +367,117 @@ stay in use until the next block's first beat leaves stage 5.
 6.6 Accumulation
 ----------------
 
-Each block alternates between the two halves of the accumulator banks,
-starting with half 0 after reset. For each half, a first-touch map holds
-one bit per parity and pair, shared by both beams. The map of a block's
-half is cleared when its first beat leaves stage 6, and each beat sets the
-bits of its two entries when it leaves stage 6.
+Each block accumulates in one half of the accumulator banks. The first
+block after reset takes half 0. A block that reaches position 511 is full,
+and the next block takes the other half. A block that ends short is not
+read out and leaves its half to the next block, so a half is never written
+before the last full block in it has been read out. For each half, a
+first-touch map holds one bit per parity and pair, shared by both beams.
+The map of a block's half is cleared when its first beat leaves stage 6,
+and each beat sets the bits of its two entries when it leaves stage 6.
 
 A product whose entry was not yet touched in its block is written as it
 is. Otherwise it is added to the entry, each component with sat16. The
 inputs are thus summed in arrival order. An entry whose write is still in
 flight when it is read is taken from that write: the read compares its
-half and pair with the two writes ahead of it in the same bank and takes
-the newer match. A matched read or a first touch does not read the macro.
+half and pair with the two writes ahead of it in the same bank (stages 7
+and 8) and takes the newer match. A matched read or a first touch does not
+read the macro. Port 0 of each accumulator bank carries only the lane
+writes.
 
 6.7 Readout
 -----------
 
-When the last beat of a block (position 511) is written, ``ro_pending``
-is set with that block's half, the readout index starts at 0, and the
-block's first-touch map is copied into the readout map. The copy is needed
-because the next block in the same half clears its map when its first beat
-leaves stage 6, two lane advances before its first write, and that can
-come before the last readout cycle. Each
-readout cycle with ``advance`` high and ``ro_pending`` reads two pairs of
-each bank: port 0 reads pair 2 *i* and port 1 pair 2 *i* + 1, where *i* is
-the readout index. The eight words enter the readout queue at the end of
-the next cycle in the order
+A full block is read out while the lanes carry the next blocks. Let *A* be
+the lane advance in which its beat at position 511 is in stage 6. From
+lane advance *A* + 1 on, the two banks of parity *e* read the block's half
+in pair order 0 to 127 through port 1, one pair in each lane advance in
+which port 1 of that parity carries no lane read: the beat in stage 6 is
+empty, or its entry of parity *e* is a first touch or is taken from a
+write in flight. Both beams of a parity read the same pair. A readout read
+uses the forwarding compare of section 6.6: if its entry matches a write
+in stage 7 or 8, the macros are not read and the newer match supplies the
+word.
 
-(beam 0, bin 4 *i*), (beam 1, bin 4 *i*), (beam 0, bin 4 *i* + 1),
-(beam 1, bin 4 *i* + 1), ..., (beam 1, bin 4 *i* + 3).
+A readout read issued in lane advance *r* is captured at the next clock
+edge, passes a raw register in the next lane advance and the forwarding
+select in the lane advance after that (*r* + 2), which loads the parity's
+staging register. The staged pair of words is written into the parity's
+readout queue at the end of the following clock cycle, whether or not the
+lanes advance in it, so the queue's write enables and clock gates hang on
+registers only.
 
-A word whose entry was not touched in its block, as the readout map
-shows, is read as zero. The
-readout index increments, and after index 63 ``ro_pending`` is cleared.
-The last word of index 63 carries ``inv_last``. A block that ends without a
-beat at position 511 is not read out.
+Free read slots come early enough. In every block input 0 touches a
+different entry of each parity at each of its beats 0, 4, 8 and so on, so
+by the time beat 4 *p* of the next block is in stage 6 each parity has had
+at least *p* + 1 free slots, and pair *p* has been read by lane advance
+*A* + 1 + 4 *p*. An empty beat only adds free slots, and a short block in
+between restarts the count at the next block's first beat, which gives at
+least as many slots in the same number of lane advances. The readout of a block
+ends before lane advance *A* + 510, while the next full block cannot write
+the same half before *A* + 515.
 
-The readout of a block always ends before the block two blocks later
-writes the same half: at least 512 lane advances, and so 64 readout cycles,
-lie between the last write of a block and the first write two blocks on.
-This holds for blocks of 512 beats. If the engine starts a block before
-beat 511 of the previous one, the short block is not read out, the next
-block takes the half that is still being read out, and the words read
-after its first writes carry its sums.
+6.8 Readout queues and the output register
+------------------------------------------
 
-6.8 Readout queue and inverse link
-----------------------------------
+Each parity has a readout queue of 97 entries of two words (beam 0 and
+beam 1), written in pair order and read in the same order. The output
+register takes one word in each lane advance, from the two queues in turn,
+so that word *w* of a block is (beam *w* mod 2, bin *w* div 2): bin
+*w* div 2 has parity (*w* div 2) mod 2 and pair *w* div 4. An entry leaves
+its queue when its beam 1 word is taken.
 
-The readout queue holds eight words and is loaded eight at a time.
-``inv_valid`` is high when it is not empty and the core is not in reset,
-and ``inv_data`` and ``inv_last`` show the oldest word. They are zero while
-``inv_valid`` is low. A word leaves in each cycle with ``inv_valid`` and
-``inv_ready`` high. Because ``readout_ok`` admits a readout only when the
-queue is empty at the end of the cycle, the queue is empty when the eight
-words arrive.
+At the end of lane advance *A* + 5 + *w*, for *w* = 0 to 511, the output
+register takes word *w* of the block read out from *A* and ``out_full``
+is set, with the last-word flag on word 511. At the end of every other
+lane advance ``out_full`` is cleared. ``inv_valid`` is high when
+``out_full`` is set and the core is not in reset, ``inv_data`` and
+``inv_last`` show the word and flag, and they are zero while ``inv_valid``
+is low. A word leaves in each cycle with ``inv_valid`` and ``inv_ready``
+high, which is exactly a lane advance with ``out_full`` set, so the output
+moves only with an advance.
+
+The output distance of five lane advances is the least that every offset
+set allows. Pair 0 can be read no earlier than *A* + 1, because the block's
+last two writes may still be in flight, and it reaches the queue after its
+raw register (*A* + 2), staging register (*A* + 3) and queue write (the
+cycle after), so the output register can take it at the end of *A* + 5.
+For later pairs the slot bound of section 6.7 gives read at *A* + 1 + 4 *p*
+at the latest and output at *A* + 5 + 4 *p* at the earliest, the same
+margin.
+
+The depth follows from the same timing. A parity reads at most one pair per
+lane advance, from *A* + 1, and a pair is in its queue from the cycle
+after the lane advance *r* + 2 until its beam 1 word is taken at the end
+of *A* + 5 + 4 *p* + 2 *e* + 1. With a pair read in each of the first 128
+lane advances (offsets (0, 64, 128, 192), or empty beats), the odd queue
+holds at most 97 entries and the even queue 96. Both queues are built with
+97 entries. The next block's readout starts at least 512 lane advances
+after this one, when the queues are empty.
+
+Each queue has a clock gate that is open from the end of *A* to the end
+of *A* + 516, when the last word has been taken, and the gates of its
+entries sit below it. With no readout in progress the queues' clocks stop.
 
 6.9 Block period and throughput
 -------------------------------
 
-With every link ready, a block takes 512 lane cycles and 64 readout
-cycles, 576 cycles in all, so the slice carries 27.78 Msps per input. The
-inverse link carries eight words in each nine cycles. An uplink rate above
-192 samples per block period leads to an overrun (section 4.4). The
-requirements ask for 512 cycles (31.25 Msps). The four accumulator banks
-have no port slot left for the 512 readout reads of a block at that rate,
-so the goal stays open with this figure, as design review finding 13 gives.
+With every link ready, a block takes 512 lane advances and 512 cycles, and
+the inverse link carries one word in each cycle of sustained traffic. The
+slice therefore carries 31.25 Msps per input, which the framer sustains
+because a block can start in the cycle that issues the previous block's
+last beat (section 4.3). The words of block *n* follow those of block
+*n* - 1 without a gap when the return link has none.
+
+The table gives the resulting latencies in lane advances.
+
+=============================================================  ============
+From                                                           Lane advances
+=============================================================  ============
+Beat taken from the skid to its write                          8
+Beat at position 511 leaving the skid to word 0 in the output  11
+Word *w* in the output register to word *w* + 1                1
+=============================================================  ============
 
 7. Register file
 ================
@@ -440,6 +496,13 @@ on the south edge nearest the advance decision, ``throttle_ok`` is a named
 term of ``advance``, STATUS bit 3 is reserved at zero, and free sites are
 left near the decision logic and the register file for the change that
 adds the throttle.
+
+The output moves only with an advance, so a cycle that the throttle removes
+must not offer a word either. ``inv_valid`` is formed as
+
+``inv_valid = out_full & throttle_ok & !core_rst``
+
+and the throttle term joins it as it joins ``advance``.
 
 9. Register port
 ================
@@ -547,7 +610,9 @@ North centre    weight banks in a 2x2 group, port 1 facing south to the
                 lanes, port 0 facing the register write path
 Centre          lanes, swap and the advance decision
 South-east      accumulator banks in a 2x2 group, accumulate logic in the
-                channels beside their ports, readout along the east edge
+                channels beside their ports, the readout queues between
+                the banks' port 1 and the east edge, the output register
+                at the inverse link pins
 South           register port, register file, spare input pins
 ==============  ===========================================================
 
