@@ -31,6 +31,10 @@ proc title {report text} {
 }
 
 proc stage_report {stage} {
+    # The SDC is read again after the caller's parasitics, as at sign-off,
+    # so that the port budgets take the same clock arrival as reference
+    read_sdc $::env(SDC_FILE)
+
     set report $::env(BUILD_DIR)/reports/$stage.txt
     set fields {slew capacitance fanout}
     set gates  [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"]

@@ -8,6 +8,9 @@ set database $::env(BUILD_DIR)/$stage.odb
 source $::env(FLOW_DIR)/open.tcl
 estimate_parasitics -placement
 
+# The SDC is read again after the parasitics, as at sign-off
+read_sdc $::env(SDC_FILE)
+
 set report $::env(BUILD_DIR)/reports/$stage.txt
 set gates  [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"]
 set srams  [get_cells -filter "ref_name =~ sky130_sram_*"]

@@ -155,10 +155,43 @@ def output_driver(number):
     return buffer_input
 
 
+# ------------------------------------------------------------------------------
+# Chain ends at their ports
+# ------------------------------------------------------------------------------
+
+# Each chain ends on the free flop nearest its scan_out pin, so that the
+# path to the port is short. The serpentine alone left chain 5 ending in
+# lane 1, ten buffers from its pin, with the design's worst setup slack.
+def pin_point(name):
+    box = block.findBTerm(name).getBBox()
+    return ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
+
+
+def nearest_flop(insts, point):
+    def distance(inst):
+        x, y = inst.getLocation()
+        return abs(x - point[0]) + abs(y - point[1])
+    candidates = [inst for inst in insts
+                  if inst.getName() not in second_of and inst.getName() not in followers]
+    if not candidates:
+        sys.exit(f"no flop can end a chain at {point}")
+    return min(candidates, key=lambda inst: (distance(inst), inst.getName()))
+
+
+chain_ends = {}
+for clock, numbers in chain_sets.items():
+    remaining = list(flops[clock])
+    for number in numbers:
+        end = nearest_flop(remaining, pin_point(f"scan_out[{number}]"))
+        remaining.remove(end)
+        chain_ends[number] = end
+    flops[clock] = remaining
+
 scan_enable = block.findBTerm("scan_en").getNet()
 listing = []
 for clock, numbers in chain_sets.items():
-    for number, chain in zip(numbers, split(serpentine(flops[clock]), len(numbers))):
+    for number, body in zip(numbers, split(serpentine(flops[clock]), len(numbers))):
+        chain = body + [chain_ends[number]]
         previous = input_buffer(number)
         length = 0.0
         last_point = None
