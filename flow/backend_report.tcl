@@ -30,6 +30,32 @@ proc title {report text} {
     close $handle
 }
 
+# Worst setup slack from inv_ready to each unit's endpoints, at the slow
+# corner. The cone reaches every lane clock gate and macro select.
+proc advance_cone_report {report} {
+    set paths [find_timing_paths -from [get_ports inv_ready] -path_delay max -scenes slow \
+                   -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    set units [dict create]
+    foreach path $paths {
+        set name [get_full_name [get_property $path endpoint]]
+        if {![regexp {^(g_lane\\?\[[0-9]\\?\]\.u_lane|u_[a-z_]+[0-9]*)} $name unit]} {
+            set unit other
+        }
+        regsub -all {\\} $unit {} unit
+        regsub {^u_(frm|w|acc)[0-9]+$} $unit {u_\1} unit
+        dict lappend units $unit [list [get_property $path slack] $name]
+    }
+    set handle [open $report a]
+    puts $handle "\nAdvance cone from inv_ready by unit, slow corner"
+    puts $handle [format "%-18s %9s %10s  %s" unit endpoints slack_ns worst_endpoint]
+    foreach unit [lsort [dict keys $units]] {
+        set ranked [lsort -real -index 0 [dict get $units $unit]]
+        lassign [lindex $ranked 0] slack name
+        puts $handle [format "%-18s %9d %10.3f  %s" $unit [llength $ranked] $slack $name]
+    }
+    close $handle
+}
+
 proc stage_report {stage} {
     # The SDC is read again after the caller's parasitics, as at sign-off,
     # so that the port budgets take the same clock arrival as reference
@@ -100,4 +126,6 @@ proc stage_report {stage} {
 
     title $report "Hold, fast corner"
     report_checks -path_delay min -scenes fast -fields $fields -digits 3 -group_path_count 3 >> $report
+
+    advance_cone_report $report
 }

@@ -48,7 +48,7 @@ export PLACE_FROM = trunk
 else
 export PLACE_FROM = global
 endif
-REPORT_IN    = $(COMMON) $(B)/place.key $(FLOW_DIR)/report.tcl
+REPORT_IN    = $(COMMON) $(B)/place.key $(FLOW_DIR)/report.tcl $(FLOW_DIR)/backend_report.tcl
 
 # ------------------------------------------------------------------------------
 # Stage keys

@@ -77,3 +77,6 @@ report_checks -path_delay max -scenes slow -fields $fields -digits 3 >> $report
 
 title $report "Hold, fast corner"
 report_checks -path_delay min -scenes fast -fields $fields -digits 3 >> $report
+
+source $::env(FLOW_DIR)/backend_report.tcl
+advance_cone_report $report
