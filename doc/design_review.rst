@@ -253,3 +253,79 @@ below was fixed in the specification before the RTL was changed.
        address from the position (plan 5, 6.3).
      - ``tags`` with such an engine at close offsets, checking TAG and the
        following blocks' output
+
+The detailed specification of revision 2 was then worked through again,
+cycle by cycle, by a reviewer with no part in it. Its findings follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Cover
+   * - R6
+     - With ``out_full`` set and ``inv_ready`` low, ``advance`` must be low
+       at every lane clock gate, macro select and the return skid in the
+       same cycle, but the plan's section on the trunk still described the
+       first revision's cone of 20 endpoints.
+     - high
+     - Plan 11.2 rewritten for the revision 2 cone, with its budget at the
+       clock gates and the placed trial before detailed routing.
+     - Stage reports list the slack from ``inv_ready`` to every unit's
+       endpoints; the run records give them by region
+   * - R7
+     - The interface and integration notes still gave 27.78 Msps and eight
+       forward beats in nine cycles, so a partner built from them would
+       never run at 31.25 Msps.
+     - medium
+     - Both give 192 samples per 512 cycles and one forward beat per cycle
+       (interface 1.2, integration 3).
+     - ``workload`` at 31.25 Msps per input
+   * - R8
+     - At exactly 31.25 Msps every hold cycle costs one block-read slot for
+       good; one ``inv_ready`` low per block sets OVERRUN in about block
+       336, and no document says so.
+     - medium
+     - The interface and integration notes give the hold allowance (about
+       335 cycles in all at that rate) and its consequence.
+     - ``inv_stall`` and ``overrun`` against the model
+   * - R9
+     - Read literally, "the map is cleared when its first beat leaves
+       stage 6" lets beat 0 of a half's second block see the old map and add
+       the older block's sum.
+     - low
+     - The beat at position 0 sees an empty map (plan 6.6).
+     - Every run with two or more full blocks in one half, with non-zero
+       data
+   * - R10
+     - "Pairs issued so far" in the overrun rule leaves open whether the
+       current cycle's issue counts; counting it lets a sample be written
+       over the word being read in the same cycle.
+     - low
+     - Pairs issued before the cycle (plan 4.3).
+     - ``overrun``, with the SRAM wrapper assertion active
+   * - R11
+     - With full blocks back to back the queues still hold the last pairs
+       of one block when the next block's first pairs arrive, so a design
+       that clears its queue pointers at a readout start loses words 508
+       to 511.
+     - low
+     - Each queue is one FIFO across blocks, emptied only by a core reset
+       (plan 6.8).
+     - ``workload`` (back-to-back blocks); bench assertions on queue
+       underflow
+   * - R12
+     - A core reset while a block's words are leaving cuts the block, and
+       the engine never sees its ``inv_last``; no port rule said so.
+     - low
+     - Interface 3 and the integration notes state it.
+     - ``reset_core`` during a readout
+   * - R13
+     - The outline figures of plan 10.1 came from the first revision's
+       netlist; with the queues the 6.20 mm2 core would start at 53%.
+     - low
+     - Plan 10.1 gives the core from the first synthesis of revision 2.
+     - CI floorplan check of utilization

@@ -39,12 +39,16 @@ know when the links are quiet should wait at least three ``clk`` cycles.
 
 The forward-transform engine must start every block with a beat tagged
 input 0, bin 0, and return 512 beats per block. At the sustained uplink
-rate of 27.78 Msps it must take forward beats at the lane rate, eight in
-nine cycles on average, or the framer reports overruns. The
-inverse-transform engine receives 512 words per block, bin-major with the
-beams interleaved, and may hold ``inv_ready`` low for any time: the slice
-holds its lanes, and blocks already in the lanes are delivered when it
-rises again.
+rate of 31.25 Msps it must take one forward beat per cycle, or the framer
+reports overruns. The inverse-transform engine receives 512 words per
+block, bin-major with the beams interleaved, one per cycle in sustained
+traffic. It may hold ``inv_ready`` low for any time: the slice holds its
+lanes, and blocks already in the lanes are delivered when it rises again.
+At exactly 31.25 Msps per input the framer absorbs about 335 hold cycles of
+either engine in all before it reports an overrun and restarts the
+streams, so a partner that holds regularly needs uplinks below that rate.
+After a core reset the inverse engine must expect a new block: a block cut
+by the reset is not completed and its ``inv_last`` is never sent.
 
 4. Test
 =======

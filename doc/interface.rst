@@ -46,7 +46,14 @@ up_data              in     128        input *n* in bits 32n+31..32n, I high
 ===================  =====  =========  ===========================================
 
 An input may present at most one sample in any two consecutive cycles. The
-sustained rate without overrun is 192 samples per 576 cycles (27.78 Msps).
+sustained rate without overrun is 192 samples per 512 cycles (31.25 Msps)
+when the forward and inverse engines never hold the slice. At that rate
+every cycle in which the pipeline holds costs the framer one block-read
+slot for good. The buffers absorb about 128 samples of backlog per input,
+about 335 hold cycles in all at exactly 31.25 Msps, after which OVERRUN is
+set and the streams restart (plan 4.4). An engine that holds ``inv_ready``
+or ``fwd_tx_ready`` low must therefore leave the uplinks below the block
+rate by its own share of hold cycles.
 
 1.3 Forward-transform links
 ---------------------------
@@ -201,6 +208,10 @@ is fixed as follows.
      - The beat is used at its block position, and TAG is set.
    * - Return beats after a core reset that restart in mid-block
      - Discarded until a beat tagged input 0, bin 0 arrives.
+   * - Core reset while a block's words are leaving
+     - The rest of the block is not sent and ``inv_last`` of that block
+       never appears. After the reset the next word offered is word 0 of
+       the first full block returned after it.
    * - Block that ends before position 511
      - Not read out. The next block starts at the beat tagged input 0, bin 0
        and takes the same accumulator half.

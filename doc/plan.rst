@@ -213,12 +213,13 @@ flushing), and the forward queue has room: the queue count in cycle *c*
 plus one if a beat was issued in cycle *c* - 1 is below four. An issued beat
 reads both buffers through port 1 at {*n*, (96 *k* + *p*) mod 128} and
 enters the forward queue at the end of cycle *c* + 1. After beat 511 is issued
-the framer is idle and *k* increments.
+*k* increments, and the framer reads the next block if it started in that
+cycle or is idle otherwise.
 
 The sample count of the oldest unread sample of input *n* is
 *R* = 192 *k* + 2 *p*\ :sub:`n` while block *k* is being read, where
-*p*\ :sub:`n` is the number of pairs of input *n* issued so far in the
-block, and *R* = 192 *k* while the framer is idle.
+*p*\ :sub:`n` is the number of the block's pairs of input *n* issued before
+the cycle, and *R* = 192 *k* while the framer is idle.
 
 4.4 Overrun and flush
 ---------------------
@@ -373,8 +374,9 @@ and the next block takes the other half. A block that ends short is not
 read out and leaves its half to the next block, so a half is never written
 before the last full block in it has been read out. For each half, a
 first-touch map holds one bit per parity and pair, shared by both beams.
-The map of a block's half is cleared when its first beat leaves stage 6,
-and each beat sets the bits of its two entries when it leaves stage 6.
+The beat at position 0 sees an empty map, so both its entries are first
+touches, and when it leaves stage 6 the map holds only its two entries.
+Each later beat sets the bits of its two entries when it leaves stage 6.
 
 A product whose entry was not yet touched in its block is written as it
 is. Otherwise it is added to the entry, each component with sat16. The
@@ -452,12 +454,20 @@ after the lane advance *r* + 2 until its beam 1 word is taken at the end
 of *A* + 5 + 4 *p* + 2 *e* + 1. With a pair read in each of the first 128
 lane advances (offsets (0, 64, 128, 192), or empty beats), the odd queue
 holds at most 97 entries and the even queue 96. Both queues are built with
-97 entries. The next block's readout starts at least 512 lane advances
-after this one, when the queues are empty.
+97 entries. Each queue is one FIFO across blocks and only a core reset
+empties it. With full blocks back to back (*A'* = *A* + 512) the last pairs
+of one block are still queued when the next block's first pairs arrive, and
+the bound above still holds because the next readout reads no earlier than
+*A'* + 1.
 
-Each queue has a clock gate that is open from the end of *A* to the end
-of *A* + 516, when the last word has been taken, and the gates of its
-entries sit below it. With no readout in progress the queues' clocks stop.
+Each entry has its own clock gate, enabled from the registered write of
+that entry, so an entry is clocked once per block. The entry gates hang
+directly on the clock tree, like every other gate. A gate for the whole
+queue above them would stop the 194 entry gates' clock in idle, but it
+would put a second gate and leaf buffer level (about 0.8 ns at the slow
+corner) below 12,400 registers, against 0.053 ns of insertion delay margin
+in the first revision's tree. The entry gates' share of idle power is
+measured instead (section 11.1).
 
 6.9 Block period and throughput
 -------------------------------
