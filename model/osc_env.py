@@ -5,7 +5,7 @@
 
 from collections import deque
 
-from osc_math import join_word
+from osc_math import join_word, split_return_beats
 
 FULL_SCALE = (32767, -32768, -32767)
 
@@ -90,9 +90,10 @@ class Uplinks:
 # Forward-transform engine
 class ForwardEngine:
     """Takes fwd_tx beats, returns each complete block after a latency as
-    tagged bins with an identity transform (bin k = sample k)."""
+    tagged bins with an identity transform (bin k = sample k). Blocks in
+    split_blocks pair bins k and k + 128 under bin tag k."""
 
-    def __init__(self, rng, latency=24, gap_rate=0.0, drop_rate=0.0, stall_on_wait=True, capacity=2):
+    def __init__(self, rng, latency=24, gap_rate=0.0, drop_rate=0.0, stall_on_wait=True, capacity=3):
         self.rng = rng
         self.capacity = capacity
         self.latency = latency
@@ -109,6 +110,7 @@ class ForwardEngine:
         self.rx_valid = 0
         self.serial = 0
         self.tag_inputs = {}
+        self.split_blocks = set()
         self.gap_windows = []
         self.ready_windows = []
         self.completed = []
@@ -138,10 +140,17 @@ class ForwardEngine:
                 self.collecting.append(outputs.tx_data)
                 if len(self.collecting) == 512:
                     self.serial += 1
-                    beats = []
-                    for beat, data in enumerate(self.collecting):
-                        tag = self.tag_inputs.get((self.serial, beat), beat % 4)
-                        beats.append((tag, 2 * (beat // 4), data))
+                    if self.serial in self.split_blocks:
+                        bins = [[0] * 256 for _ in range(4)]
+                        for beat, data in enumerate(self.collecting):
+                            bins[beat % 4][2 * (beat // 4)] = data & 0xFFFFFFFF
+                            bins[beat % 4][2 * (beat // 4) + 1] = data >> 32
+                        beats = split_return_beats(bins)
+                    else:
+                        beats = []
+                        for beat, data in enumerate(self.collecting):
+                            tag = self.tag_inputs.get((self.serial, beat), beat % 4)
+                            beats.append((tag, 2 * (beat // 4), data))
                     self.blocks.append((cycle + self.latency, beats))
                     self.completed.append((self.first_cycle, list(self.collecting)))
                     self.collecting = None

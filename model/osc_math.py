@@ -59,6 +59,7 @@ def identity_transform(samples):
 
 
 def return_beats(bins, tag_inputs=None):
+    """Bins 2p and 2p + 1 of one input in each beat, even bin in the tag."""
     beats = []
     for beat in range(BEATS):
         pair = beat // 4
@@ -69,18 +70,33 @@ def return_beats(bins, tag_inputs=None):
     return beats
 
 
+def split_return_beats(bins):
+    """An engine that pairs bins k and k + 128 and tags the beat with bin k,
+    k = t div 4: input tags right, bin tags wrong from beat 4 on."""
+    beats = []
+    for beat in range(BEATS):
+        low = beat // 4
+        source = beat % 4
+        data = bins[source][low] | (bins[source][low + 128] << 32)
+        beats.append((source, low, data))
+    return beats
+
+
 # Combiner
 def combine(beats, weight_of, offsets):
-    """beats: (input tag, even bin, 64-bit data) in arrival order.
-    weight_of(beat, lane, beam, input, pair) gives the weight word.
-    Returns the 512 inverse-link words in readout order."""
+    """beats: the 64-bit data of beats 0..511 in block order. Beat t is
+    taken as input t mod 4, bins 2p and 2p + 1 with p = t div 4, whatever
+    its tags say. weight_of(beat, lane, beam, input, pair) gives the weight
+    word. Returns the 512 inverse-link words in readout order."""
     sums = [[None] * 256 for _ in range(2)]
-    for index, (source, even_bin, data) in enumerate(beats):
+    for index, data in enumerate(beats):
+        source = index % 4
+        pair = index // 4
         for lane in range(2):
             sample = (data >> (32 * lane)) & WORD_MASK
-            output_bin = (even_bin + lane + offsets[source]) % 256
+            output_bin = (2 * pair + lane + offsets[source]) % 256
             for beam in range(2):
-                weight = weight_of(index, lane, beam, source, even_bin // 2)
+                weight = weight_of(index, lane, beam, source, pair)
                 product = multiply(weight, sample)
                 previous = sums[beam][output_bin]
                 sums[beam][output_bin] = product if previous is None else accumulate(previous, product)
@@ -92,5 +108,6 @@ def combine(beats, weight_of, offsets):
     return words
 
 
-def block_words(samples, weight_of, offsets, tag_inputs=None):
-    return combine(return_beats(identity_transform(samples), tag_inputs), weight_of, offsets)
+def block_words(samples, weight_of, offsets):
+    beats = return_beats(identity_transform(samples))
+    return combine([data for _, _, data in beats], weight_of, offsets)

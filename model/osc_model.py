@@ -15,6 +15,11 @@ IDLE = 0
 REQUEST = 1
 ACKNOWLEDGE = 2
 
+BLOCK_BEATS = 512
+PAIRS = 128
+QUEUE_ENTRIES = 97
+OUTPUT_DISTANCE = 5
+
 
 class ModelError(Exception):
     pass
@@ -90,24 +95,27 @@ class ClockOutputs:
 
 
 class BlockRecord:
-    __slots__ = ("serial", "beats", "offsets", "half", "overwritten")
+    __slots__ = ("serial", "beats", "offsets", "half", "readout")
 
     def __init__(self, serial):
         self.serial = serial
         self.beats = []
         self.offsets = None
         self.half = None
-        self.overwritten = False
+        self.readout = None
 
 
 class Beat:
-    __slots__ = ("position", "source", "even_bin", "data", "record", "weights", "products",
-                 "parity", "pair", "first", "half")
+    """Tags are only checked; the lanes take input and pair from the position."""
+    __slots__ = ("position", "source", "even_bin", "lane_input", "lane_pair", "data", "record",
+                 "weights", "products", "parity", "pair", "first", "forwarded", "half")
 
     def __init__(self, position, source, even_bin, data, record):
         self.position = position
         self.source = source
         self.even_bin = even_bin
+        self.lane_input = position & 3
+        self.lane_pair = position >> 2
         self.data = data
         self.record = record
         self.weights = None
@@ -115,12 +123,31 @@ class Beat:
         self.parity = None
         self.pair = None
         self.first = None
+        self.forwarded = None
         self.half = None
+
+
+class Readout:
+    """Readout of one full block, from the lane advance start (its beat 511
+    in stage 6). Words leave at the end of advances start + 5 + w."""
+    __slots__ = ("record", "half", "start", "pointer", "read_at", "words")
+
+    def __init__(self, record, half, start):
+        self.record = record
+        self.half = half
+        self.start = start
+        self.pointer = [0, 0]
+        self.read_at = [[None] * PAIRS, [None] * PAIRS]
+        self.words = None
+
+    def reading(self):
+        return self.pointer[0] < PAIRS or self.pointer[1] < PAIRS
 
 
 class OscModel:
     def __init__(self, seed):
         rng = random.Random(seed)
+        self.start_on_last_beat = True
         self.framer = [[rng.getrandbits(32) for _ in range(512)] for _ in range(2)]
         self.framer_known = [[False] * 512 for _ in range(2)]
         self.weights = [[rng.getrandbits(32) for _ in range(512)] for _ in range(4)]
@@ -129,8 +156,6 @@ class OscModel:
         self.sums_known = [[False] * 256 for _ in range(4)]
         self.touched = [[rng.getrandbits(1) for _ in range(256)] for _ in range(2)]
         self.touched_known = [[False] * 256 for _ in range(2)]
-        self.readout_map = [rng.getrandbits(1) for _ in range(256)]
-        self.readout_map_known = [False] * 256
         self.returned_word = rng.getrandbits(32)
         self.returned_known = False
         self.hold_word = rng.getrandbits(32)
@@ -139,6 +164,7 @@ class OscModel:
         self.executions = Counter()
         self.weight_writes = []
         self.output_records = deque()
+        self.block_backlog = []
         self.record_serial = 0
         self.cycle = 0
         self.previous_in_reset = True
@@ -162,8 +188,6 @@ class OscModel:
         for half in range(2):
             self.touched[half] = [rng.getrandbits(1) for _ in range(256)]
             self.touched_known[half] = [False] * 256
-        self.readout_map = [rng.getrandbits(1) for _ in range(256)]
-        self.readout_map_known = [False] * 256
         self.returned_word = rng.getrandbits(32)
         self.returned_known = False
         self.hold_word = rng.getrandbits(32)
@@ -185,21 +209,23 @@ class OscModel:
         self.rx_synced = False
         self.rx_position = 0
         self.rx_record = None
+        self.previous_full = False
         self.skid = deque()
         self.stages = [None] * 9
-        self.step = 0
+        self.intake_position = 511
         self.next_half = 0
         self.current_half = 0
         self.offsets_in_use = [0, 0, 0, 0]
-        self.lane_advanced = False
-        self.readout_read_last = False
-        self.readout_pending = False
-        self.readout_half = 0
-        self.readout_index = 0
-        self.readout_record = None
-        self.readout_map_cleared = False
-        self.readout_arriving = None
-        self.readout_queue = deque()
+        self.advances = 0
+        self.readout = None
+        self.outputs = deque()
+        self.flight = [[], []]
+        self.staged = [[], []]
+        self.queues = [deque(), deque()]
+        self.out_full = 0
+        self.out_word = 0
+        self.out_last = 0
+        self.out_index = 0
         self.output_records.clear()
         self.status = 0
         self.offset_register = 0
@@ -223,10 +249,14 @@ class OscModel:
     def register_in_reset(self):
         return not self.register_sync[1]
 
+    # The base revision has no throttle; the ECO revision's model replaces this term
+    def throttle_ok(self):
+        return True
+
     def lanes_empty(self):
         return (not self.skid and all(stage is None for stage in self.stages)
-                and not self.readout_pending and not self.readout_queue
-                and self.readout_arriving is None)
+                and self.readout is None and not self.outputs and not self.out_full
+                and not any(self.flight) and not any(self.staged) and not any(self.queues))
 
     def framer_empty(self):
         return (not self.reading and not self.forward_queue and self.issue_pending is None
@@ -243,13 +273,13 @@ class OscModel:
             out.tx_first = first
             out.tx_data = data
         out.rx_ready = 1 if len(self.skid) < 2 else 0
-        if self.readout_queue:
-            word, known, last = self.readout_queue[0]
+        if self.out_full and self.throttle_ok():
+            word, known = self.out_word
             if not known:
                 raise ModelError("cycle %d: unknown accumulator word reaches inv_data" % self.cycle)
             out.inv_valid = 1
             out.inv_data = word
-            out.inv_last = last
+            out.inv_last = self.out_last
         return out
 
     def register_outputs(self):
@@ -272,29 +302,18 @@ class OscModel:
         counts = self.counts
 
         # Advance decision
-        queue_count = len(self.readout_queue)
-        readout_ok = not (self.step == 8 and self.readout_pending
-                          and not (queue_count == 0 or (queue_count == 1 and inputs.inv_ready)))
-        throttle_ok = True
-        advance = readout_ok and throttle_ok
-        lane_advance = advance and self.step < 8
-        readout_read = advance and self.step == 8 and self.readout_pending
-        if self.step == 8 and self.readout_pending and not advance:
-            counts["readout_stalls"] += 1
-            if self.lane_advanced:
-                counts["holds_after_lane_reads"] += 1
-        if self.readout_read_last and not inputs.inv_ready:
-            counts["inv_ready_low_after_readout_read"] += 1
-        self.lane_advanced = lane_advance
-        if lane_advance:
+        ready_ok = inputs.inv_ready or not self.out_full
+        advance = bool(ready_ok and self.throttle_ok())
+        if advance:
             counts["lane_advances"] += 1
-        if not inputs.inv_ready and (self.step == 8 or self.step == 0) and self.readout_pending:
-            counts["inv_ready_low_at_readout"] += 1
+        else:
+            self.count_hold()
 
         tx_fire = bool(self.forward_queue) and inputs.tx_ready
         rx_ready = len(self.skid) < 2
         rx_fire = inputs.rx_valid and rx_ready
-        inv_fire = queue_count > 0 and inputs.inv_ready
+        if self.out_full and inputs.inv_ready:
+            counts["inverse_words"] += 1
         status_set = 0
 
         # Register access
@@ -320,7 +339,7 @@ class OscModel:
                     valid_next = True
                 elif address == 3:
                     if self.weight_valid:
-                        self.write_weight(data, lane_advance)
+                        self.write_weight(data, advance)
                         address_next = (self.weight_address + 1) & 0x7FF
                     else:
                         counts["weight_writes_without_address"] += 1
@@ -342,36 +361,9 @@ class OscModel:
             ack_next = self.core_ack
         request_sync_next = [self.core_request, self.request_sync[0]]
 
-        # Lanes
-        if lane_advance:
-            self.lane_advance()
-
-        self.readout_read_last = readout_read
-
-        # Readout reads
-        arriving = self.readout_arriving
-        self.readout_arriving = None
-        if readout_read:
-            self.readout_arriving = self.readout_words()
-            counts["readout_reads"] += 1
-            if self.readout_map_cleared:
-                counts["readout_reads_after_map_clear"] += 1
-                if self.readout_index == 63:
-                    counts["last_readouts_after_map_clear"] += 1
-            if self.readout_index == 63:
-                self.readout_pending = False
-                self.output_records.append(self.readout_record)
-                self.readout_record = None
-            self.readout_index += 1
-        if inv_fire:
-            self.readout_queue.popleft()
-            counts["inverse_words"] += 1
-        if arriving is not None:
-            if self.readout_queue:
-                raise ModelError("cycle %d: readout words arrive at a queue that is not empty" % self.cycle)
-            self.readout_queue.extend(arriving)
+        # Lanes, readout and output register
         if advance:
-            self.step = (self.step + 1) % 9
+            self.lane_advance()
 
         # Return link
         if rx_fire:
@@ -379,6 +371,9 @@ class OscModel:
 
         # Framer
         status_set |= self.framer_cycle(inputs, advance, tx_fire)
+
+        # Readout queue writes, from registered state only
+        self.queue_writes()
 
         # Register file
         if status_clear & status_set:
@@ -393,7 +388,17 @@ class OscModel:
         self.slot = (self.slot + 1) & 3
         self.cycle += 1
 
-    def write_weight(self, data, lane_advance):
+    def count_hold(self):
+        counts = self.counts
+        counts["hold_cycles"] += 1
+        if self.readout is not None and self.advances > self.readout.start:
+            counts["holds_in_readout_reads"] += 1
+        if any(beat is not None and beat.position == 511 for beat in self.stages[1:]):
+            counts["holds_with_block_end_in_lanes"] += 1
+        if self.out_last:
+            counts["holds_on_last_word"] += 1
+
+    def write_weight(self, data, advance):
         bank = self.weight_address >> 9
         word = self.weight_address & 0x1FF
         self.weights[bank][word] = data
@@ -401,42 +406,62 @@ class OscModel:
         self.weight_writes.append((self.cycle, bank, word, data))
         self.counts["weight_writes"] += 1
         beat = self.stages[1]
-        stage_word = None if beat is None else beat.source * 128 + beat.even_bin // 2
-        self.weight_write_context = (self.cycle, stage_word, lane_advance)
-        if beat is not None and beat.source * 128 + beat.even_bin // 2 == word:
-            kind = "advancing" if lane_advance else "holding"
+        stage_word = None if beat is None else beat.lane_input * 128 + beat.lane_pair
+        self.weight_write_context = (self.cycle, stage_word, advance)
+        if stage_word == word:
+            kind = "advancing" if advance else "holding"
             self.counts["weight_bypass_" + kind] += 1
             self.counts["weight_bypass_%s_bank%d%d" % (kind, bank >> 1, bank & 1)] += 1
 
     def receive_beat(self, inputs):
+        counts = self.counts
         if inputs.rx_input == 0 and inputs.rx_bin == 0:
             position = 0
             self.rx_synced = True
         elif not self.rx_synced:
-            self.counts["discarded_beats"] += 1
+            counts["discarded_beats"] += 1
             return 0
         else:
-            position = (self.rx_position + 1) % 512
-        self.rx_position = position
+            position = (self.rx_position + 1) % BLOCK_BEATS
         if position == 0:
-            if self.rx_record is not None and len(self.rx_record.beats) < 512:
-                self.counts["partial_blocks"] += 1
+            if self.rx_record is not None:
+                full = self.rx_position == 511
+                if not full:
+                    counts["partial_blocks"] += 1
+                    if self.previous_full:
+                        counts["short_after_full"] += 1
+                self.previous_full = full
             self.record_serial += 1
             self.rx_record = BlockRecord(self.record_serial)
+        self.rx_position = position
         beat = Beat(position, inputs.rx_input, inputs.rx_bin, inputs.rx_data, self.rx_record)
         self.rx_record.beats.append(beat)
         self.skid.append(beat)
         if len(self.skid) > 2:
             raise ModelError("cycle %d: return skid overflow" % self.cycle)
-        self.counts["return_beats"] += 1
+        counts["return_beats"] += 1
+        status = 0
         if inputs.rx_input != position % 4:
-            self.counts["tag_errors"] += 1
-            return STATUS_TAG
-        return 0
+            counts["tag_errors"] += 1
+            status = STATUS_TAG
+        if inputs.rx_bin != 2 * (position // 4):
+            counts["bin_tag_errors"] += 1
+            status = STATUS_TAG
+        return status
 
     def lane_advance(self):
         stages = self.stages
         counts = self.counts
+        index = self.advances
+
+        # Readout reads in flight reach the staging register two advances on
+        for parity in range(2):
+            flight = self.flight[parity]
+            for item in flight:
+                item[0] -= 1
+                if item[0] == 0:
+                    self.staged[parity].append((self.cycle + 1, item[1]))
+            self.flight[parity] = [item for item in flight if item[0] > 0]
 
         leaving = stages[8]
         if leaving is not None:
@@ -445,16 +470,13 @@ class OscModel:
         beat = stages[6]
         if beat is not None:
             if beat.position == 0:
-                if self.readout_pending and self.readout_half == self.next_half:
-                    self.readout_map_cleared = True
-                    counts["map_clears_in_readout"] += 1
                 self.current_half = self.next_half
-                self.next_half ^= 1
                 self.touched[self.current_half] = [0] * 256
                 self.touched_known[self.current_half] = [True] * 256
                 beat.record.half = self.current_half
             beat.half = self.current_half
             beat.first = [False, False]
+            beat.forwarded = [False, False]
             for lane in range(2):
                 entry = beat.parity[lane] * 128 + beat.pair[lane]
                 if not self.touched_known[beat.half][entry]:
@@ -463,13 +485,26 @@ class OscModel:
                 self.touched[beat.half][entry] = 1
                 if beat.first[lane]:
                     counts["first_touches"] += 1
-                    continue
-                if self.matches(stages[7], beat, lane):
+                elif self.matches(stages[7], beat.half, beat.parity[lane], beat.pair[lane]):
+                    beat.forwarded[lane] = True
                     counts["forward_newer"] += 1
-                elif self.matches(stages[8], beat, lane):
+                elif self.matches(stages[8], beat.half, beat.parity[lane], beat.pair[lane]):
+                    beat.forwarded[lane] = True
                     counts["forward_older"] += 1
                 else:
                     counts["accumulator_reads"] += 1
+        self.readout_reads(beat, index)
+        if beat is not None and beat.position == 511:
+            if self.readout is not None:
+                raise ModelError("cycle %d: block %d ends before block %d is read out"
+                                 % (self.cycle, beat.record.serial, self.readout.record.serial))
+            readout = Readout(beat.record, beat.half, index)
+            beat.record.readout = readout
+            self.readout = readout
+            self.outputs.append(readout)
+            self.output_records.append(beat.record)
+            self.next_half = beat.half ^ 1
+            counts["blocks_full_in_lanes"] += 1
 
         beat = stages[5]
         if beat is not None:
@@ -477,17 +512,17 @@ class OscModel:
                 offsets = self.offset_register
                 self.offsets_in_use = [(offsets >> (8 * source)) & 0xFF for source in range(4)]
                 beat.record.offsets = list(self.offsets_in_use)
-            offset = self.offsets_in_use[beat.source]
+            offset = self.offsets_in_use[beat.lane_input]
             beat.parity = [0, 0]
             beat.pair = [0, 0]
             for lane in range(2):
-                output_bin = (beat.even_bin + lane + offset) % 256
+                output_bin = (2 * beat.lane_pair + lane + offset) % 256
                 beat.parity[lane] = output_bin & 1
                 beat.pair[lane] = output_bin >> 1
 
         beat = stages[1]
         if beat is not None:
-            word = beat.source * 128 + beat.even_bin // 2
+            word = beat.lane_input * 128 + beat.lane_pair
             beat.weights = []
             beat.products = []
             for lane in range(2):
@@ -506,18 +541,107 @@ class OscModel:
         stages[4] = stages[3]
         stages[3] = stages[2]
         stages[2] = stages[1]
-        stages[1] = self.skid.popleft() if self.skid else None
+        if self.skid:
+            stages[1] = self.skid.popleft()
+            self.intake_position = stages[1].position
+        else:
+            stages[1] = None
+            if self.rx_synced and self.intake_position != 511:
+                counts["empty_beats_in_block"] += 1
+            elif self.rx_synced:
+                counts["empty_beats_between_blocks"] += 1
+
+        self.output_register(index)
+        self.advances += 1
+
+    def readout_reads(self, beat, index):
+        """Port 1 of a parity is free when the beat in stage 6 is empty, or
+        its entry of that parity is a first touch or forwarded."""
+        readout = self.readout
+        if readout is None or index <= readout.start:
+            return
+        counts = self.counts
+        for parity in range(2):
+            pair = readout.pointer[parity]
+            if pair == PAIRS:
+                continue
+            if beat is not None:
+                lane = 0 if beat.parity[0] == parity else 1
+                if not (beat.first[lane] or beat.forwarded[lane]):
+                    continue
+            if index > readout.start + 1 + 4 * pair:
+                raise ModelError("cycle %d: pair %d of parity %d read at advance A+%d, after A+%d"
+                                 % (self.cycle, pair, parity, index - readout.start, 1 + 4 * pair))
+            if (self.matches(self.stages[7], readout.half, parity, pair)
+                    or self.matches(self.stages[8], readout.half, parity, pair)):
+                counts["readout_forwarded"] += 1
+            readout.read_at[parity][pair] = index
+            readout.pointer[parity] += 1
+            self.flight[parity].append([2, pair])
+            counts["readout_reads"] += 1
+            slack = readout.start + 1 + 4 * pair - index
+            key = "readout_slack_min"
+            if key not in self.counts or slack < self.counts[key]:
+                self.counts[key] = slack
+        if not readout.reading():
+            self.readout = None
+            last = max(readout.read_at[0][PAIRS - 1], readout.read_at[1][PAIRS - 1]) - readout.start
+            if last > self.counts["readout_last_read_max"]:
+                self.counts["readout_last_read_max"] = last
+
+    def output_register(self, index):
+        """Word w of a readout enters the output register at the end of
+        advance start + 5 + w; the queue entry leaves with its beam 1 word."""
+        self.out_full = 0
+        self.out_last = 0
+        if not self.outputs:
+            return
+        readout = self.outputs[0]
+        word = index - readout.start - OUTPUT_DISTANCE
+        if word < 0:
+            return
+        if readout.words is None:
+            raise ModelError("cycle %d: block %d leaves before its last write" % (self.cycle, readout.record.serial))
+        parity = (word >> 1) & 1
+        pair = word >> 2
+        queue = self.queues[parity]
+        if not queue or queue[0] != pair:
+            raise ModelError("cycle %d: readout queue %d holds %s when word %d of block %d is due"
+                             % (self.cycle, parity, list(queue)[:1], word, readout.record.serial))
+        if word & 1:
+            queue.popleft()
+        self.out_full = 1
+        self.out_index = word
+        self.out_word = readout.words[word]
+        self.out_last = 1 if word == BLOCK_BEATS - 1 else 0
+        if word == BLOCK_BEATS - 1:
+            self.outputs.popleft()
+            self.counts["blocks_out"] += 1
+
+    def queue_writes(self):
+        for parity in range(2):
+            staged = self.staged[parity]
+            while staged and staged[0][0] == self.cycle:
+                self.queues[parity].append(staged.pop(0)[1])
+            depth = len(self.queues[parity])
+            if depth > QUEUE_ENTRIES:
+                raise ModelError("cycle %d: readout queue %d holds %d entries" % (self.cycle, parity, depth))
+            key = "queue_peak_%s" % ("odd" if parity else "even")
+            if depth > self.counts[key]:
+                self.counts[key] = depth
 
     @staticmethod
-    def matches(ahead, beat, lane):
-        return (ahead is not None and ahead.half == beat.half
-                and ahead.parity[lane] == beat.parity[lane] and ahead.pair[lane] == beat.pair[lane])
+    def matches(ahead, half, parity, pair):
+        if ahead is None or ahead.half != half:
+            return False
+        lane = 0 if ahead.parity[0] == parity else 1
+        return ahead.pair[lane] == pair
 
     def write_sums(self, beat):
-        # Only a block cut short before beat 511 lets a later block reach the half in readout
-        if self.readout_pending and beat.half == self.readout_half:
-            self.counts["writes_to_half_in_readout"] += 1
-            self.readout_record.overwritten = True
+        readout = self.readout
+        if readout is not None and beat.half == readout.half and beat.record is not readout.record:
+            raise ModelError("cycle %d: block %d writes half %d before block %d is read out (pairs read %s)"
+                             % (self.cycle, beat.record.serial, beat.half, readout.record.serial, readout.pointer))
         for lane in range(2):
             address = beat.half * 128 + beat.pair[lane]
             for beam in range(2):
@@ -531,36 +655,16 @@ class OscModel:
                 self.sums[bank][address] = pack(real, imag)
                 self.sums_known[bank][address] = known
         if beat.position == 511:
-            if self.readout_pending:
-                raise ModelError("cycle %d: block ends while the previous readout is pending" % self.cycle)
-            self.readout_pending = True
-            self.readout_half = beat.half
-            self.readout_index = 0
-            self.readout_record = beat.record
-            self.readout_map = list(self.touched[beat.half])
-            self.readout_map_known = list(self.touched_known[beat.half])
-            self.readout_map_cleared = False
+            readout = beat.record.readout
+            words = []
+            for word in range(BLOCK_BEATS):
+                beam = word & 1
+                output_bin = word >> 1
+                bank = beam * 2 + (output_bin & 1)
+                address = beat.half * 128 + (output_bin >> 1)
+                words.append((self.sums[bank][address], self.sums_known[bank][address]))
+            readout.words = words
             self.counts["blocks_written"] += 1
-
-    def readout_words(self):
-        half = self.readout_half
-        index = self.readout_index
-        words = []
-        for output_bin in range(4 * index, 4 * index + 4):
-            parity = output_bin & 1
-            pair = output_bin >> 1
-            entry = parity * 128 + pair
-            if not self.readout_map_known[entry]:
-                raise ModelError("cycle %d: readout mask unknown" % self.cycle)
-            for beam in range(2):
-                last = 1 if (index == 63 and output_bin == 255 and beam == 1) else 0
-                if self.readout_map[entry]:
-                    bank = beam * 2 + parity
-                    address = half * 128 + pair
-                    words.append((self.sums[bank][address], self.sums_known[bank][address], last))
-                else:
-                    words.append((0, True, last))
-        return words
 
     def framer_cycle(self, inputs, advance, tx_fire):
         status_set = 0
@@ -595,8 +699,12 @@ class OscModel:
                 issued = (data, 1 if beat == 0 else 0)
                 self.beat_waited = False
                 self.counts["forward_beats"] += 1
-        elif not self.flushing and all(count >= base + 128 for count in self.written):
-            starting = True
+
+        # Block start, also in the cycle that issues beat 511
+        last_beat = issued is not None and self.beat == BLOCK_BEATS - 1 and self.start_on_last_beat
+        if (idle or last_beat) and not self.flushing:
+            next_base = base if idle else base + 192
+            starting = all(count >= next_base + 128 for count in self.written)
 
         # Write slots
         overrun = False
@@ -658,6 +766,8 @@ class OscModel:
             self.beat = 0
             self.pairs_issued = [0, 0, 0, 0]
             self.counts["blocks_started"] += 1
+            backlog = max(count + len(queue) for count, queue in zip(self.written, self.input_queues))
+            self.block_backlog.append((self.cycle, self.block, backlog - 192 * self.block))
         if self.flushing and idle:
             self.written = [0, 0, 0, 0]
             self.block = 0
@@ -684,6 +794,8 @@ class OscModel:
         reset_active = not self.reset_sync[1]
         ack_seen = self.ack_sync[1]
         if self.front_state == IDLE:
+            if inputs.req and not self.reg_ack and ack_seen and not reset_active:
+                self.counts["requests_waiting_for_acknowledge_low"] += 1
             if inputs.req and not self.reg_ack and not ack_seen and not reset_active:
                 self.counts["transfers_started"] += 1
                 self.captured = (inputs.we, inputs.addr, inputs.wdata, self.counts["transfers_started"])

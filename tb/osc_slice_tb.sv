@@ -94,6 +94,8 @@ module osc_slice_tb;
   bit            reg_done = 1'b0;
   longint        last_block_end = -1;
   longint        block_cycles = -1;
+  longint        window_block_end = -1;
+  longint        window_block_cycles = -1;
   int            blocks_seen = 0;
   longint        clk_checked = 0;
   longint        reg_checked = 0;
@@ -242,6 +244,14 @@ module osc_slice_tb;
           end
           last_block_end = cycle;
           blocks_seen++;
+
+          // steady state: the longest gap between block ends in the window
+          if (cycle >= window_start && cycle <= window_end && window_end > window_start) begin
+            if (window_block_end >= 0 && cycle - window_block_end > window_block_cycles) begin
+              window_block_cycles = cycle - window_block_end;
+            end
+            window_block_end = cycle;
+          end
         end
         cycle++;
         #(2500 * 1ps);
@@ -305,7 +315,9 @@ module osc_slice_tb;
         fail("no cycle was compared");
       end
       $display("checked %0d clk cycles and %0d clk_reg cycles, %0d blocks out", clk_checked, reg_checked, blocks_seen);
-      if (blocks_seen >= 2) begin
+      if (window_block_cycles > 0) begin
+        $display("FIGURE block_cycles %0d", window_block_cycles);
+      end else if (blocks_seen >= 2) begin
         $display("FIGURE block_cycles %0d", block_cycles);
       end
       $display("FIGURE window_start_ns %0d", window_start * clk_period_ps / 1000);
