@@ -7,9 +7,7 @@ module osc_accum (
   input  logic                  clk,
   input  logic                  core_rst,
   input  logic                  test_mode,
-  input  logic                  lane_advance,
-  input  logic                  readout_cycle,
-  input  logic                  readout_read,
+  input  logic                  advance,
 
   // stage 6 entries from the swap
   input  logic                  stage5_valid,
@@ -21,19 +19,16 @@ module osc_accum (
 
   // bank selects and addresses by parity, data by beam and parity
   output logic [1:0]            bank_csb0,
-  output logic                  bank_web0,
   output logic [1:0][7:0]       bank_addr0,
   output logic [1:0][1:0][31:0] bank_din0,
-  input  logic [1:0][1:0][31:0] bank_dout0,
   output logic [1:0]            bank_csb1,
   output logic [1:0][7:0]       bank_addr1,
   input  logic [1:0][1:0][31:0] bank_dout1,
 
-  // readout
-  output logic                  ro_pending,
-  output logic                  ro_load,
-  output logic [7:0][31:0]      ro_words,
-  output logic                  ro_last
+  // readout, staged words by parity and beam
+  output logic                  readout_due,
+  output logic [1:0]            staging_full,
+  output logic [1:0][1:0][31:0] staging_words
 );
 
   // per component, sat16
@@ -64,7 +59,7 @@ module osc_accum (
 
   osc_clock_gate u_valid_gate (
     .clk         (clk),
-    .enable      (core_rst | (lane_advance & valid_change)),
+    .enable      (core_rst | (advance & valid_change)),
     .test_enable (test_mode),
     .gated_clk   (valid_clk)
   );
@@ -83,6 +78,8 @@ module osc_accum (
     end
   end
 
+  assign readout_due = stage6_valid & stage6_last;
+
   // ----------------------------------------------------------------------------
   // Stage 6: first-touch lookup and forwarding compare
   // ----------------------------------------------------------------------------
@@ -96,6 +93,7 @@ module osc_accum (
   logic [1:0]             newer_match;
   logic [1:0]             older_match;
   logic [1:0]             read_needed;
+  logic [1:0]             lane_port;
   logic [1:0]             lane_read;
 
   for (genvar e = 0; e < 2; e++) begin : g_lookup
@@ -103,7 +101,8 @@ module osc_accum (
     assign newer_match[e] = stage7_valid & (stage7_half == stage6_half) & (stage7_pair[e] == stage6_pair[e]);
     assign older_match[e] = stage8_valid & (stage8_half == stage6_half) & (stage8_pair[e] == stage6_pair[e]);
     assign read_needed[e] = !first_touch[e] & !newer_match[e] & !older_match[e];
-    assign lane_read[e]   = lane_advance & stage6_valid & read_needed[e];
+    assign lane_port[e]   = stage6_valid & read_needed[e];
+    assign lane_read[e]   = advance & lane_port[e];
   end
 
   // ----------------------------------------------------------------------------
@@ -117,7 +116,7 @@ module osc_accum (
 
     osc_clock_gate u_map_gate (
       .clk         (clk),
-      .enable      (lane_advance & stage6_valid & (stage6_half == 1'(h))),
+      .enable      (advance & stage6_valid & (stage6_half == 1'(h))),
       .test_enable (test_mode),
       .gated_clk   (map_clk)
     );
@@ -136,11 +135,103 @@ module osc_accum (
   end
 
   // ----------------------------------------------------------------------------
+  // Readout reads
+  // ----------------------------------------------------------------------------
+
+  // A finished block's half is read pair by pair in every advance in which
+  // the lanes leave port 1 of a parity free. The compare with the writes in
+  // flight is the lanes' own, so a matched read takes the written word and
+  // never meets a write of its entry.
+  logic                  readout_active;
+  logic                  readout_half;
+  logic [1:0][7:0]       readout_pair;
+  logic [1:0]            readout_slot;
+  logic [1:0]            readout_issue;
+  logic [1:0]            readout_newer;
+  logic [1:0]            readout_older;
+  logic [1:0]            readout_read;
+  logic [1:0]            readout_done;
+
+  for (genvar e = 0; e < 2; e++) begin : g_readout_issue
+    assign readout_slot[e]  = readout_active & !readout_pair[e][7] & !lane_port[e];
+    assign readout_issue[e] = advance & readout_slot[e];
+    assign readout_newer[e] = stage7_valid & (stage7_half == readout_half) & (stage7_pair[e] == readout_pair[e][6:0]);
+    assign readout_older[e] = stage8_valid & (stage8_half == readout_half) & (stage8_pair[e] == readout_pair[e][6:0]);
+    assign readout_read[e]  = readout_issue[e] & !readout_newer[e] & !readout_older[e];
+    assign readout_done[e]  = readout_pair[e][7] | (readout_slot[e] & (readout_pair[e][6:0] == 7'd127));
+  end
+
+  logic readout_clk;
+
+  osc_clock_gate u_readout_gate (
+    .clk         (clk),
+    .enable      (core_rst | (advance & (readout_due | readout_active))),
+    .test_enable (test_mode),
+    .gated_clk   (readout_clk)
+  );
+
+  // the block at position 511 in stage 6 starts its readout
+  always_ff @(posedge readout_clk) begin
+    if (core_rst) begin
+      readout_active <= 1'b0;
+      readout_half   <= 1'b0;
+      readout_pair   <= '0;
+    end else if (readout_due) begin
+      readout_active <= 1'b1;
+      readout_half   <= stage6_half;
+      readout_pair   <= '0;
+    end else begin
+      readout_active <= !(readout_done[0] & readout_done[1]);
+      for (int e = 0; e < 2; e++) begin
+        readout_pair[e] <= readout_pair[e] + {7'd0, readout_slot[e]};
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Readout stages 7 and 8
+  // ----------------------------------------------------------------------------
+
+  logic       readout_stage_clk;
+  logic [1:0] readout_stage7_valid;
+  logic [1:0] readout_stage7_newer;
+  logic [1:0] readout_stage7_older;
+  logic [1:0] readout_stage8_valid;
+  logic [1:0] readout_stage8_newer;
+  logic [1:0] readout_stage8_older;
+  logic       readout_stage_change;
+
+  assign readout_stage_change = readout_active | (|readout_stage7_valid) | (|readout_stage8_valid);
+
+  osc_clock_gate u_readout_stage_gate (
+    .clk         (clk),
+    .enable      (core_rst | (advance & readout_stage_change)),
+    .test_enable (test_mode),
+    .gated_clk   (readout_stage_clk)
+  );
+
+  always_ff @(posedge readout_stage_clk) begin
+    if (core_rst) begin
+      readout_stage7_valid <= '0;
+      readout_stage8_valid <= '0;
+    end else begin
+      readout_stage7_valid <= readout_slot;
+      readout_stage8_valid <= readout_stage7_valid;
+    end
+  end
+
+  always_ff @(posedge readout_stage_clk) begin
+    readout_stage7_newer <= readout_newer;
+    readout_stage7_older <= readout_older;
+    readout_stage8_newer <= readout_stage7_newer;
+    readout_stage8_older <= readout_stage7_older;
+  end
+
+  // ----------------------------------------------------------------------------
   // Stage 7 registers
   // ----------------------------------------------------------------------------
 
   logic                  stage7_clk;
-  logic                  stage7_last;
   logic [1:0]            stage7_first_touch;
   logic [1:0]            stage7_newer;
   logic [1:0]            stage7_older;
@@ -149,13 +240,12 @@ module osc_accum (
 
   osc_clock_gate u_stage7_gate (
     .clk         (clk),
-    .enable      (lane_advance & stage6_valid),
+    .enable      (advance & stage6_valid),
     .test_enable (test_mode),
     .gated_clk   (stage7_clk)
   );
 
   always_ff @(posedge stage7_clk) begin
-    stage7_last        <= stage6_last;
     stage7_half        <= stage6_half;
     stage7_pair        <= stage6_pair;
     stage7_first_touch <= first_touch;
@@ -166,15 +256,20 @@ module osc_accum (
   end
 
   // ----------------------------------------------------------------------------
-  // Raw read capture
+  // Port 1 read capture
   // ----------------------------------------------------------------------------
 
+  // A lane read and a readout read never share a parity's port in one
+  // advance, so both pass the same capture and raw registers.
   logic       fresh_clk;
+  logic [1:0] port1_read;
   logic [1:0] raw_fresh;
+
+  assign port1_read = lane_read | readout_read;
 
   osc_clock_gate u_fresh_gate (
     .clk         (clk),
-    .enable      (core_rst | (lane_advance & stage6_valid) | (|raw_fresh)),
+    .enable      (core_rst | (advance & (stage6_valid | readout_active)) | (|raw_fresh)),
     .test_enable (test_mode),
     .gated_clk   (fresh_clk)
   );
@@ -183,7 +278,7 @@ module osc_accum (
     if (core_rst) begin
       raw_fresh <= '0;
     end else begin
-      raw_fresh <= lane_read;
+      raw_fresh <= port1_read;
     end
   end
 
@@ -192,7 +287,6 @@ module osc_accum (
   // ----------------------------------------------------------------------------
 
   logic                  stage8_clk;
-  logic                  stage8_last;
   logic [1:0]            stage8_first_touch;
   logic [1:0]            stage8_newer;
   logic [1:0]            stage8_older;
@@ -200,13 +294,12 @@ module osc_accum (
 
   osc_clock_gate u_stage8_gate (
     .clk         (clk),
-    .enable      (lane_advance & stage7_valid),
+    .enable      (advance & stage7_valid),
     .test_enable (test_mode),
     .gated_clk   (stage8_clk)
   );
 
   always_ff @(posedge stage8_clk) begin
-    stage8_last        <= stage7_last;
     stage8_half        <= stage7_half;
     stage8_pair        <= stage7_pair;
     stage8_first_touch <= stage7_first_touch;
@@ -217,16 +310,19 @@ module osc_accum (
 
   // Read data arrives after the falling edge, so only a select sits between
   // the macro and the capture and raw registers.
-  logic [1:0][31:0] stage8_raw [2];
+  logic [1:0][31:0] port1_raw [2];
 
   for (genvar e = 0; e < 2; e++) begin : g_raw
     logic             capture_clk;
     logic             raw_clk;
+    logic             raw_load;
     logic [1:0][31:0] read_data;
     logic [1:0][31:0] capture;
     logic [1:0][31:0] raw;
 
     assign read_data = {bank_dout1[1][e], bank_dout1[0][e]};
+    assign raw_load  = (stage7_valid & stage7_read[e])
+                     | (readout_stage7_valid[e] & !readout_stage7_newer[e] & !readout_stage7_older[e]);
 
     osc_clock_gate u_capture_gate (
       .clk         (clk),
@@ -237,7 +333,7 @@ module osc_accum (
 
     osc_clock_gate u_raw_gate (
       .clk         (clk),
-      .enable      (lane_advance & stage7_valid & stage7_read[e]),
+      .enable      (advance & raw_load),
       .test_enable (test_mode),
       .gated_clk   (raw_clk)
     );
@@ -250,7 +346,7 @@ module osc_accum (
       raw <= raw_fresh[e] ? read_data : capture;
     end
 
-    assign stage8_raw[e] = raw;
+    assign port1_raw[e] = raw;
   end
 
   // ----------------------------------------------------------------------------
@@ -274,7 +370,7 @@ module osc_accum (
         end else if (stage8_older[e]) begin
           operand = history_before[b][e];
         end else begin
-          operand = stage8_raw[e][b];
+          operand = port1_raw[e][b];
         end
       end
 
@@ -283,7 +379,7 @@ module osc_accum (
     end
   end
 
-  assign lane_write = lane_advance & stage8_valid;
+  assign lane_write = advance & stage8_valid;
 
   // ----------------------------------------------------------------------------
   // Written words in flight
@@ -301,7 +397,7 @@ module osc_accum (
 
   osc_clock_gate u_history_before_gate (
     .clk         (clk),
-    .enable      (lane_advance & history_valid),
+    .enable      (advance & history_valid),
     .test_enable (test_mode),
     .gated_clk   (history_before_clk)
   );
@@ -315,133 +411,82 @@ module osc_accum (
   end
 
   // ----------------------------------------------------------------------------
-  // Readout control
+  // Readout staging
   // ----------------------------------------------------------------------------
 
-  logic       readout_clk;
-  logic       ro_half;
-  logic [5:0] ro_index;
-  logic       block_written;
+  // The staged pair enters its queue at the end of the next cycle whatever
+  // advance does, so the queue's enables and gates hang on registers only.
+  logic pending_clk;
 
-  assign block_written = lane_write & stage8_last;
-
-  osc_clock_gate u_readout_gate (
+  osc_clock_gate u_pending_gate (
     .clk         (clk),
-    .enable      (core_rst | block_written | readout_read),
+    .enable      (core_rst | (advance & (|readout_stage8_valid)) | (|staging_full)),
     .test_enable (test_mode),
-    .gated_clk   (readout_clk)
+    .gated_clk   (pending_clk)
   );
 
-  always_ff @(posedge readout_clk) begin
+  always_ff @(posedge pending_clk) begin
     if (core_rst) begin
-      ro_pending <= 1'b0;
-      ro_half    <= 1'b0;
-      ro_index   <= '0;
-    end else if (block_written) begin
-      ro_pending <= 1'b1;
-      ro_half    <= stage8_half;
-      ro_index   <= '0;
+      staging_full <= '0;
     end else begin
-      ro_index <= ro_index + 6'd1;
-      if (ro_index == 6'd63) begin
-        ro_pending <= 1'b0;
+      staging_full <= {2{advance}} & readout_stage8_valid;
+    end
+  end
+
+  for (genvar e = 0; e < 2; e++) begin : g_staging
+    logic             staging_clk;
+    logic [1:0][31:0] staged;
+
+    osc_clock_gate u_staging_gate (
+      .clk         (clk),
+      .enable      (advance & readout_stage8_valid[e]),
+      .test_enable (test_mode),
+      .gated_clk   (staging_clk)
+    );
+
+    always_ff @(posedge staging_clk) begin
+      if (readout_stage8_newer[e]) begin
+        staged <= {history_last[1][e], history_last[0][e]};
+      end else if (readout_stage8_older[e]) begin
+        staged <= {history_before[1][e], history_before[0][e]};
+      end else begin
+        staged <= port1_raw[e];
       end
     end
-  end
 
-  // ----------------------------------------------------------------------------
-  // Readout mask
-  // ----------------------------------------------------------------------------
-
-  // The next block of the same half clears its map two lane advances before
-  // its first write, which can precede the last readout, so the readout keeps
-  // its own copy of the finished block's map.
-  logic              copy_clk;
-  logic [1:0][127:0] readout_map;
-
-  osc_clock_gate u_copy_gate (
-    .clk         (clk),
-    .enable      (block_written),
-    .test_enable (test_mode),
-    .gated_clk   (copy_clk)
-  );
-
-  always_ff @(posedge copy_clk) begin
-    readout_map <= touch_map[stage8_half];
-  end
-
-  // ----------------------------------------------------------------------------
-  // Readout capture
-  // ----------------------------------------------------------------------------
-
-  logic            ro_load_clk;
-  logic            ro_mask_clk;
-  logic [1:0][1:0] ro_touched;
-  logic [1:0][1:0] touched_now;
-
-  osc_clock_gate u_ro_load_gate (
-    .clk         (clk),
-    .enable      (core_rst | readout_read | ro_load),
-    .test_enable (test_mode),
-    .gated_clk   (ro_load_clk)
-  );
-
-  always_ff @(posedge ro_load_clk) begin
-    if (core_rst) begin
-      ro_load <= 1'b0;
-    end else begin
-      ro_load <= readout_read;
-    end
-  end
-
-  osc_clock_gate u_ro_mask_gate (
-    .clk         (clk),
-    .enable      (readout_read),
-    .test_enable (test_mode),
-    .gated_clk   (ro_mask_clk)
-  );
-
-  // touched bits by parity and port
-  for (genvar e = 0; e < 2; e++) begin : g_touched
-    for (genvar port = 0; port < 2; port++) begin : g_port
-      assign touched_now[e][port] = readout_map[e][{ro_index, 1'(port)}];
-    end
-  end
-
-  always_ff @(posedge ro_mask_clk) begin
-    ro_last    <= (ro_index == 6'd63);
-    ro_touched <= touched_now;
-  end
-
-  // word k holds beam k[0], parity k[1], port k[2]
-  for (genvar k = 0; k < 8; k++) begin : g_ro_word
-    localparam int BEAM   = k % 2;
-    localparam int PARITY = (k / 2) % 2;
-    localparam int PORT   = k / 4;
-
-    if (PORT == 0) begin : g_port0
-      assign ro_words[k] = ro_touched[PARITY][PORT] ? bank_dout0[BEAM][PARITY] : '0;
-    end else begin : g_port1
-      assign ro_words[k] = ro_touched[PARITY][PORT] ? bank_dout1[BEAM][PARITY] : '0;
-    end
+    assign staging_words[e] = staged;
   end
 
   // ----------------------------------------------------------------------------
   // Bank ports
   // ----------------------------------------------------------------------------
 
-  // Port 0 writes in lane cycles and reads pair 2i in readout cycles, port 1
-  // serves the lane reads and pair 2i + 1. A lane read never meets the write
-  // of its own entry, because the stage 8 match above suppresses that read.
-  assign bank_web0 = readout_cycle;
-
+  // Port 0 carries the lane writes only. Port 1 serves the lane reads and,
+  // in the advances that the lanes leave free, the readout reads.
   for (genvar e = 0; e < 2; e++) begin : g_port
-    assign bank_csb0[e]  = !(lane_write | readout_read);
-    assign bank_addr0[e] = readout_cycle ? {ro_half, ro_index, 1'b0} : {stage8_half, stage8_pair[e]};
-    assign bank_csb1[e]  = !(lane_read[e] | readout_read);
-    assign bank_addr1[e] = readout_cycle ? {ro_half, ro_index, 1'b1} : {stage6_half, stage6_pair[e]};
+    assign bank_csb0[e]  = !lane_write;
+    assign bank_addr0[e] = {stage8_half, stage8_pair[e]};
+    assign bank_csb1[e]  = !port1_read[e];
+    assign bank_addr1[e] = lane_port[e] ? {stage6_half, stage6_pair[e]} : {readout_half, readout_pair[e][6:0]};
   end
 
   assign bank_din0 = sum;
+
+`ifndef SYNTHESIS
+  // A half is read out before its next write. Only the block's own last two
+  // writes, in the first two advances of its readout, may reach it.
+  int readout_advances;
+
+  always_ff @(posedge clk) begin
+    if (core_rst || (advance && readout_due)) begin
+      readout_advances <= 0;
+    end else if (advance && readout_active) begin
+      readout_advances <= readout_advances + 1;
+      assert ((lane_write && stage8_half == readout_half && readout_advances >= 2) !== 1'b1)
+        else $error("%m: lane write to half %0d in advance %0d of its readout, pairs read %0d and %0d",
+                    readout_half, readout_advances + 1, readout_pair[0], readout_pair[1]);
+    end
+  end
+`endif
 
 endmodule

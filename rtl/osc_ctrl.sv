@@ -1,6 +1,6 @@
 // ==============================================================================
 // osc_ctrl.sv
-// Advance decision, step schedule and beat tags
+// Advance decision, stage valid bits and block positions
 // ==============================================================================
 
 module osc_ctrl (
@@ -10,40 +10,23 @@ module osc_ctrl (
 
   // advance inputs
   input  logic       inv_ready,
-  input  logic       ro_pending,
-  input  logic       queue_empty,
-  input  logic       queue_single,
+  input  logic       out_full,
 
   // return skid head
   input  logic       rx_valid,
-  input  logic [1:0] rx_input,
-  input  logic [7:0] rx_bin,
-  input  logic       rx_first,
-  input  logic       rx_last,
+  input  logic [8:0] rx_position,
 
-  // schedule
+  // decision
   output logic       advance,
-  output logic       lane_advance,
-  output logic       readout_cycle,
-  output logic       readout_read,
+  output logic       throttle_ok,
 
-  // beat tags by stage
+  // beat positions by stage
   output logic [5:1] stage_valid,
-  output logic [1:0] stage1_input,
-  output logic [7:0] stage1_bin,
-  output logic [1:0] stage5_input,
-  output logic [7:0] stage5_bin,
-  output logic       stage5_first,
-  output logic       stage5_last
+  output logic [8:0] stage1_position,
+  output logic [8:0] stage5_position
 );
 
-  localparam logic [3:0] READOUT_STEP = 4'd8;
-
-  logic [3:0] step;
-  logic       lane_cycle;
-  logic       queue_takes_block;
-  logic       readout_ok;
-  logic       throttle_ok;
+  logic ready_ok;
 
   // ----------------------------------------------------------------------------
   // Advance decision
@@ -51,38 +34,10 @@ module osc_ctrl (
 
   // inv_ready reaches advance through gates only, and advance fans out to
   // every lane clock gate and macro select, so nothing else joins this cone.
-  assign readout_cycle     = (step == READOUT_STEP);
-  assign lane_cycle        = (step <= 4'd7);
-  assign queue_takes_block = queue_empty | (queue_single & inv_ready);
-  assign readout_ok        = !(readout_cycle & ro_pending & !queue_takes_block);
-  assign throttle_ok       = 1'b1;
+  assign ready_ok    = inv_ready | !out_full;
+  assign throttle_ok = 1'b1;
 
-  assign advance      = readout_ok & throttle_ok;
-  assign lane_advance = advance & lane_cycle;
-  assign readout_read = advance & readout_cycle & ro_pending;
-
-  // ----------------------------------------------------------------------------
-  // Step counter
-  // ----------------------------------------------------------------------------
-
-  logic step_clk;
-
-  osc_clock_gate u_step_gate (
-    .clk         (clk),
-    .enable      (core_rst | advance),
-    .test_enable (test_mode),
-    .gated_clk   (step_clk)
-  );
-
-  always_ff @(posedge step_clk) begin
-    if (core_rst) begin
-      step <= '0;
-    end else if (readout_cycle) begin
-      step <= '0;
-    end else begin
-      step <= step + 4'd1;
-    end
-  end
+  assign advance = ready_ok & throttle_ok;
 
   // ----------------------------------------------------------------------------
   // Stage valid bits
@@ -95,7 +50,7 @@ module osc_ctrl (
 
   osc_clock_gate u_valid_gate (
     .clk         (clk),
-    .enable      (core_rst | (lane_advance & valid_change)),
+    .enable      (core_rst | (advance & valid_change)),
     .test_enable (test_mode),
     .gated_clk   (valid_clk)
   );
@@ -109,50 +64,34 @@ module osc_ctrl (
   end
 
   // ----------------------------------------------------------------------------
-  // Beat tags, stages 1 to 5
+  // Block positions, stages 1 to 5
   // ----------------------------------------------------------------------------
 
-  typedef struct packed {
-    logic [1:0] input_index;
-    logic [7:0] bin;
-    logic       first;
-    logic       last;
-  } beat_tag_t;
+  logic [4:0] entering_valid;
+  logic [8:0] position [0:5];
 
-  logic [5:0] entering_valid;
-  beat_tag_t  beat_tag [0:5];
+  assign entering_valid = {stage_valid[4:1], rx_valid};
+  assign position[0]    = rx_position;
 
-  assign entering_valid = {stage_valid, rx_valid};
-  assign beat_tag[0]    = {rx_input, rx_bin, rx_first, rx_last};
+  for (genvar s = 1; s <= 5; s++) begin : g_position
+    logic       position_clk;
+    logic [8:0] stage_position;
 
-  for (genvar s = 1; s <= 5; s++) begin : g_tag
-    logic      tag_clk;
-    beat_tag_t tag;
-
-    osc_clock_gate u_tag_gate (
+    osc_clock_gate u_position_gate (
       .clk         (clk),
-      .enable      (lane_advance & entering_valid[s-1]),
+      .enable      (advance & entering_valid[s-1]),
       .test_enable (test_mode),
-      .gated_clk   (tag_clk)
+      .gated_clk   (position_clk)
     );
 
-    always_ff @(posedge tag_clk) begin
-      tag <= beat_tag[s-1];
+    always_ff @(posedge position_clk) begin
+      stage_position <= position[s-1];
     end
 
-    assign beat_tag[s] = tag;
+    assign position[s] = stage_position;
   end
 
-  beat_tag_t stage1_tag;
-  beat_tag_t stage5_tag;
-
-  assign stage1_tag   = beat_tag[1];
-  assign stage5_tag   = beat_tag[5];
-  assign stage1_input = stage1_tag.input_index;
-  assign stage1_bin   = stage1_tag.bin;
-  assign stage5_input = stage5_tag.input_index;
-  assign stage5_bin   = stage5_tag.bin;
-  assign stage5_first = stage5_tag.first;
-  assign stage5_last  = stage5_tag.last;
+  assign stage1_position = position[1];
+  assign stage5_position = position[5];
 
 endmodule

@@ -26,8 +26,9 @@ module osc_framer (
 
   // Sample counts are kept relative to the first sample of block k (192 k)
   // and ring addresses relative to its first pair (96 k). After a block ends
-  // both stay one block behind until the next block starts (base_behind), so
-  // that advance only reaches a few flags and never the counters.
+  // both stay one block behind (base_behind) until the next block starts, or
+  // for one cycle when the next block starts with the last beat, so that
+  // advance only reaches a few flags and never the counters.
 
   // ----------------------------------------------------------------------------
   // State
@@ -80,10 +81,10 @@ module osc_framer (
 
     // Oldest unread pair
     always_comb begin
-      if (reading) begin
-        read_pairs[n] = {1'b0, beat[8:2]} + {7'd0, (2'(n) < beat[1:0])};
-      end else if (base_behind) begin
+      if (base_behind) begin
         read_pairs[n] = 8'd96;
+      end else if (reading) begin
+        read_pairs[n] = {1'b0, beat[8:2]} + {7'd0, (2'(n) < beat[1:0])};
       end else begin
         read_pairs[n] = 8'd0;
       end
@@ -120,13 +121,17 @@ module osc_framer (
   logic       beat_ready;
   logic       queue_room;
   logic [9:0] start_count;
+  logic       start_ready;
   logic       issue_possible;
   logic       read_possible;
   logic       last_possible;
   logic       issue;
   logic       block_start;
   logic       block_done;
+  logic       rebase;
   logic       restart;
+  logic [6:0] next_base;
+  logic [6:0] read_base;
 
   assign beat_pairs_written = pairs_written[beat[1:0]];
   assign beat_ready         = beat_pairs_written > {2'd0, beat[8:2]};
@@ -140,17 +145,26 @@ module osc_framer (
   assign issue      = advance && issue_possible;
   assign block_done = advance && last_possible;
 
-  assign start_count = base_behind ? 10'd320 : 10'd128;
-  assign block_start = !reading && !flushing
+  // While a block is read the counts are relative to it, so the next block
+  // waits for the same count as after that block ends.
+  assign start_count = (base_behind || reading) ? 10'd320 : 10'd128;
+  assign start_ready = !flushing
                     && (written_count[0] >= start_count) && (written_count[1] >= start_count)
                     && (written_count[2] >= start_count) && (written_count[3] >= start_count);
+  assign block_start = !reading && start_ready;
+  assign rebase      = base_behind && (reading || block_start);
   assign restart     = flushing && !reading;
+
+  // A block that starts with the last beat of the one before reads its
+  // first beat while the base is still behind.
+  assign next_base = ring_base + 7'd96;
+  assign read_base = base_behind ? next_base : ring_base;
 
   // A zero beat of a flush reads nothing
   assign f_csb1[0]  = !(advance && read_possible);
   assign f_csb1[1]  = !(advance && read_possible);
-  assign f_addr1[0] = {beat[1:0], ring_base + beat[8:2]};
-  assign f_addr1[1] = {beat[1:0], ring_base + beat[8:2]};
+  assign f_addr1[0] = {beat[1:0], read_base + beat[8:2]};
+  assign f_addr1[1] = {beat[1:0], read_base + beat[8:2]};
 
   // ----------------------------------------------------------------------------
   // Control registers
@@ -181,11 +195,11 @@ module osc_framer (
 
       if (restart) begin
         ring_base <= 7'd0;
-      end else if (block_start && base_behind) begin
-        ring_base <= ring_base + 7'd96;
+      end else if (rebase) begin
+        ring_base <= next_base;
       end
 
-      if (restart || block_start) begin
+      if (restart || rebase || block_start) begin
         base_behind <= 1'b0;
       end else if (block_done) begin
         base_behind <= 1'b1;
@@ -194,7 +208,7 @@ module osc_framer (
       if (block_start) begin
         reading <= 1'b1;
       end else if (block_done) begin
-        reading <= 1'b0;
+        reading <= start_ready;
       end
 
       if (restart) begin
@@ -283,7 +297,7 @@ module osc_framer (
 
     osc_clock_gate u_count_gate (
       .clk         (clk),
-      .enable      (write[n] || block_start || restart || core_rst),
+      .enable      (write[n] || rebase || restart || core_rst),
       .test_enable (test_mode),
       .gated_clk   (count_clk)
     );
@@ -293,7 +307,7 @@ module osc_framer (
     always_ff @(posedge count_clk) begin
       if (core_rst || restart) begin
         count <= 10'd0;
-      end else if (block_start && base_behind) begin
+      end else if (rebase) begin
         count <= count + {9'd0, write[n]} - 10'd192;
       end else begin
         count <= count + {9'd0, write[n]};

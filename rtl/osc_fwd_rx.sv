@@ -14,10 +14,7 @@ module osc_fwd_rx (
   output logic        fwd_rx_ready,
   output logic        rx_valid,
   output logic [63:0] rx_data,
-  output logic [1:0]  rx_input,
-  output logic [7:0]  rx_bin,
-  output logic        rx_first,
-  output logic        rx_last,
+  output logic [8:0]  rx_position,
   input  logic        rx_pop,
   output logic        tag_event
 );
@@ -46,8 +43,9 @@ module osc_fwd_rx (
   assign push            = transfer && (synchronized || block_start_tag);
   assign pop             = rx_pop && rx_valid;
 
+  // The lanes address from the position, so a wrong tag is only reported
   assign position     = block_start_tag ? 9'd0 : last_position + 9'd1;
-  assign tag_mismatch = push && (fwd_rx_input != position[1:0]);
+  assign tag_mismatch = push && ((fwd_rx_input != position[1:0]) || (fwd_rx_bin != {position[8:2], 1'b0}));
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -91,10 +89,7 @@ module osc_fwd_rx (
   // ----------------------------------------------------------------------------
 
   logic [1:0][63:0] entry_data;
-  logic [1:0][1:0]  entry_input;
-  logic [1:0][7:0]  entry_bin;
-  logic [1:0]       entry_first;
-  logic [1:0]       entry_last;
+  logic [1:0][8:0]  entry_position;
 
   for (genvar i = 0; i < 2; i++) begin : g_entry
     logic entry_clk;
@@ -107,32 +102,20 @@ module osc_fwd_rx (
     );
 
     logic [63:0] beat_data;
-    logic [1:0]  beat_input;
-    logic [7:0]  beat_bin;
-    logic        beat_first;
-    logic        beat_last;
+    logic [8:0]  beat_position;
 
     always_ff @(posedge entry_clk) begin
-      beat_data  <= fwd_rx_data;
-      beat_input <= fwd_rx_input;
-      beat_bin   <= fwd_rx_bin;
-      beat_first <= (position == 9'd0);
-      beat_last  <= (position == 9'd511);
+      beat_data     <= fwd_rx_data;
+      beat_position <= position;
     end
 
-    assign entry_data[i]  = beat_data;
-    assign entry_input[i] = beat_input;
-    assign entry_bin[i]   = beat_bin;
-    assign entry_first[i] = beat_first;
-    assign entry_last[i]  = beat_last;
+    assign entry_data[i]     = beat_data;
+    assign entry_position[i] = beat_position;
   end
 
   // Oldest beat
-  assign rx_valid = (skid_count != 2'd0);
-  assign rx_data  = entry_data[skid_read_index];
-  assign rx_input = entry_input[skid_read_index];
-  assign rx_bin   = entry_bin[skid_read_index];
-  assign rx_first = rx_valid && entry_first[skid_read_index];
-  assign rx_last  = rx_valid && entry_last[skid_read_index];
+  assign rx_valid    = (skid_count != 2'd0);
+  assign rx_data     = entry_data[skid_read_index];
+  assign rx_position = entry_position[skid_read_index];
 
 endmodule

@@ -9,16 +9,15 @@ module osc_lane #(
   input  logic             clk,
   input  logic             core_rst,
   input  logic             test_mode,
-  input  logic             lane_advance,
+  input  logic             advance,
 
   // beat from the return skid
   input  logic             rx_valid,
   input  logic [31:0]      rx_word,
 
-  // beat tags
+  // stage valid bits and block position
   input  logic [4:1]       stage_valid,
-  input  logic [1:0]       stage1_input,
-  input  logic [7:0]       stage1_bin,
+  input  logic [8:0]       stage1_position,
 
   // weight write
   input  logic             wt_we,
@@ -71,7 +70,7 @@ module osc_lane #(
 
   osc_clock_gate u_stage1_gate (
     .clk         (clk),
-    .enable      (lane_advance & rx_valid),
+    .enable      (advance & rx_valid),
     .test_enable (test_mode),
     .gated_clk   (stage1_clk)
   );
@@ -89,8 +88,9 @@ module osc_lane #(
   logic [1:0] weight_read;
   logic [1:0] bypass_load;
 
-  assign weight_addr  = {stage1_input, stage1_bin[7:1]};
-  assign weight_leave = lane_advance & stage_valid[1];
+  // {input, pair} of the beat's position
+  assign weight_addr  = {stage1_position[1:0], stage1_position[8:2]};
+  assign weight_leave = advance & stage_valid[1];
 
   // A register write to the word being read replaces the macro read, so the
   // two ports of a bank never meet on one address.
@@ -155,7 +155,7 @@ module osc_lane #(
 
   osc_clock_gate u_stage2_gate (
     .clk         (clk),
-    .enable      (lane_advance & stage_valid[1]),
+    .enable      (advance & stage_valid[1]),
     .test_enable (test_mode),
     .gated_clk   (stage2_clk)
   );
@@ -176,7 +176,7 @@ module osc_lane #(
 
   osc_clock_gate u_stage3_gate (
     .clk         (clk),
-    .enable      (lane_advance & stage_valid[2]),
+    .enable      (advance & stage_valid[2]),
     .test_enable (test_mode),
     .gated_clk   (stage3_clk)
   );
@@ -209,7 +209,7 @@ module osc_lane #(
 
   osc_clock_gate u_stage4_gate (
     .clk         (clk),
-    .enable      (lane_advance & stage_valid[3]),
+    .enable      (advance & stage_valid[3]),
     .test_enable (test_mode),
     .gated_clk   (stage4_clk)
   );
@@ -277,17 +277,17 @@ module osc_lane #(
 
   osc_clock_gate u_stage5_gate (
     .clk         (clk),
-    .enable      (lane_advance & stage_valid[4]),
+    .enable      (advance & stage_valid[4]),
     .test_enable (test_mode),
     .gated_clk   (stage5_clk)
   );
 
   // The real part subtracts the imaginary product by its inverted pair
   for (genvar b = 0; b < 2; b++) begin : g_combine
-    logic [33:0] real_sum [3];
-    logic [33:0] real_carry [3];
-    logic [33:0] imag_sum [3];
-    logic [33:0] imag_carry [3];
+    logic [2:0][33:0] real_sum;
+    logic [2:0][33:0] real_carry;
+    logic [2:0][33:0] imag_sum;
+    logic [2:0][33:0] imag_carry;
     logic [33:0] real_rounded;
     logic [33:0] imag_rounded;
 

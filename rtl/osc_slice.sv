@@ -141,13 +141,9 @@ module osc_slice #(
   // Return link
   // ----------------------------------------------------------------------------
 
-  logic        lane_advance;
   logic        rx_valid;
   logic [63:0] rx_data;
-  logic [1:0]  rx_input;
-  logic [7:0]  rx_bin;
-  logic        rx_first;
-  logic        rx_last;
+  logic [8:0]  rx_position;
   logic        tag_event;
 
   osc_fwd_rx u_fwd_rx (
@@ -161,11 +157,8 @@ module osc_slice #(
     .fwd_rx_ready (fwd_rx_ready),
     .rx_valid     (rx_valid),
     .rx_data      (rx_data),
-    .rx_input     (rx_input),
-    .rx_bin       (rx_bin),
-    .rx_first     (rx_first),
-    .rx_last      (rx_last),
-    .rx_pop       (lane_advance),
+    .rx_position  (rx_position),
+    .rx_pop       (advance),
     .tag_event    (tag_event)
   );
 
@@ -224,46 +217,28 @@ module osc_slice #(
   );
 
   // ----------------------------------------------------------------------------
-  // Schedule and beat tags
+  // Advance decision and block positions
   // ----------------------------------------------------------------------------
 
-  logic       readout_cycle;
-  logic       readout_read;
-  logic       ro_pending;
-  logic       queue_empty;
-  logic       queue_single;
+  logic       out_full;
+  logic       throttle_ok;
   logic [5:1] stage_valid;
-  logic [1:0] stage1_input;
-  logic [7:0] stage1_bin;
-  logic [1:0] stage5_input;
-  logic [7:0] stage5_bin;
-  logic       stage5_first;
-  logic       stage5_last;
+  logic [8:0] stage1_position;
+  logic [8:0] stage5_position;
 
   osc_ctrl u_ctrl (
-    .clk           (clk),
-    .core_rst      (core_rst),
-    .test_mode     (test_mode),
-    .inv_ready     (inv_ready),
-    .ro_pending    (ro_pending),
-    .queue_empty   (queue_empty),
-    .queue_single  (queue_single),
-    .rx_valid      (rx_valid),
-    .rx_input      (rx_input),
-    .rx_bin        (rx_bin),
-    .rx_first      (rx_first),
-    .rx_last       (rx_last),
-    .advance       (advance),
-    .lane_advance  (lane_advance),
-    .readout_cycle (readout_cycle),
-    .readout_read  (readout_read),
-    .stage_valid   (stage_valid),
-    .stage1_input  (stage1_input),
-    .stage1_bin    (stage1_bin),
-    .stage5_input  (stage5_input),
-    .stage5_bin    (stage5_bin),
-    .stage5_first  (stage5_first),
-    .stage5_last   (stage5_last)
+    .clk             (clk),
+    .core_rst        (core_rst),
+    .test_mode       (test_mode),
+    .inv_ready       (inv_ready),
+    .out_full        (out_full),
+    .rx_valid        (rx_valid),
+    .rx_position     (rx_position),
+    .advance         (advance),
+    .throttle_ok     (throttle_ok),
+    .stage_valid     (stage_valid),
+    .stage1_position (stage1_position),
+    .stage5_position (stage5_position)
   );
 
   // ----------------------------------------------------------------------------
@@ -280,23 +255,22 @@ module osc_slice #(
     osc_lane #(
       .LANE (l)
     ) u_lane (
-      .clk          (clk),
-      .core_rst     (core_rst),
-      .test_mode    (test_mode),
-      .lane_advance (lane_advance),
-      .rx_valid     (rx_valid),
-      .rx_word      (rx_data[32*l +: 32]),
-      .stage_valid  (stage_valid[4:1]),
-      .stage1_input (stage1_input),
-      .stage1_bin   (stage1_bin),
-      .wt_we        (wt_we),
-      .wt_sel       (wt_sel),
-      .wt_addr      (wt_addr),
-      .wt_data      (wt_data),
-      .weight_csb   (weight_csb[l]),
-      .weight_addr  (weight_addr[l]),
-      .weight_dout  (weight_dout[l]),
-      .product      (lane_product[l])
+      .clk             (clk),
+      .core_rst        (core_rst),
+      .test_mode       (test_mode),
+      .advance         (advance),
+      .rx_valid        (rx_valid),
+      .rx_word         (rx_data[32*l +: 32]),
+      .stage_valid     (stage_valid[4:1]),
+      .stage1_position (stage1_position),
+      .wt_we           (wt_we),
+      .wt_sel          (wt_sel),
+      .wt_addr         (wt_addr),
+      .wt_data         (wt_data),
+      .weight_csb      (weight_csb[l]),
+      .weight_addr     (weight_addr[l]),
+      .weight_dout     (weight_dout[l]),
+      .product         (lane_product[l])
     );
   end
 
@@ -360,22 +334,19 @@ module osc_slice #(
   logic [1:0][1:0][31:0] stage6_value;
 
   osc_swap u_swap (
-    .clk          (clk),
-    .core_rst     (core_rst),
-    .test_mode    (test_mode),
-    .lane_advance (lane_advance),
-    .stage5_valid (stage_valid[5]),
-    .stage5_input (stage5_input),
-    .stage5_bin   (stage5_bin),
-    .stage5_first (stage5_first),
-    .stage5_last  (stage5_last),
-    .lane_product (lane_product),
-    .offsets      (offsets),
-    .stage6_first (stage6_first),
-    .stage6_last  (stage6_last),
-    .stage6_half  (stage6_half),
-    .stage6_pair  (stage6_pair),
-    .stage6_value (stage6_value)
+    .clk             (clk),
+    .core_rst        (core_rst),
+    .test_mode       (test_mode),
+    .advance         (advance),
+    .stage5_valid    (stage_valid[5]),
+    .stage5_position (stage5_position),
+    .lane_product    (lane_product),
+    .offsets         (offsets),
+    .stage6_first    (stage6_first),
+    .stage6_last     (stage6_last),
+    .stage6_half     (stage6_half),
+    .stage6_pair     (stage6_pair),
+    .stage6_value    (stage6_value)
   );
 
   // ----------------------------------------------------------------------------
@@ -384,24 +355,20 @@ module osc_slice #(
 
   // bank signals by beam and parity, selects and addresses by parity
   logic [1:0]            bank_csb0;
-  logic                  bank_web0;
   logic [1:0][7:0]       bank_addr0;
   logic [1:0][1:0][31:0] bank_din0;
-  logic [1:0][1:0][31:0] bank_dout0;
   logic [1:0]            bank_csb1;
   logic [1:0][7:0]       bank_addr1;
   logic [1:0][1:0][31:0] bank_dout1;
-  logic                  ro_load;
-  logic [7:0][31:0]      ro_words;
-  logic                  ro_last;
+  logic                  readout_due;
+  logic [1:0]            staging_full;
+  logic [1:0][1:0][31:0] staging_words;
 
   osc_accum u_accum (
     .clk           (clk),
     .core_rst      (core_rst),
     .test_mode     (test_mode),
-    .lane_advance  (lane_advance),
-    .readout_cycle (readout_cycle),
-    .readout_read  (readout_read),
+    .advance       (advance),
     .stage5_valid  (stage_valid[5]),
     .stage6_first  (stage6_first),
     .stage6_last   (stage6_last),
@@ -409,26 +376,23 @@ module osc_slice #(
     .stage6_pair   (stage6_pair),
     .stage6_value  (stage6_value),
     .bank_csb0     (bank_csb0),
-    .bank_web0     (bank_web0),
     .bank_addr0    (bank_addr0),
     .bank_din0     (bank_din0),
-    .bank_dout0    (bank_dout0),
     .bank_csb1     (bank_csb1),
     .bank_addr1    (bank_addr1),
     .bank_dout1    (bank_dout1),
-    .ro_pending    (ro_pending),
-    .ro_load       (ro_load),
-    .ro_words      (ro_words),
-    .ro_last       (ro_last)
+    .readout_due   (readout_due),
+    .staging_full  (staging_full),
+    .staging_words (staging_words)
   );
 
   osc_sram_256x32 u_acc00 (
     .clk   (clk),
     .csb0  (bank_csb0[0]),
-    .web0  (bank_web0),
+    .web0  (1'b0),
     .addr0 (bank_addr0[0]),
     .din0  (bank_din0[0][0]),
-    .dout0 (bank_dout0[0][0]),
+    .dout0 (),
     .csb1  (bank_csb1[0]),
     .addr1 (bank_addr1[0]),
     .dout1 (bank_dout1[0][0])
@@ -437,10 +401,10 @@ module osc_slice #(
   osc_sram_256x32 u_acc01 (
     .clk   (clk),
     .csb0  (bank_csb0[1]),
-    .web0  (bank_web0),
+    .web0  (1'b0),
     .addr0 (bank_addr0[1]),
     .din0  (bank_din0[0][1]),
-    .dout0 (bank_dout0[0][1]),
+    .dout0 (),
     .csb1  (bank_csb1[1]),
     .addr1 (bank_addr1[1]),
     .dout1 (bank_dout1[0][1])
@@ -449,10 +413,10 @@ module osc_slice #(
   osc_sram_256x32 u_acc10 (
     .clk   (clk),
     .csb0  (bank_csb0[0]),
-    .web0  (bank_web0),
+    .web0  (1'b0),
     .addr0 (bank_addr0[0]),
     .din0  (bank_din0[1][0]),
-    .dout0 (bank_dout0[1][0]),
+    .dout0 (),
     .csb1  (bank_csb1[0]),
     .addr1 (bank_addr1[0]),
     .dout1 (bank_dout1[1][0])
@@ -461,32 +425,32 @@ module osc_slice #(
   osc_sram_256x32 u_acc11 (
     .clk   (clk),
     .csb0  (bank_csb0[1]),
-    .web0  (bank_web0),
+    .web0  (1'b0),
     .addr0 (bank_addr0[1]),
     .din0  (bank_din0[1][1]),
-    .dout0 (bank_dout0[1][1]),
+    .dout0 (),
     .csb1  (bank_csb1[1]),
     .addr1 (bank_addr1[1]),
     .dout1 (bank_dout1[1][1])
   );
 
   // ----------------------------------------------------------------------------
-  // Readout queue and inverse link
+  // Readout queues and inverse link
   // ----------------------------------------------------------------------------
 
   osc_readout u_readout (
-    .clk          (clk),
-    .core_rst     (core_rst),
-    .test_mode    (test_mode),
-    .ro_load      (ro_load),
-    .ro_words     (ro_words),
-    .ro_last      (ro_last),
-    .inv_valid    (inv_valid),
-    .inv_ready    (inv_ready),
-    .inv_data     (inv_data),
-    .inv_last     (inv_last),
-    .queue_empty  (queue_empty),
-    .queue_single (queue_single)
+    .clk           (clk),
+    .core_rst      (core_rst),
+    .test_mode     (test_mode),
+    .advance       (advance),
+    .throttle_ok   (throttle_ok),
+    .readout_due   (readout_due),
+    .staging_full  (staging_full),
+    .staging_words (staging_words),
+    .inv_valid     (inv_valid),
+    .inv_data      (inv_data),
+    .inv_last      (inv_last),
+    .out_full      (out_full)
   );
 
 endmodule

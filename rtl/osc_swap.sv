@@ -7,14 +7,11 @@ module osc_swap (
   input  logic                  clk,
   input  logic                  core_rst,
   input  logic                  test_mode,
-  input  logic                  lane_advance,
+  input  logic                  advance,
 
   // stage 5 beat
   input  logic                  stage5_valid,
-  input  logic [1:0]            stage5_input,
-  input  logic [7:0]            stage5_bin,
-  input  logic                  stage5_first,
-  input  logic                  stage5_last,
+  input  logic [8:0]            stage5_position,
   input  logic [1:0][1:0][31:0] lane_product,
 
   // OFFSET register
@@ -28,36 +25,54 @@ module osc_swap (
   output logic [1:0][1:0][31:0] stage6_value
 );
 
-  logic block_start;
+  logic [1:0] stage5_input;
+  logic [6:0] stage5_pair;
+  logic       stage5_first;
+  logic       stage5_last;
 
-  assign block_start = lane_advance & stage5_valid & stage5_first;
+  assign stage5_input = stage5_position[1:0];
+  assign stage5_pair  = stage5_position[8:2];
+  assign stage5_first = (stage5_position == 9'd0);
+  assign stage5_last  = (stage5_position == 9'd511);
 
   // ----------------------------------------------------------------------------
   // Block offsets and half
   // ----------------------------------------------------------------------------
 
   logic        block_clk;
+  logic        next_clk;
   logic [31:0] block_offsets;
   logic        block_half;
+  logic        next_half;
 
   osc_clock_gate u_block_gate (
     .clk         (clk),
-    .enable      (core_rst | block_start),
+    .enable      (advance & stage5_valid & stage5_first),
     .test_enable (test_mode),
     .gated_clk   (block_clk)
   );
 
-  // The half starts at 1 so that the first block after reset takes half 0.
   always_ff @(posedge block_clk) begin
-    if (core_rst) begin
-      block_half <= 1'b1;
-    end else begin
-      block_half <= !block_half;
-    end
+    block_half    <= next_half;
+    block_offsets <= offsets;
   end
 
-  always_ff @(posedge block_clk) begin
-    block_offsets <= offsets;
+  // A full block hands the other half to the next block. A block that ends
+  // short leaves its own half to it, since that half holds nothing still to
+  // be read out.
+  osc_clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (core_rst | (advance & stage5_valid & stage5_last)),
+    .test_enable (test_mode),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    if (core_rst) begin
+      next_half <= 1'b0;
+    end else begin
+      next_half <= !block_half;
+    end
   end
 
   // ----------------------------------------------------------------------------
@@ -75,10 +90,10 @@ module osc_swap (
   // a block's first beat already uses the offsets programmed now
   assign offsets_in_use = stage5_first ? offsets : block_offsets;
   assign input_offset   = offsets_in_use[{stage5_input, 3'b000} +: 8];
-  assign half           = stage5_first ? !block_half : block_half;
+  assign half           = stage5_first ? next_half : block_half;
 
   for (genvar l = 0; l < 2; l++) begin : g_output_bin
-    assign output_bin[l] = stage5_bin + 8'(l) + input_offset;
+    assign output_bin[l] = {stage5_pair, 1'(l)} + input_offset;
   end
 
   // lane whose output bin has parity e
@@ -99,7 +114,7 @@ module osc_swap (
 
   osc_clock_gate u_stage6_gate (
     .clk         (clk),
-    .enable      (lane_advance & stage5_valid),
+    .enable      (advance & stage5_valid),
     .test_enable (test_mode),
     .gated_clk   (stage6_clk)
   );
