@@ -598,12 +598,15 @@ six 512-word macros measure 683.1 x 416.54 um and the four 256-word macros
 the flow from the synthesized cell area, and the outline joins the limits
 at RTL freeze.
 
-With the present netlist the cells take 0.322 mm\ :sup:`2` after the scan
-swap, and about 49,000 tap cells at a 14 um pitch take 0.061 mm\ :sup:`2`.
-At 46% the core is therefore 6.20 mm\ :sup:`2`, 2728.3 x 2273.9 um, and
-the die adds a 10 um margin on each side (2748.5 x 2295.7 um). Placement,
-the clock tree and timing repair add buffers, and a final utilization under
-about 68% is needed for the signal layers met1 to met4 to route.
+The first synthesis of revision 2 (the RTL of the revision 2 freeze) gives
+66,638 cells, 16,901 of them registers, of which 12,416 hold the readout
+queues. After the scan swap the cells take 0.698 mm\ :sup:`2`, and about
+60,000 tap cells at a 14 um pitch take 0.075 mm\ :sup:`2`. At 46% the core
+is therefore 7.06 mm\ :sup:`2`, 2909.0 x 2426.2 um, and the die adds a
+10 um margin on each side (2929.3 x 2448.0 um). The first revision's core
+was 6.20 mm\ :sup:`2`. Placement, the clock tree and timing repair add
+buffers, and a final utilization under about 68% is needed for the signal
+layers met1 to met4 to route.
 
 10.2 Macro placement
 --------------------
@@ -730,9 +733,12 @@ counting standard cells and the clock tree and excluding the macros.
 11.2 The advance trunk
 ----------------------
 
-``advance`` reaches every lane clock gate, the chip selects of all ten
-macros and the loads of ungated lane registers in the cycle in which
-``inv_ready`` arrives. The table gives its budget at the slow corner.
+In revision 2 a word is offered in every cycle of sustained traffic, so
+``inv_ready`` low holds the lanes in the same cycle. ``advance`` therefore
+reaches every lane clock gate, the chip selects of all ten macros, the
+return skid, the framer and the output register in the cycle in which
+``inv_ready`` arrives. The table gives the budget of this path at the slow
+corner.
 
 ========================================================  =======
 Item                                                      ns
@@ -744,52 +750,51 @@ SRAM chip select setup (0.103 typical, derated)           0.115
 Left for decision logic, wire and fan-out, before OCV     6.125
 ========================================================  =======
 
-The decision logic is placed at the centre of gravity of its loads, and
-``advance`` is distributed as a placed, buffered trunk built by script.
+The clock gates are the tighter endpoints. A gate's enable setup is about
+0.46 ns at the slow corner, and its clock arrives earlier than its
+registers' by the leaf buffer below it, so a gate leaves about 5.3 ns for
+the same path. The farthest loads, the framer buffers' selects and the
+framer's beat gate, lie about 3 mm of Manhattan distance from the
+``inv_ready`` pin on the east edge.
 
-``inv_ready`` changes ``advance`` only in the readout step: in the eight
-lane steps the readout is not due, so ``advance`` is 1 and
-``lane_advance`` equals ``lane_cycle``, a registered term. Synthesis finds
-this, and the cone of ``inv_ready`` in the netlist ends at 20 endpoints:
-six clock gates (readout pointer, step counter, the accumulator's readout
-mask, readout and load, and the framer's beat gate), ten chip selects
-(both ports of the four accumulator macros and the read port of the two
-framer buffers) and four registers. The lane clock gates and the weight
-macros' selects are not in it.
+Every term of ``advance`` other than ``inv_ready`` is a register
+(``out_full``, and the throttle phase in the ECO revision), so the
+registered part of the decision is settled early in the cycle and only
+``inv_ready`` is late. Synthesis gives the decision as one gate,
+``!advance = !(inv_ready | !out_full)``, and each clock gate's enable as one
+more gate that combines it with the stage's valid bit next to the gate.
 
-``flow/advance_trunk.tcl`` builds the trunk between global placement and
-the placement stage's repairs (``ADVANCE_TRUNK=1``, the default since
-run 31; ``ADVANCE_TRUNK=0`` leaves the fan-out to timing repair's
-buffering, as in run 28). In the final database (run 31) the 13 trunk
-buffers remain, and at sign-off the paths from ``inv_ready`` keep +0.209 ns
-to the framer's beat gate and +0.300 ns to ``u_frm0``'s chip select, about
-0.1 ns more than without the trunk (run 28: +0.11 and +0.17 ns after the
-third closure pass; ``runs/27_tree_guides.rst``). The script:
+``flow/advance_trunk.tcl`` builds the fan-out between global placement and
+the placement stage's repairs (``ADVANCE_TRUNK=1``, the default). It:
 
-* it traces the cone from the ``inv_ready`` pin to registers, clock gates
+* traces the cone from the ``inv_ready`` pin to registers, clock gates
   and macro pins, and removes the buffers that timing-driven global
   placement put inside it;
-* the decision is the cone net that reaches the most endpoints among the
-  nets whose driver also reads state; its cell, and the cone cells that
-  feed only it, move to the median of the decision's endpoint pins in x and
-  in y (the point of least Manhattan wire to them), or to the nearest free
-  site outside a macro and its halo;
-* each cone net with a sink group more than ``TRUNK_DRIVE`` (400 um) from
-  its driver gets a ``TRUNK_BUFFER`` (buf_16) beside the driving cell, so
-  that no cone gate drives a long wire itself, and a chain of them at
-  equal steps of at most ``TRUNK_SEGMENT`` (1.2 mm) along an L-shaped path,
-  none on a macro. Left to timing repair, a net of 850 um from an
+* takes as the decision the cone net that reaches the most endpoints among
+  the nets whose driver also reads state, and moves its cell, and the cone
+  cells that feed only it, to the median of the decision's endpoint pins in
+  x and in y (the point of least Manhattan wire to them), or to the nearest
+  free site outside a macro and its halo;
+* gives each cone net with a sink group more than ``TRUNK_DRIVE`` (400 um)
+  from its driver a ``TRUNK_BUFFER`` (buf_16) beside the driving cell, and
+  a chain of them at equal steps of at most ``TRUNK_SEGMENT`` (1.2 mm) along
+  an L-shaped path, none on a macro. Each far group, the framer's among
+  them, thus has its own branch from the decision and is not loaded by the
+  lane branches. Left to timing repair, a net of 850 um from an
   ``a21oi_4`` to a chip select got seven small wire buffers that took
   1.65 ns (run 27).
 
 Nothing in the trunk is dont_touch: OpenROAD's repairs stop with ODB-0372
 or RSZ-3006 at a dont_touch net or buffer, and ``global_connect`` skips a
 dont_touch cell. Every stage report counts the trunk cells that remain
-(``advance_trunk_cells``). The script writes
-``reports/advance_trunk.txt`` and stops with an error when it finds no
-cone, no decision or no free site; the flow's CI runs it on the globally
-placed design and on a port without a cone (``spare_in[0]``), which must
-fail.
+(``advance_trunk_cells``) and lists the worst slack from ``inv_ready`` to
+each unit's endpoints. The placed trial of the whole cone is judged from
+that list at placement and global route, and a run goes on to detailed
+routing only when every unit meets the slow corner there. The script
+writes ``reports/advance_trunk.txt`` and stops with an error when it finds
+no cone, no decision or no free site; the flow's CI runs it on the
+globally placed design and on a port without a cone (``spare_in[0]``),
+which must fail.
 
 11.3 Power grid
 ---------------

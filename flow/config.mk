@@ -32,6 +32,9 @@ export ABC_SCRIPT      ?= $(FLOW_DIR)/abc.script
 export DONT_USE_CELLS   = sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* \
                           sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf*
 export TIE_CELL         = sky130_fd_sc_hd__conb_1
+export SCAN_ENABLE_BUFFER = sky130_fd_sc_hd__buf_4
+export SCAN_ENABLE_LEAF   = 64
+export SCAN_ENABLE_BRANCH = 16
 export FEED_BUFFER      = sky130_fd_sc_hd__buf_2
 
 # ------------------------------------------------------------------------------

@@ -63,6 +63,55 @@ for inst in list(block.getInsts()):
     swapped[twin.getName()] += 1
 
 # ------------------------------------------------------------------------------
+# Scan enable tree
+# ------------------------------------------------------------------------------
+
+# scan_en reaches every scan flop. Left as one net of about 17,000 pins, its
+# Steiner tree stalled the resizer inside timing-driven global placement
+# for over half an hour. Each group of flops on one clock net, in runs of
+# at most SCAN_ENABLE_LEAF, gets a leaf buffer, and the leaf buffers hang
+# in runs of at most SCAN_ENABLE_BRANCH on branch buffers at scan_en. The
+# placer then puts each leaf beside its group, as the clock gate's flops
+# are placed together.
+enable_buffer = masters[os.environ["SCAN_ENABLE_BUFFER"]]
+leaf_size = int(os.environ["SCAN_ENABLE_LEAF"])
+branch_size = int(os.environ["SCAN_ENABLE_BRANCH"])
+
+
+def runs(items, size):
+    return [items[start:start + size] for start in range(0, len(items), size)]
+
+
+def enable_buffer_on(name, input_net, loads):
+    net = odb.dbNet_create(block, f"{name}_net")
+    for load in loads:
+        load.disconnect()
+        load.connect(net)
+    buffer = odb.dbInst_create(block, enable_buffer, name)
+    buffer.findITerm("A").connect(input_net)
+    buffer.findITerm("X").connect(net)
+    return buffer.findITerm("A")
+
+
+by_clock = {}
+for iterm in list(scan_enable.getITerms()):
+    if iterm.getMTerm().getName() != "SCE":
+        continue
+    clock = iterm.getInst().findITerm("CLK").getNet()
+    by_clock.setdefault(clock.getName() if clock is not None else "", []).append(iterm)
+
+leaf_inputs = []
+for clock_name in sorted(by_clock):
+    pins = sorted(by_clock[clock_name], key=lambda iterm: iterm.getInst().getName())
+    for group in runs(pins, leaf_size):
+        leaf_inputs.append(enable_buffer_on(f"scan_enable_leaf_{len(leaf_inputs)}", scan_enable, group))
+
+branches = 0
+for group in runs(leaf_inputs, branch_size):
+    enable_buffer_on(f"scan_enable_branch_{branches}", scan_enable, group)
+    branches += 1
+
+# ------------------------------------------------------------------------------
 # Report
 # ------------------------------------------------------------------------------
 
@@ -70,6 +119,8 @@ with open(f"{build}/reports/scan_swap.txt", "w") as report:
     for master, count in sorted(swapped.items()):
         report.write(f"{master:32s} {count:7d}\n")
     report.write(f"{'scan flops':32s} {sum(swapped.values()):7d}\n")
+    report.write(f"{'scan enable leaf buffers':32s} {len(leaf_inputs):7d}\n")
+    report.write(f"{'scan enable branch buffers':32s} {branches:7d}\n")
     for master, count in sorted(missing.items()):
         report.write(f"{master:32s} {count:7d} no scan twin\n")
 
