@@ -33,6 +33,7 @@ module osc_fwd_rx (
   logic       block_start_tag;
   logic       push;
   logic       pop;
+  logic [8:0] next_position;
   logic [8:0] position;
   logic       tag_mismatch;
 
@@ -43,9 +44,14 @@ module osc_fwd_rx (
   assign push            = transfer && (synchronized || block_start_tag);
   assign pop             = rx_pop && rx_valid;
 
-  // The lanes address from the position, so a wrong tag is only reported
-  assign position     = block_start_tag ? 9'd0 : last_position + 9'd1;
-  assign tag_mismatch = push && ((fwd_rx_input != position[1:0]) || (fwd_rx_bin != {position[8:2], 1'b0}));
+  // The lanes address from the position, so a wrong tag is only reported.
+  // A beat tagged input 0, bin 0 is position 0 and always matches, so the
+  // tags are compared with the registered next position only, which keeps
+  // the position adder off the path from the link pins.
+  assign next_position = last_position + 9'd1;
+  assign position      = block_start_tag ? 9'd0 : next_position;
+  assign tag_mismatch  = push && !block_start_tag
+                      && ((fwd_rx_input != next_position[1:0]) || (fwd_rx_bin != {next_position[8:2], 1'b0}));
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
