@@ -122,12 +122,17 @@ reg_addr             in     8          register address
 reg_wdata            in     32         write data
 reg_ack              out    1          acknowledge, falls after reg_req falls
 reg_rdata            out    32         read data while reg_ack is high, else 0
-spare_in             in     4          not read in this revision
+spare_in             in     4          bit 0 throttle in the ECO revision
 ===================  =====  =========  ===========================================
 
 The requester holds ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable from
 the rise of ``reg_req`` until ``reg_ack`` rises. All ``reg_`` signals are
 synchronous to ``clk_reg``.
+
+``spare_in`` is not read in the base revision. In the ECO revision
+``spare_in[0]`` is the throttle, synchronous to ``clk`` with the uplinks'
+4.8 ns budget: while it is high the slice advances and offers a word only
+in every other cycle (plan 8.2).
 
 2. Registers
 ============
@@ -138,7 +143,7 @@ zero and ignore writes, and are acknowledged like the others.
 =======  ========  ======  ====================================================
 Address  Name      Access  Contents
 =======  ========  ======  ====================================================
-0x00     STATUS    R/W1C   bit 0 OVERRUN, bit 1 TAG, bit 2 LOST, bit 3 reserved
+0x00     STATUS    R/W1C   bit 0 OVERRUN, bit 1 TAG, bit 2 LOST, bit 3 THROTTLE
 0x01     OFFSET    R/W     bin offset of input n in bits 8n+7..8n
 0x02     WADDR     R/W     bits 10..0 weight address, bit 31 VALID (read only)
 0x03     WDATA     W       weight word, I (Q1.15) in 31..16, Q in 15..0
@@ -154,6 +159,8 @@ OVERRUN    a served uplink sample would overwrite a sample not yet read
 TAG        a return beat's tags differ from its block position *t*: input
            tag not *t* mod 4, or bin tag not 2 (*t* div 4)
 LOST       an uplink sample arrives while its skid queue is full
+THROTTLE   ECO revision only: the registered throttle input is high (plan
+           8.2); reads as zero in the base revision
 =========  =================================================================
 
 The weight address is {lane, beam, input, pair} in bits 10, 9, 8..7 and

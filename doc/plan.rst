@@ -498,13 +498,16 @@ synchronized request (section 9.3). A register written in cycle *c* shows
 its new value from cycle *c* + 1. Status bits are sticky. A write of 1 to a
 status bit clears it unless the same bit is set in the same cycle.
 
-8. Throttle provision
-=====================
+8. Throttle
+===========
 
-``spare_in[3:0]`` are not read in this revision. ``spare_in[0]`` is placed
-on the south edge nearest the advance decision, ``throttle_ok`` is a named
-term of ``advance``, STATUS bit 3 is reserved at zero, and free sites are
-left near the decision logic and the register file for the change that
+8.1 Provision in the base revision
+----------------------------------
+
+``spare_in[3:0]`` are not read in the base revision. ``spare_in[0]`` is
+placed on the south edge nearest the advance decision, ``throttle_ok`` is a
+named term of ``advance``, STATUS bit 3 is reserved at zero, and free sites
+are left near the decision logic and the register file for the change that
 adds the throttle.
 
 The output moves only with an advance, so a cycle that the throttle removes
@@ -513,6 +516,39 @@ must not offer a word either. ``inv_valid`` is formed as
 ``inv_valid = out_full & throttle_ok & !core_rst``
 
 and the throttle term joins it as it joins ``advance``.
+
+8.2 Throttle in the ECO revision
+--------------------------------
+
+In the ECO revision ``spare_in[0]`` is the throttle input from the payload
+power controller. It is sampled at the end of every cycle into
+``throttle_in``. A second register, ``throttle_phase``, loads 0 at the end
+of every cycle in which ``throttle_in`` is low and toggles at the end of
+every cycle in which it is high. The throttle term is
+
+``throttle_ok = !throttle_in | throttle_phase``
+
+If ``spare_in[0]`` is sampled high at the end of cycle *c*, cycle *c* + 1 is
+the first removed cycle, *c* + 2 is allowed, *c* + 3 is removed, and so on
+while the input stays high. The alternation counts clock cycles, not lane
+advances: a cycle in which ``inv_ready`` holds the lanes still counts, and
+block boundaries do not change it. When the input falls, ``throttle_in``
+falls one cycle later and every cycle is allowed again. When it rises
+again, the first cycle with ``throttle_in`` high is removed again. In a
+removed cycle ``advance`` and ``inv_valid`` are low, so the lanes, the
+framer's block reads and the output all hold, exactly as in a cycle in
+which ``inv_ready`` holds them, and no word is taken.
+
+STATUS bit 3 (THROTTLE) is set at the end of every cycle in which
+``throttle_in`` is high, and it is sticky. A write of 1 clears it unless it
+is set in the same cycle (section 7), so a clear while the throttle is high
+leaves it set, and a clear in the cycle after ``throttle_in`` falls clears
+it.
+
+A core reset clears ``throttle_in``, ``throttle_phase`` and THROTTLE. A
+register port reset changes none of them. While the throttle is high the
+slice carries half the block rate, so uplinks above 15.6 Msps per input
+overrun (section 4.4).
 
 9. Register port
 ================
