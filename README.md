@@ -10,23 +10,19 @@ macros, clocked at 83.33 MHz.
 
 ![Routed slice (run 31), met2 to met4](runs/layout.png)
 
-**Status: not signed off (SIGNOFF OPEN).** The final database is that of
-run 31 (commit 78c0428): the global placement of runs 17 to 25, with the
-advance decision and its fan-out then placed and buffered by script
-(`flow/advance_trunk.tcl`, 13 `buf_16` in the final database), the clock
-tree of run 24, a global-route stage that gives top-tree nets routed down
-to met1 and met2 new guides on met3 and met4, and a closure stage that
-routes long and slow nets again after its first and second passes. The
-sign-off command passes 27 groups, among them setup and hold in both modes
-at every corner, slew, clocks, antennas, DRC, LVS, power and IR drop. One
-group stays open, with its row in `signoff/pending`: the throughput goal
-(576 cycles per block against 512, design review finding 13). The clock
-tree meets both targets at the slow corner (skew 0.488 ns against 0.6,
-insertion 3.447 ns against 3.5). The table says which figures are measured
-and by which run (`runs/`).
+**Status: revision 2, not yet taken to GDS.** Revision 2 of the design
+reads each full block in the next block's free accumulator read slots into
+two readout queues, so a block takes 512 cycles (31.25 Msps per input):
+plan sections 4.3, 5 and 6, and design review findings R1 to R13. Its RTL
+passes the bench (twelve runs cycle-exact, `FIGURE block_cycles 512`),
+coverage and mutants. Run 32, its first run to GDS, is recorded in
+`runs/32_revision2.rst`. The figures in the table below are those of run 31,
+the first revision (576 cycles per block), until run 32's sign-off replaces
+them.
 
-**RTL freeze:** commit af38524, the RTL of the final database. After it, an
-RTL change needs a reason from a report, a review finding or a failing test.
+**RTL freeze:** commit 04de47d, revision 2. After it, an RTL change needs
+a reason from a report, a review finding or a failing test. The first
+revision's freeze was af38524.
 
 ## Targets and results
 
