@@ -712,14 +712,22 @@ Each clock's tree is built by script in four parts
   of load and ``clkbuf_16`` about 1.1 ns. Each group of ungated registers
   hangs on a stand-in buffer, and each SRAM clock pin on a stand-in and a
   leaf buffer just outside the macro edge. Below every tap there is
-  exactly one leaf buffer level.
+  exactly one leaf buffer level. Where a copied gate's enable is formed
+  by one cell that drives only that gate, each copy gets its own copy of
+  that cell beside it, so that the enable of a lane gate, which ends in
+  ``advance``, does not run through buffers to copies spread over the
+  lane (1.7 ns of buffers after the last gate in run 32).
 - The top tree, of clock inverters (``clkinv_16``), cut by geometry rather
   than by count: each level halves its region at the middle of its taps'
   extent along the longer side, three times for ``clk`` and twice for
   ``clk_reg``, and a last region gets one inverter for each group of at
   most five taps. Every tap of ``clk`` is five inverters below the port
-  inverter, every tap of ``clk_reg`` four below the port buffer. A cell
-  that would fall on a macro stands just outside its edge.
+  inverter, every tap of ``clk_reg`` four below the port buffer. Each
+  cell stands at the middle of its taps' extent, which keeps the longest
+  reach of each level short; at the centroid, the 417 readout queue taps
+  of revision 2 pulled the tree south-east, and the framer and weight
+  taps came 1.1 ns later than the rest (run 32). A cell that would fall
+  on a macro stands just outside its edge.
 - Copies. A ``clkinv_16`` exceeds the slew limit at the slow corner with
   about 0.45 pF of load, which eight inverter inputs or two branches a
   millimetre apart reach. A tree cell is therefore copied on its own input

@@ -5,6 +5,7 @@
 
 import math
 import os
+import re
 
 import odb
 from openroad import Design, Tech
@@ -96,6 +97,13 @@ def centroid(sinks):
             sum(point[1] for point in points) / len(points))
 
 
+def middle(points):
+    """Centre of the points' extent, the least longest Manhattan reach."""
+    xs = [point[0] for point in points]
+    ys = [point[1] for point in points]
+    return ((min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2)
+
+
 def add_leaves(name, driver_net, leaf_groups, driver=None):
     """One leaf buffer for each group of sinks, all on the driver's net."""
     for index, group in enumerate(leaf_groups):
@@ -127,7 +135,7 @@ for port_name in ("clk", "clk_reg"):
     port = block.findBTerm(port_name)
     port_net = port.getNet()
     loads = list(port_net.getITerms())
-    x_end, y_end = centroid(loads)
+    x_end, y_end = middle([pin_point(load) for load in loads])
     box = port.getBBox()
     x_start, y_start = (box.xMin() + box.xMax()) / 2, block.getCoreArea().yMin()
     steps = max(1, math.ceil((abs(x_end - x_start) + abs(y_end - y_start)) / trunk_step))
@@ -158,11 +166,43 @@ for port_name in ("clk", "clk_reg"):
 
 # A gate whose registers spread wide is cloned, each copy driving the
 # leaves of one region, so that no gate drives a long star of leaves. The
-# copies share the clock, enable and test enable of the original.
+# copies share the clock and test enable of the original. Where the enable
+# comes from one combinational cell that drives only this gate, each copy
+# gets its own copy of that cell beside it: the enables of lane gates end
+# in advance, and one enable net to 16 copies across a lane took 1.7 ns of
+# buffers after its last gate (run 32), while the decision's own fan-out
+# is a placed trunk.
 # Each leaf buffer stands LEAF_PULL of the way from its group to its gate,
 # so that most of the wire hangs on a clkbuf_16 and not on the gate: at
 # ss_100C_1v60 sdlclkp_4 loses about 3.3 ns per pF and clkbuf_16 about 1.1.
 gates = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("sky130_fd_sc_hd__sdlclkp")]
+
+
+def enable_driver(gate):
+    """The combinational cell that forms this gate's enable alone, or None.
+
+    Buffers that repair put between that cell and the gate are walked
+    through, since a copy of the cell beside each gate copy needs none."""
+    net = gate.findITerm("GATE").getNet()
+    while net is not None and not list(net.getBTerms()):
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+        if len(drivers) != 1 or len(loads) != 1:
+            return None
+        cell = drivers[0].getInst()
+        outputs = [iterm for iterm in cell.getITerms() if iterm.isOutputSignal()]
+        if cell.getMaster().isSequential() or len(outputs) != 1:
+            return None
+        inputs = [iterm for iterm in cell.getITerms() if iterm.isInputSignal()]
+        name = cell.getMaster().getName()
+        if len(inputs) == 1 and re.search(r"__(clk)?buf_\d+$", name):
+            net = inputs[0].getNet()
+            continue
+        return cell
+    return None
+
+
+enable_copies = 0
 for gate in gates:
     gate.swapMaster(gate_master)
     gated = gate.findITerm("GCLK").getNet()
@@ -170,6 +210,7 @@ for gate in gates:
     leaf_groups = groups(sinks, leaf_size, leaf_span)
     regions = groups(leaf_groups, gate_leaves, gate_span, point=centroid)
     base = gate.getName().replace(".u_cell", "")
+    driver = enable_driver(gate) if len(regions) > 1 else None
 
     for index, region in enumerate(regions):
         copy = gate
@@ -189,6 +230,20 @@ for gate in gates:
         x, y = centroid(region_sinks)
         copy.setLocation(int(x - gate_master.getWidth() / 2), int(y))
         copy.setPlacementStatus("PLACED")
+        if driver is not None and index > 0:
+            name = f"{driver.getName()}_enable_copy_{index}"
+            twin = odb.dbInst_create(block, driver.getMaster(), name)
+            for iterm in driver.getITerms():
+                if iterm.isInputSignal() and iterm.getNet() is not None:
+                    twin.findITerm(iterm.getMTerm().getName()).connect(iterm.getNet())
+            enable = new_net(f"{base}_copy_{index}_enable")
+            [output_pin] = [iterm for iterm in twin.getITerms() if iterm.isOutputSignal()]
+            output_pin.connect(enable)
+            copy.findITerm("GATE").disconnect()
+            copy.findITerm("GATE").connect(enable)
+            twin.setLocation(int(x), int(y))
+            twin.setPlacementStatus("PLACED")
+            enable_copies += 1
         leaves = add_leaves(f"{base}_{index}", output, region, (x, y))
         report.append((copy.getName(), len(region_sinks), leaves))
 
@@ -243,7 +298,9 @@ for port_name, tree_net in roots.items():
 # (TREE_CELL) halves its region a set number of times (TOP_TREE_SPLITS_<clock>,
 # from the root down), so that every tap sits the same number of cells below
 # the port buffer and each net stays inside its region. A cell stands at the
-# centroid of the taps below it. A last-level region with more than
+# middle of its taps' extent, not at their centroid: in revision 2 the 417
+# queue gates pulled centroids south-east and left the framer and weight
+# taps 1.1 ns later than the rest. A last-level region with more than
 # TAP_FANOUT taps gets one cell for each group of at most that many, side by
 # side under the same parent, so that no net of the tree drives a long star
 # of taps. Cells that would fall on a macro stand just outside its edge.
@@ -289,9 +346,7 @@ def build_level(port_name, input_net, taps_with_points, splits, path):
         return count
     for index, part in enumerate(regions(taps_with_points, splits[0])):
         net = new_net(f"{port_name}_tree_{path}{index}")
-        points = [point for point, _ in part]
-        x = sum(point[0] for point in points) / len(points)
-        y = sum(point[1] for point in points) / len(points)
+        x, y = middle([point for point, _ in part])
         count += 1 + build_level(port_name, net, part, splits[1:], f"{path}{index}")
         new_buffer(tree_cell, f"{port_name}_tree_buffer_{path}{index}", x, y, input_net, net)
     return count
@@ -306,9 +361,7 @@ for port_name, tree_net in roots.items():
     taps = [iterm for iterm in tree_net.getITerms() if iterm.isInputSignal()]
     taps_with_points = [(pin_point(tap), tap) for tap in taps]
     root_net = new_net(f"{port_name}_tree_root")
-    points = [point for point, _ in taps_with_points]
-    x = sum(point[0] for point in points) / len(points)
-    y = sum(point[1] for point in points) / len(points)
+    x, y = middle([point for point, _ in taps_with_points])
     tree_counts[port_name] = 1 + build_level(port_name, root_net, taps_with_points, splits, "")
     new_buffer(tree_cell, f"{port_name}_tree_root_buffer", x, y, tree_net, root_net)
 
@@ -412,5 +465,6 @@ with open(f"{build}/reports/clock_leaves.txt", "w") as handle:
     for port_name, count in tree_counts.items():
         handle.write(f"{port_name + ' top tree buffers':64s} {count:6d}\n")
     handle.write(f"{'tree cells copied':64s} {copies:6d}\n")
+    handle.write(f"{'gate enable cells copied':64s} {enable_copies:6d}\n")
 
 design.writeDb(f"{build}/leaves.odb")

@@ -66,9 +66,15 @@ stage_report groute_balanced
 global_route -start_incremental
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
 # Removing a buffer joins the routes of its two nets, and with some trees
-# that stopped the run (GRT-0703, no route segment at the buffer's pin)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 \
-    -max_passes $::env(REPAIR_PASSES) -skip_buffer_removal
+# that stopped the run (GRT-0703, no route segment at the buffer's pin).
+# A new buffer can also stop it (RSZ-0074, a rebuffer's pin without a route
+# in the incremental global route, run 32). The repair then ends where it
+# stopped, the buffers already placed stay and are routed below, and the
+# closure stage repairs the rest on the detailed routes.
+if {[catch {repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 \
+                -max_passes $::env(REPAIR_PASSES) -skip_buffer_removal} message]} {
+    puts "groute: setup repair stopped: $message"
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0 \
     -max_buffer_percent 10
 detailed_placement

@@ -90,6 +90,7 @@ module osc_readout (
     logic                        pop_due;
     logic [6:0]                  count_pushed;
     logic [6:0]                  count_popped;
+    logic                        pop_seen;
 
     assign pop_due      = output_busy & output_word[0] & (output_word[1] == 1'(e));
     assign queue_pop[e] = advance & pop_due;
@@ -131,9 +132,16 @@ module osc_readout (
       .gated_clk   (write_clk)
     );
 
+    // The read slot moves in the cycle after a pop, so that its gate, whose
+    // copies spread over the queue, stays out of the inv_ready cone. The
+    // queue is read again no earlier than three advances later.
+    always_ff @(posedge clk) begin
+      pop_seen <= queue_pop[e];
+    end
+
     osc_clock_gate u_read_gate (
       .clk         (clk),
-      .enable      (core_rst | queue_pop[e]),
+      .enable      (core_rst | pop_seen),
       .test_enable (test_mode),
       .gated_clk   (read_clk)
     );
