@@ -178,31 +178,60 @@ for port_name in ("clk", "clk_reg"):
 gates = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("sky130_fd_sc_hd__sdlclkp")]
 
 
-def enable_driver(gate):
-    """The combinational cell that forms this gate's enable alone, or None.
+def is_buffer(cell):
+    inputs = [iterm for iterm in cell.getITerms() if iterm.isInputSignal()]
+    return len(inputs) == 1 and re.search(r"__(clk)?buf_\d+$", cell.getMaster().getName())
 
-    Buffers that repair put between that cell and the gate are walked
-    through, since a copy of the cell beside each gate copy needs none."""
+
+def enable_source(gate):
+    """The combinational cell that forms this gate's enable, or None.
+
+    The enable may reach several gates (synthesis shares advance and a valid
+    bit across lanes) and run through buffers that repair put in; every load
+    on the way must be a gate's enable or such a buffer."""
     net = gate.findITerm("GATE").getNet()
     while net is not None and not list(net.getBTerms()):
         drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
         loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
-        if len(drivers) != 1 or len(loads) != 1:
+        if len(drivers) != 1:
             return None
+        for load in loads:
+            cell = load.getInst()
+            if load.getMTerm().getName() == "GATE" and cell.getMaster().getName().startswith("sky130_fd_sc_hd__sdlclkp"):
+                continue
+            if not is_buffer(cell):
+                return None
         cell = drivers[0].getInst()
         outputs = [iterm for iterm in cell.getITerms() if iterm.isOutputSignal()]
         if cell.getMaster().isSequential() or len(outputs) != 1:
             return None
-        inputs = [iterm for iterm in cell.getITerms() if iterm.isInputSignal()]
-        name = cell.getMaster().getName()
-        if len(inputs) == 1 and re.search(r"__(clk)?buf_\d+$", name):
-            net = inputs[0].getNet()
+        walked.add(cell.getName())
+        if is_buffer(cell):
+            net = [iterm for iterm in cell.getITerms() if iterm.isInputSignal()][0].getNet()
             continue
         return cell
     return None
 
 
+def give_enable(gate, source, x, y):
+    """A copy of the enable's source cell beside the gate, driving it alone."""
+    global enable_copies
+    twin = odb.dbInst_create(block, source.getMaster(), f"{gate.getName().replace('.u_cell', '')}_enable.u_cell")
+    for iterm in source.getITerms():
+        if iterm.isInputSignal() and iterm.getNet() is not None:
+            twin.findITerm(iterm.getMTerm().getName()).connect(iterm.getNet())
+    enable = new_net(f"{gate.getName().replace('.u_cell', '')}_enable")
+    [output_pin] = [iterm for iterm in twin.getITerms() if iterm.isOutputSignal()]
+    output_pin.connect(enable)
+    gate.findITerm("GATE").disconnect()
+    gate.findITerm("GATE").connect(enable)
+    twin.setLocation(int(x), int(y))
+    twin.setPlacementStatus("PLACED")
+    enable_copies += 1
+
+
 enable_copies = 0
+walked = set()
 for gate in gates:
     gate.swapMaster(gate_master)
     gated = gate.findITerm("GCLK").getNet()
@@ -210,7 +239,7 @@ for gate in gates:
     leaf_groups = groups(sinks, leaf_size, leaf_span)
     regions = groups(leaf_groups, gate_leaves, gate_span, point=centroid)
     base = gate.getName().replace(".u_cell", "")
-    driver = enable_driver(gate) if len(regions) > 1 else None
+    source = enable_source(gate) if len(regions) > 1 else None
 
     for index, region in enumerate(regions):
         copy = gate
@@ -230,22 +259,26 @@ for gate in gates:
         x, y = centroid(region_sinks)
         copy.setLocation(int(x - gate_master.getWidth() / 2), int(y))
         copy.setPlacementStatus("PLACED")
-        if driver is not None and index > 0:
-            name = f"{driver.getName()}_enable_copy_{index}"
-            twin = odb.dbInst_create(block, driver.getMaster(), name)
-            for iterm in driver.getITerms():
-                if iterm.isInputSignal() and iterm.getNet() is not None:
-                    twin.findITerm(iterm.getMTerm().getName()).connect(iterm.getNet())
-            enable = new_net(f"{base}_copy_{index}_enable")
-            [output_pin] = [iterm for iterm in twin.getITerms() if iterm.isOutputSignal()]
-            output_pin.connect(enable)
-            copy.findITerm("GATE").disconnect()
-            copy.findITerm("GATE").connect(enable)
-            twin.setLocation(int(x), int(y))
-            twin.setPlacementStatus("PLACED")
-            enable_copies += 1
+        if source is not None:
+            give_enable(copy, source, x, y)
         leaves = add_leaves(f"{base}_{index}", output, region, (x, y))
         report.append((copy.getName(), len(region_sinks), leaves))
+
+# Sources and buffers of shared enables that the copies left without loads
+removed = True
+while removed:
+    removed = False
+    for name in sorted(walked):
+        inst = block.findInst(name)
+        if inst is None:
+            continue
+        [output] = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal()]
+        net = output.getNet()
+        if net is None or list(net.getBTerms()) or any(iterm.isInputSignal() for iterm in net.getITerms()):
+            continue
+        odb.dbInst_destroy(inst)
+        odb.dbNet_destroy(net)
+        removed = True
 
 # ------------------------------------------------------------------------------
 # Stand-ins for sinks without a gate
