@@ -84,3 +84,66 @@ weight macros       4          +0.977          +2.075
 ==================  =========  ==============  ==============
 
 Run 32 keeps 450 um (commit 04de47d).
+
+3. Run 32
+=========
+
+Run 32 is ``make finish`` from a clean checkout of commit 04de47d. It
+stopped in the global-route stage, in the setup repair on the global
+routes::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin
+    'rebuffer55857/X' and net 'net55855' at grid (1804350, 610650): found
+    route to 1 pins, expected 2
+
+A buffer that the repair had just inserted had no route to one of its pins
+in the incremental global route. The stage now lets that repair end where
+it stops; the buffers already inserted stay and are routed with the rest,
+and the closure stage repairs what is left on the detailed routes.
+
+The run had already shown two faults of its own at the clock stage.
+
+The clock tree's insertion delay at the slow corner was 4.003 ns at the
+clock stage and 3.389 ns after the global-route stage's balancing, against
+3.452 and 3.155 ns for the first revision (run 31), whose sign-off figure
+was 3.447 ns. With the balancing cells taken out, the taps' own arrivals
+spread from 1.94 to 3.05 ns. The 417 taps of the readout queues' entry
+gates (194 gates and their copies) lie south-east, and each top-tree cell
+stood at the centroid of its taps, so the whole tree leaned south-east and
+the framer and weight taps in the north-west came last. Each cell now
+stands at the middle of its taps' extent, which brought the taps' spread
+to 2.2 to 2.85 ns and the insertion delay at the clock stage to 3.729 ns
+in a trial of the clock stage on run 32's placement.
+
+The paths from ``inv_ready`` ended short at many clock gates after the
+clock stage, as the table shows. A gate's clock comes about 1.1 ns before
+the mean register arrival that the port budgets take as reference, the
+gate and its leaf buffer, so a gate leaves about 4.7 ns for the path from
+the pin. The lane gates of one stage are copies of one gate spread over
+the lane, and synthesis shares their enable (``advance`` with the stage's
+valid bit) with the other lane and the control unit, so one enable net
+reached 48 gate copies: the last 1.7 ns of the worst path ran through five
+buffers of that net. The readout's read slot register, gated by the pop
+and therefore by ``advance``, has 97 flops spread over its queue and eight
+gate copies. Two changes followed: each copied gate whose enable is formed
+by a cell that reaches only gate enables gets its own copy of that cell
+beside it (510 cells in the trial), and the read slot now moves in the
+cycle after a pop (RTL commit 95e1447; the queue is read again no earlier
+than three lane advances later).
+
+The table gives the worst slack from ``inv_ready`` by unit at the clock
+stage: run 32, and the trial of the clock stage on run 32's placement with
+the tree at the middle of its taps and the enable copies (before the
+stage's timing repair; the readout figure of the trial still has the read
+slot of 04de47d).
+
+==================  =========  ==============  ==============
+Unit                Endpoints  Run 32          Trial
+==================  =========  ==============  ==============
+``g_lane[0]``       99         -0.056          +0.276
+``g_lane[1]``       94         -0.174          +0.238
+``u_accum``         49         -0.131          +0.123
+``u_framer``        4          +0.166          +0.195
+``u_readout``       21         -0.544          -0.665
+``u_swap``          8          -0.036          +0.605
+==================  =========  ==============  ==============

@@ -50,6 +50,7 @@ Run    Commit   Stage         WNS ns    TNS ns    Hold ns   Overflow  DRC    Cel
 28     052fe20  final         +0.106    0.000     +0.044    0         0      41,050, 0.274 mm2, 48.7%
 29     9ca4429  closure 3     -0.179    -0.179    +0.042    0         0      41,050, 0.274 mm2, 48.7%
 31     78c0428  final         +0.041    0.000     +0.041    0         0      41,050, 0.274 mm2, 48.7%
+32     04de47d  global route  -0.726    -5.940    +0.039    0         n/a    66,802, 0.593 mm2, 49.8%
 =====  =======  ============  ========  ========  ========  ========  =====  ======================
 
 Runs 07 and 08 were trials of the clock stage and of repair after routing
@@ -104,8 +105,11 @@ Run 30 is ``make finish`` from a clean checkout of commit c2e330b, which
 rebuilt run 28 byte for byte, and has no row of its own. Run 31 is run 29's
 routed database with the reroute step after the first
 closure pass too, closure and finish again in a copy of run 29's build
-folder; it is the final database, and its row gives the sign-off command's
-figures.
+folder; it is the final database of the first revision, and its row gives
+the sign-off command's figures. Run 32 is the first run of revision 2, the
+512-cycle block (``make finish`` from a clean checkout of 04de47d); it
+stopped in the global-route stage's setup repair, and its row gives the
+stage's report after the taps were balanced on the global routes.
 
 Run 01a had electrical repair only. Run 01c is the chosen synthesis recipe
 with setup and hold repair at placement. Runs 02 and 03 started from the
@@ -165,6 +169,10 @@ Record                      Subject
                             a buffer beside each cone driver, the reroute step
                             after the first closure pass; the final database
                             (run 31)
+``32_revision2``            revision 2 (512-cycle block): scan enable tree,
+                            east margin of the accumulator banks, run 32
+                            stopped in global route, clock tree at the middle
+                            of its taps, enable copies at the lane gates
 ==========================  ===================================================
 
 ``layout.png`` is the GDS of run 31 with met2 to met4 shown.

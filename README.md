@@ -15,12 +15,13 @@ reads each full block in the next block's free accumulator read slots into
 two readout queues, so a block takes 512 cycles (31.25 Msps per input):
 plan sections 4.3, 5 and 6, and design review findings R1 to R13. Its RTL
 passes the bench (twelve runs cycle-exact, `FIGURE block_cycles 512`),
-coverage and mutants. Run 32, its first run to GDS, is recorded in
-`runs/32_revision2.rst`. The figures in the table below are those of run 31,
+coverage and mutants. Its first run, run 32, stopped in the global-route
+stage, and the clock tree and the clock gates' enables were changed after
+it (`runs/32_revision2.rst`). The figures in the table below are those of run 31,
 the first revision (576 cycles per block), until run 32's sign-off replaces
 them.
 
-**RTL freeze:** commit 04de47d, revision 2. After it, an RTL change needs
+**RTL freeze:** commit 95e1447, revision 2. After it, an RTL change needs
 a reason from a report, a review finding or a failing test. The first
 revision's freeze was af38524.
 
