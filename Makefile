@@ -16,11 +16,13 @@ include verify.mk
 # Landing checks
 # ------------------------------------------------------------------------------
 
-# Sign-off function groups, the four-state check, the flow through global
-# placement with its own checks, and the early sign-off run on that database
+# Sign-off function groups of both revisions, the four-state check, the flow
+# through global placement with its own checks, and the early sign-off run on
+# that database
 ci:
 	$(MAKE) model-test
 	$(MAKE) function
+	$(MAKE) eco-function
 	$(MAKE) xcheck
 	$(MAKE) xcheck-fault
 	$(MAKE) ci-flow

@@ -157,3 +157,35 @@ signoff:
 	    print('sign-off verdict', verdict); sys.exit(verdict not in ('PASS', 'OPEN'))" || status=1; \
 	echo "own scripts and verdict: $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# ECO revision: patched RTL copy, vectors and function groups
+# ------------------------------------------------------------------------------
+
+.PHONY: eco-rtl eco-vectors eco-bench eco-function
+
+ECO_DIR     = build/eco
+ECO_PATCHES = eco/throttle.patch
+
+# The frozen RTL stays as it is. The patches go onto a fresh copy without
+# fuzz, and the copy takes the place of build/eco/rtl only when all apply.
+eco-rtl:
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/patched
+	mkdir -p $(ECO_DIR)/patched
+	cp -r rtl $(ECO_DIR)/patched/rtl
+	for patch in $(ECO_PATCHES); do \
+	    patch -d $(ECO_DIR)/patched -p1 --batch --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	mv $(ECO_DIR)/patched/rtl $(ECO_DIR)/rtl
+	rmdir $(ECO_DIR)/patched
+
+eco-vectors:
+	$(PYTHON) model/osc_scenarios.py --revision eco --out tests/cases/eco
+
+eco-bench: eco-rtl
+	$(SIGNOFF) run signoff/osc_slice_eco.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
+	    --out build/signoff_eco_bench
+
+eco-function: eco-rtl
+	$(SIGNOFF) run signoff/osc_slice_eco.toml --only lock,design,bench,coverage,mutants \
+	    -j $(SIGNOFF_CORES) --out build/signoff_eco_function

@@ -275,3 +275,29 @@ class RegisterDriver:
     def core_reset(self):
         self.weight_valid = False
         self.offsets_written.append(0)
+
+
+# Throttle pin of the ECO revision
+class ThrottleSource:
+    """spare_in[0] from the power controller. It is high in windows
+    (first, last, high, low): held for the whole window when low is 0,
+    else high for `high` cycles and low for `low` cycles in turn."""
+
+    def __init__(self):
+        self.windows = []
+
+    def hold(self, first, last):
+        self.windows.append((first, last, 1, 0))
+
+    def toggle(self, first, last, high, low):
+        self.windows.append((first, last, high, low))
+
+    def release(self, cycle):
+        self.windows = [(first, min(last, cycle), high, low) for first, last, high, low in self.windows]
+
+    def level(self, cycle):
+        for first, last, high, low in self.windows:
+            if first <= cycle < last:
+                if not low or (cycle - first) % (high + low) < high:
+                    return 1
+        return 0

@@ -10,6 +10,7 @@ from collections import Counter, deque
 STATUS_OVERRUN = 1
 STATUS_TAG = 2
 STATUS_LOST = 4
+STATUS_THROTTLE = 8
 
 IDLE = 0
 REQUEST = 1
@@ -145,8 +146,13 @@ class Readout:
 
 
 class OscModel:
-    def __init__(self, seed):
+    """throttle: the ECO revision, with spare_in[0] as the throttle input
+    and STATUS bit 3."""
+
+    def __init__(self, seed, throttle=False):
         rng = random.Random(seed)
+        self.throttle = throttle
+        self.status_mask = 15 if throttle else 7
         self.start_on_last_beat = True
         self.framer = [[rng.getrandbits(32) for _ in range(512)] for _ in range(2)]
         self.framer_known = [[False] * 512 for _ in range(2)]
@@ -233,6 +239,11 @@ class OscModel:
         self.weight_valid = False
         self.request_sync = [0, 0]
         self.core_ack = 0
+        self.throttle_in = 0
+        self.throttle_phase = 0
+        self.throttle_previous = 0
+        self.last_issue = False
+        self.last_intake = False
 
     def reset_register_state(self):
         self.front_state = IDLE
@@ -249,9 +260,11 @@ class OscModel:
     def register_in_reset(self):
         return not self.register_sync[1]
 
-    # The base revision has no throttle; the ECO revision's model replaces this term
+    # Always 1 in the base revision
     def throttle_ok(self):
-        return True
+        if not self.throttle:
+            return True
+        return not self.throttle_in or bool(self.throttle_phase)
 
     def lanes_empty(self):
         return (not self.skid and all(stage is None for stage in self.stages)
@@ -294,12 +307,15 @@ class OscModel:
         sync_next = [inputs.rst_n, self.core_sync[0]]
         self.previous_in_reset = self.core_in_reset()
         if self.core_in_reset():
+            if self.throttle_in:
+                self.counts["throttle_core_resets"] += 1
             self.reset_core_state()
             self.core_sync = sync_next
             self.cycle += 1
             self.counts["reset_cycles"] += 1
             return
         counts = self.counts
+        self.last_intake = False
 
         # Advance decision
         ready_ok = inputs.inv_ready or not self.out_full
@@ -312,7 +328,7 @@ class OscModel:
         tx_fire = bool(self.forward_queue) and inputs.tx_ready
         rx_ready = len(self.skid) < 2
         rx_fire = inputs.rx_valid and rx_ready
-        if self.out_full and inputs.inv_ready:
+        if self.out_full and advance:
             counts["inverse_words"] += 1
         status_set = 0
 
@@ -331,7 +347,7 @@ class OscModel:
             if write:
                 self.returned_word = 0
                 if address == 0:
-                    status_clear = data & 7
+                    status_clear = data & self.status_mask
                 elif address == 1:
                     offset_next = data
                 elif address == 2:
@@ -375,10 +391,14 @@ class OscModel:
         # Readout queue writes, from registered state only
         self.queue_writes()
 
+        # Throttle
+        if self.throttle:
+            status_set |= self.throttle_cycle(inputs, advance, status_clear)
+
         # Register file
         if status_clear & status_set:
             counts["status_clear_with_event"] += 1
-        self.status = (self.status & ~status_clear | status_set) & 7
+        self.status = (self.status & ~status_clear | status_set) & self.status_mask
         self.offset_register = offset_next
         self.weight_address = address_next
         self.weight_valid = valid_next
@@ -387,6 +407,46 @@ class OscModel:
         self.core_sync = sync_next
         self.slot = (self.slot + 1) & 3
         self.cycle += 1
+
+    def throttle_cycle(self, inputs, advance, status_clear):
+        """throttle_in samples spare_in[0] in every cycle. The phase loads 0
+        while throttle_in is low and toggles while it is high, so the first
+        cycle with throttle_in high and every other one after it are removed,
+        counted in clock cycles. THROTTLE is set at the end of every cycle
+        with throttle_in high."""
+        counts = self.counts
+        pin = inputs.spare & 1
+        if self.throttle_in:
+            counts["throttle_cycles"] += 1
+            if not self.throttle_phase:
+                counts["throttle_removed"] += 1
+                if self.out_full:
+                    counts["throttle_removed_words"] += 1
+            elif self.out_full and not inputs.inv_ready:
+                counts["throttle_allowed_inverse_low"] += 1
+            if not self.throttle_previous:
+                counts["throttle_rises"] += 1
+                if self.out_full and not inputs.inv_ready:
+                    counts["throttle_rise_inverse_low"] += 1
+            if status_clear & STATUS_THROTTLE:
+                counts["throttle_clear_with_event"] += 1
+                if not self.throttle_previous:
+                    counts["throttle_clear_on_rise"] += 1
+        elif status_clear & STATUS_THROTTLE and self.status & STATUS_THROTTLE:
+            if self.throttle_previous:
+                counts["throttle_clear_after_fall"] += 1
+            else:
+                counts["throttle_clear_later"] += 1
+        if pin and not self.throttle_in:
+            if self.last_issue:
+                counts["throttle_pin_rise_at_last_issue"] += 1
+            if advance and self.last_intake:
+                counts["throttle_pin_rise_at_last_intake"] += 1
+        status = STATUS_THROTTLE if self.throttle_in else 0
+        self.throttle_previous = self.throttle_in
+        self.throttle_phase = int(bool(self.throttle_in) and not self.throttle_phase)
+        self.throttle_in = pin
+        return status
 
     def count_hold(self):
         counts = self.counts
@@ -544,6 +604,7 @@ class OscModel:
         if self.skid:
             stages[1] = self.skid.popleft()
             self.intake_position = stages[1].position
+            self.last_intake = stages[1].position == 511
         else:
             stages[1] = None
             if self.rx_synced and self.intake_position != 511:
@@ -754,6 +815,7 @@ class OscModel:
         self.issue_pending = issued
 
         # Block state
+        self.last_issue = issued is not None and self.beat == BLOCK_BEATS - 1
         if issued is not None:
             self.pairs_issued[self.beat & 3] += 1
             self.beat += 1
@@ -788,6 +850,8 @@ class OscModel:
     def register_cycle(self, inputs, rst_n_pin):
         pin = inputs.rst_reg_n
         if self.register_in_reset():
+            if self.throttle_in and not self.core_in_reset():
+                self.counts["throttle_register_reset_cycles"] += 1
             self.reset_register_state()
             self.register_sync = [pin, self.register_sync[0]]
             return

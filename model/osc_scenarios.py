@@ -14,8 +14,8 @@ from collections import Counter
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import osc_math
-from osc_env import ForwardEngine, InverseSink, RegisterDriver, RegisterOp, Uplinks, random_word
-from osc_model import ClockInputs, ModelError, OscModel, RegisterInputs, Simulation
+from osc_env import ForwardEngine, InverseSink, RegisterDriver, RegisterOp, ThrottleSource, Uplinks, random_word
+from osc_model import STATUS_THROTTLE, ClockInputs, ModelError, OscModel, RegisterInputs, Simulation
 
 CLOCK_PERIOD = 12000
 REGISTER_PERIOD = 50000
@@ -30,6 +30,10 @@ FULL_RATE = (1, 0, 0, 1, 0, 0, 1, 0)
 FULL_RATE_PHASES = (0, 3, 5, 6)
 SLOW_RATE = (1, 0, 0, 0)
 WORKLOAD_BLOCKS = 40
+
+# One sample in six cycles (13.9 Msps) stays below the half block rate that
+# a throttle held high leaves
+THROTTLED_RATE = (1, 0, 0, 0, 0, 0)
 
 STATUS = 0
 OFFSET = 1
@@ -110,11 +114,16 @@ class Run:
     seed = 0
     offsets = (0, 64, 128, 192)
     register_period = REGISTER_PERIOD
+    throttle = False
+    required = {}
 
     def __init__(self):
         seed = self.seed
         self.register_reset_cycles = -(-REGISTER_RESET_TIME // self.register_period)
-        self.model = OscModel(seed * 1000 + 1)
+        self.model = OscModel(seed * 1000 + 1, throttle=self.throttle)
+        self.throttle_pin = ThrottleSource()
+        self.throttle_armed = None
+        self.status_reads = []
         self.driver = RegisterDriver()
         self.uplinks = Uplinks(random.Random(seed * 1000 + 2))
         self.engine = ForwardEngine(random.Random(seed * 1000 + 3))
@@ -190,6 +199,10 @@ class Run:
         inputs.inv_ready = self.sink.ready(cycle)
         if self.spare_rate and self.noise.random() < self.spare_rate:
             inputs.spare = self.noise.getrandbits(4)
+        if self.throttle_armed is not None:
+            self.throttle_trigger(cycle, inputs)
+        if self.throttle_pin.level(cycle):
+            inputs.spare |= 1
         pins = inputs
         if self.random_until is not None and cycle < self.random_until:
             pins = self.random_clock_pins()
@@ -482,6 +495,88 @@ class Run:
         self.driver.push(RegisterOp(1, OFFSET, pack_offsets(offsets)))
         return True
 
+    # Throttle pin
+    def step_throttle_on(self, cycle):
+        self.throttle_pin.release(cycle)
+        self.throttle_pin.hold(cycle, CYCLE_LIMIT)
+        return True
+
+    def step_throttle_toggle(self, cycle, high, low):
+        self.throttle_pin.release(cycle)
+        self.throttle_pin.toggle(cycle, CYCLE_LIMIT, high, low)
+        return True
+
+    def step_throttle_off(self, cycle):
+        self.throttle_pin.release(cycle)
+        return True
+
+    def step_throttle_pulse(self, cycle, length):
+        self.throttle_pin.hold(cycle, cycle + length)
+        return True
+
+    def step_throttle_and_inverse_low(self, cycle, rise, length, low_start, low_length):
+        """throttle_in rises at cycle + 1 + rise, inv_ready falls at
+        cycle + 1 + low_start."""
+        self.throttle_pin.hold(cycle + rise, cycle + rise + length)
+        self.sink.low_windows.append((cycle + 1 + low_start, cycle + 1 + low_start + low_length))
+        self.stats["inverse_lows"] += 1
+        return True
+
+    def step_throttle_at(self, cycle, kind, length):
+        """Raise the pin for `length` cycles from the cycle that issues a
+        block's beat 511 (last_issue) or takes its position-511 beat from the
+        return skid (last_intake)."""
+        self.throttle_armed = (kind, length)
+        return True
+
+    def throttle_trigger(self, cycle, inputs):
+        kind, length = self.throttle_armed
+        model = self.model
+        if model.core_in_reset() or model.throttle_in or self.throttle_pin.level(cycle - 1):
+            return
+        advance = (inputs.inv_ready or not model.out_full) and model.throttle_ok()
+        if kind == "last_issue":
+            ready = model.written[3] >= 192 * model.block + 256
+            room = len(model.forward_queue) + (model.issue_pending is not None) < 4
+            event = model.reading and model.beat == 511 and (ready or model.flushing) and room
+        else:
+            event = bool(model.skid) and model.skid[0].position == 511
+        if advance and event:
+            self.throttle_pin.hold(cycle, cycle + length)
+            self.throttle_armed = None
+
+    def step_throttle_access(self, cycle, kind, rise, length):
+        """A STATUS read, or a write that clears THROTTLE, with throttle_in
+        high for `length` cycles from `rise` cycles after the access executes."""
+        if not self.driver.idle() or not self.register_ready():
+            return False
+        if kind == "clear":
+            op = RegisterOp(1, STATUS, STATUS_THROTTLE)
+        else:
+            op = RegisterOp(0, STATUS, callback=self.note_status)
+        executed = self.predict_execution(op)
+        first = None if executed is None else executed + rise - 1
+        if first is None or first <= cycle or self.throttle_pin.level(first - 1):
+            raise ModelError("%s: cycle %d: no room for the throttle ahead of the access" % (self.name, cycle))
+        self.driver.push(op)
+        self.throttle_pin.hold(first, first + length)
+        self.stats["throttle_accesses"] += 1
+        return True
+
+    def step_read_status(self, cycle):
+        self.driver.push(RegisterOp(0, STATUS, callback=self.note_status))
+        return True
+
+    def note_status(self, op):
+        self.status_reads.append(op.result)
+
+    def step_uplink_rate(self, cycle, pattern):
+        self.uplinks.patterns = [tuple(pattern)] * 4
+        return True
+
+    def step_wait_count(self, cycle, key, count):
+        return self.model.counts[key] >= count
+
     # Run
     def generate(self, folder):
         sim = self.sim
@@ -517,6 +612,22 @@ class Run:
             if trial.sim.clock_drive > start + limit:
                 return None
         return trial.model.weight_write_context
+
+    def predict_execution(self, op, limit=2000):
+        """The clk cycle in which a register operation pushed now executes."""
+        recorder = self.sim.recorder
+        self.sim.recorder = None
+        trial = copy.deepcopy(self)
+        self.sim.recorder = recorder
+        trial.driver.push(RegisterOp(op.write, op.address, op.data))
+        trial.steps = []
+        executions = trial.model.counts["register_executions"]
+        start = trial.sim.clock_drive
+        while trial.model.counts["register_executions"] == executions:
+            trial.sim.step_event()
+            if trial.sim.clock_drive > start + limit:
+                return None
+        return trial.model.cycle - 1
 
 
 # Runs
@@ -888,6 +999,212 @@ class ResetBoth(Run):
 RUNS = [Workload, Idle, InverseStall, ForwardStall, Overrun, OffsetsA, OffsetsB, Weights, Tags,
         ResetCore, ResetRegister, ResetBoth]
 
+
+# -----------------------------------------------------------------------------
+# Runs of the ECO revision, with the throttle on spare_in[0]
+# -----------------------------------------------------------------------------
+
+# The throttle never rises, so the slice must behave as the base revision
+class ThrottleWorkload(Workload):
+    throttle = True
+
+
+class ThrottleIdle(Idle):
+    throttle = True
+    required = {"throttle_clear_with_event": 3, "throttle_clear_on_rise": 1, "throttle_clear_after_fall": 2}
+
+    # THROTTLE against clearing writes in chosen cycles, after the power window
+    def configure(self):
+        super().configure()
+        self.steps += [
+            ("throttle_pulse", 5), ("delay", 30), ("read_status",), ("wait_registers",),
+            ("throttle_access", "clear", -3, 6), ("wait_registers",), ("read_status",), ("wait_registers",),
+            ("throttle_access", "clear", -6, 6), ("wait_registers",), ("read_status",), ("wait_registers",),
+            ("throttle_access", "read", 0, 4), ("wait_registers",), ("read_status",), ("wait_registers",),
+            ("throttle_access", "clear", -3, 4), ("wait_registers",), ("read_status",), ("wait_registers",),
+            ("throttle_access", "clear", -4, 4), ("wait_registers",), ("read_status",), ("wait_registers",),
+            ("throttle_access", "clear", 0, 1), ("wait_registers",), ("read_status",), ("wait_registers",),
+            ("write", STATUS, 7), ("read_status",), ("write", STATUS, STATUS_THROTTLE), ("read_status",),
+            ("wait_registers",)]
+
+
+class ThrottleInverseStall(Run):
+    name = "inv_stall"
+    seed = 3
+    throttle = True
+    required = {"throttle_rise_inverse_low": 3, "throttle_allowed_inverse_low": 20, "throttle_removed_words": 1000}
+
+    # Held for whole blocks under inv_ready drops, then rising before, in and
+    # after inv_ready lows, and odd and even high lengths with short gaps
+    def configure(self):
+        self.engine.stall_on_wait = True
+        self.engine.capacity = 3
+        self.uplinks.patterns = [THROTTLED_RATE] * 4
+        self.steps = self.prologue() + [
+            ("start_uplinks",), ("wait_blocks", 1), ("noise", 0.1, 0.0, 0.0, 0.0), ("throttle_on",),
+            ("wait_blocks", 3), ("throttle_off",), ("noise", 0.0, 0.0, 0.0, 0.0)]
+        for rise, low_start in ((0, 0), (1, 0), (6, 0), (0, 3), (39, 0), (40, 0)):
+            self.steps += [("wait_output_word", 20, 400), ("throttle_and_inverse_low", rise, 25, low_start, 40),
+                           ("delay", 80)]
+        self.steps += [
+            ("wait_output_word", 20, 200), ("throttle_toggle", 3, 1), ("inverse_low", 300), ("delay", 600),
+            ("throttle_toggle", 2, 1), ("delay", 400), ("throttle_toggle", 5, 2), ("noise", 0.2, 0.0, 0.0, 0.0),
+            ("wait_blocks", 2), ("throttle_toggle", 1, 1), ("noise", 0.0, 0.0, 0.0, 0.0),
+            ("stop_uplinks_clean",), ("throttle_off",), ("wait_drained",), ("status_clear",),
+            ("wait_registers",)]
+
+
+class ThrottleForwardStall(ForwardStall):
+    throttle = True
+    required = {"throttle_removed": 200}
+
+    # Random spare bits in the first block, then a throttle during the
+    # forward stalls
+    def configure(self):
+        self.uplinks.patterns = [(1, 0, 0, 0, 0)] * 4
+        self.steps = self.prologue() + [
+            ("noise", 0.0, 0.3, 0.3, 0.2), ("start_uplinks",), ("wait_blocks", 1), ("noise", 0.0, 0.3, 0.3, 0.0),
+            ("short_burst", 8), ("throttle_toggle", 2, 5), ("return_gap", 300), ("wait_blocks", 2),
+            ("throttle_off",), ("noise", 0.1, 0.0, 0.05, 0.0), ("cut_return", 150, 250, 400),
+            ("wait_blocks", 2)] + self.epilogue()
+
+
+class ThrottleOverrun(Overrun):
+    throttle = True
+    required = {"overruns": 2, "throttle_clear_with_event": 1}
+
+    # A throttle held high at the full uplink rate overruns, and the
+    # streams run again at the full rate once it falls
+    def configure(self):
+        self.uplinks.patterns = [FULL_RATE] * 4
+        self.steps = self.prologue() + [
+            ("start_uplinks_phased", FULL_RATE_PHASES), ("wait_blocks", 2), ("throttle_on",),
+            ("wait_overruns", 2), ("wait_blocks", 2), ("status_clear",), ("wait_registers",),
+            ("throttle_off",), ("read_status",), ("status_clear",), ("wait_registers",),
+            ("wait_blocks", 3)] + self.epilogue()
+
+
+class ThrottleOffsetsA(Run):
+    name = "offsets_a"
+    seed = 6
+    offsets = (0, 2, 4, 6)
+    throttle = True
+    required = {"throttle_removed_words": 1000}
+
+    # Close offsets with the throttle toggling every cycle and every few cycles
+    def configure(self):
+        self.uplinks.patterns = [THROTTLED_RATE] * 4
+        self.steps = self.prologue() + [
+            ("start_uplinks",), ("wait_blocks", 1), ("throttle_toggle", 1, 1), ("wait_blocks", 2),
+            ("throttle_toggle", 2, 3), ("mid_block_offset", (0, 2, 0, 0)), ("wait_blocks", 2),
+            ("throttle_toggle", 3, 1), ("mid_block_offset", (0, 64, 0, 64)), ("wait_blocks", 2),
+            ("throttle_toggle", 1, 4), ("mid_block_offset", (0, 2, 4, 6)), ("wait_blocks", 2),
+            ("throttle_toggle", 1, 1), ("stop_uplinks_clean",), ("throttle_off",), ("wait_drained",),
+            ("status_clear",), ("wait_registers",)]
+
+
+class ThrottleOffsetsB(Run):
+    name = "offsets_b"
+    seed = 7
+    offsets = (0, 64, 128, 192)
+    throttle = True
+    required = {"throttle_pin_rise_at_last_issue": 2, "throttle_pin_rise_at_last_intake": 2,
+                "short_after_full": 1, "throttle_removed_words": 1000}
+
+    # Spread offsets. At the full rate the throttle rises in the cycle of a
+    # block boundary, and a block is cut short after a full one; at a slower
+    # rate it toggles every cycle and every few cycles.
+    def configure(self):
+        self.engine.latency = 600
+        self.engine.capacity = 5
+        self.engine.stall_on_wait = False
+        self.uplinks.patterns = [FULL_RATE] * 4
+        self.steps = self.prologue() + [
+            ("start_uplinks_phased", FULL_RATE_PHASES), ("wait_blocks", 2),
+            ("throttle_at", "last_issue", 1), ("wait_count", "throttle_pin_rise_at_last_issue", 1), ("wait_blocks", 1),
+            ("throttle_at", "last_intake", 1), ("wait_count", "throttle_pin_rise_at_last_intake", 1),
+            ("wait_blocks", 1), ("throttle_at", "last_issue", 6), ("wait_count", "throttle_pin_rise_at_last_issue", 2),
+            ("wait_blocks", 1), ("throttle_at", "last_intake", 5),
+            ("wait_count", "throttle_pin_rise_at_last_intake", 2), ("cut_after", 8), ("wait_blocks", 2),
+            ("uplink_rate", THROTTLED_RATE), ("throttle_toggle", 1, 1), ("wait_blocks", 2),
+            ("throttle_toggle", 2, 3), ("wait_blocks", 2), ("throttle_toggle", 4, 4),
+            ("mid_block_offset", (0, 2, 4, 6)), ("wait_blocks", 2), ("throttle_toggle", 1, 1),
+            ("stop_uplinks_clean",), ("throttle_off",), ("wait_drained",), ("status_clear",), ("wait_registers",)]
+
+
+class ThrottleWeights(Weights):
+    throttle = True
+    required = {"throttle_removed": 500}
+
+    def configure(self):
+        super().configure()
+        self.steps.insert(self.steps.index(("start_uplinks",)), ("throttle_toggle", 2, 6))
+        self.steps.insert(len(self.steps) - len(self.epilogue()), ("throttle_off",))
+
+
+class ThrottleTags(Tags):
+    throttle = True
+    required = {"throttle_removed": 100}
+
+    def configure(self):
+        super().configure()
+        first = self.steps.index(("wait_blocks", 4))
+        self.steps.insert(first + 1, ("throttle_toggle", 1, 15))
+        second = self.steps.index(("wait_blocks", 4), first + 2)
+        self.steps.insert(second + 1, ("throttle_off",))
+
+
+class ThrottleResetCore(ResetCore):
+    throttle = True
+    required = {"throttle_core_resets": 2}
+
+    # The throttle is high when the core reset starts, once staying high
+    # after it and once falling during it
+    def configure(self):
+        super().configure()
+        steps = self.steps
+        first = steps.index(("reset_with_accesses",))
+        steps[first:first + 2] = [
+            ("throttle_on",), ("delay", 6), ("reset_with_accesses",), ("wait_core_out",), ("delay", 30),
+            ("throttle_off",)]
+        second = steps.index(("stop_uplinks_clean",))
+        steps[second:second] = [
+            ("read_status",), ("status_clear",), ("wait_registers",), ("throttle_on",), ("delay", 10),
+            ("core_reset",), ("delay", 8), ("throttle_off",), ("wait_core_out",), ("wait_ready",),
+            ("read_status",), ("write", OFFSET, pack_offsets(self.offsets)), ("wait_registers",), ("wait_blocks", 2)]
+
+
+class ThrottleResetRegister(ResetRegister):
+    throttle = True
+    required = {"throttle_register_reset_cycles": 1}
+
+    # A register port reset changes neither the throttle nor THROTTLE
+    def configure(self):
+        super().configure()
+        steps = self.steps
+        first = steps.index(("register_reset",))
+        steps[first:first + 3] = [
+            ("throttle_on",), ("delay", 4), ("register_reset",), ("access_after_reset",), ("wait_registers",),
+            ("throttle_off",), ("read_status",), ("status_clear",), ("wait_registers",)]
+
+
+class ThrottleResetBoth(ResetBoth):
+    throttle = True
+    required = {"throttle_core_resets": 1}
+
+    def configure(self):
+        super().configure()
+        steps = self.steps
+        first = steps.index(("both_resets",))
+        steps[first:first + 3] = [
+            ("throttle_on",), ("delay", 5), ("both_resets",), ("access_after_reset",), ("wait_core_out",),
+            ("delay", 20), ("throttle_off",), ("read_status",)]
+
+
+ECO_RUNS = [ThrottleWorkload, ThrottleIdle, ThrottleInverseStall, ThrottleForwardStall, ThrottleOverrun,
+            ThrottleOffsetsA, ThrottleOffsetsB, ThrottleWeights, ThrottleTags, ThrottleResetCore,
+            ThrottleResetRegister, ThrottleResetBoth]
+
 BANK_KEYS = ["weight_bypass_%s_bank%d%d" % (kind, lane, beam)
              for kind in ("advancing", "holding") for lane in range(2) for beam in range(2)]
 
@@ -903,6 +1220,13 @@ SUMMARY_KEYS = [
     "status_clear_with_event", "transfers_executed_again", "acknowledges_ignored",
     "weight_writes_without_address", "requests_waiting_for_acknowledge_low", "core_resets", "register_resets",
     "register_executions", "rewritten_weight_uses", "status_seen"]
+
+THROTTLE_KEYS = [
+    "throttle_cycles", "throttle_removed", "throttle_removed_words", "throttle_allowed_inverse_low",
+    "throttle_rises", "throttle_rise_inverse_low", "throttle_pin_rise_at_last_issue",
+    "throttle_pin_rise_at_last_intake", "throttle_clear_with_event", "throttle_clear_on_rise",
+    "throttle_clear_after_fall", "throttle_clear_later", "throttle_core_resets", "throttle_register_reset_cycles",
+    "throttle_accesses"]
 
 # Printed even when zero
 ZERO_KEYS = {"readout_slack_min", "overruns"}
@@ -926,18 +1250,22 @@ def main():
     parser = argparse.ArgumentParser(description="Generate the bench vectors from the cycle model")
     parser.add_argument("--out", default="tests/cases")
     parser.add_argument("--only", nargs="*")
+    parser.add_argument("--revision", choices=("base", "eco"), default="base")
     arguments = parser.parse_args()
     rows = []
     total = 0
-    for run_class in RUNS:
+    for run_class in ECO_RUNS if arguments.revision == "eco" else RUNS:
         if arguments.only and run_class.name not in arguments.only:
             continue
         run = run_class()
         clock_cycles, register_cycles = run.generate(os.path.join(arguments.out, run.name))
         total += clock_cycles
         figures = run_figures(run, clock_cycles)
+        missing = ["%s=%d" % (key, figures[key]) for key, least in run.required.items() if figures[key] < least]
+        if missing:
+            raise ModelError("%s: the run falls short of its purpose: %s" % (run.name, " ".join(missing)))
         line = "%-10s clk %7d  reg %6d  " % (run.name, clock_cycles, register_cycles)
-        line += " ".join("%s=%d" % (key, figures[key]) for key in SUMMARY_KEYS
+        line += " ".join("%s=%d" % (key, figures[key]) for key in SUMMARY_KEYS + THROTTLE_KEYS
                          if figures[key] or key in ZERO_KEYS and (key in figures or figures["blocks_checked"]))
         print(line, flush=True)
         rows.append(line)

@@ -444,6 +444,127 @@ def test_addressing_by_tags_fails():
     raise AssertionError("addressing by tag was not detected")
 
 
+# -----------------------------------------------------------------------------
+# Throttle of the ECO revision
+# -----------------------------------------------------------------------------
+
+class ThrottlePhaseRun(osc_scenarios.ThrottleInverseStall):
+    """A word offered in every cycle of the checked part, with throttle
+    stretches of odd and even length and an inv_ready low inside one."""
+
+    def configure(self):
+        super().configure()
+        self.steps = self.prologue() + [
+            ("start_uplinks",), ("wait_output_word", 20, 60), ("throttle_and_inverse_low", 0, 9, 2, 4), ("delay", 20),
+            ("throttle_toggle", 3, 1), ("delay", 24), ("throttle_toggle", 2, 1), ("delay", 18),
+            ("throttle_toggle", 1, 1), ("delay", 12), ("throttle_off",), ("wait_blocks", 1)]
+
+
+def throttle_records(run):
+    """Per clk cycle: spare_in[0], inv_ready, out_full, core reset, whether
+    the lanes advanced, and inv_valid."""
+    model = run.model
+    records = []
+    clock_cycle = model.clock_cycle
+
+    def recorded(inputs):
+        outputs = model.clock_outputs()
+        before = model.counts["lane_advances"]
+        state = (inputs.spare & 1, inputs.inv_ready, model.out_full, model.core_in_reset())
+        clock_cycle(inputs)
+        records.append(state + (model.counts["lane_advances"] > before, outputs.inv_valid))
+
+    model.clock_cycle = recorded
+    return records
+
+
+def test_throttle_phase_sequence():
+    """From the pin alone: throttle_in follows spare_in[0] one cycle later,
+    the first cycle of each stretch with throttle_in high is removed and
+    every other one after it, counted in clock cycles through inv_ready
+    holds, and a new stretch starts again with a removed cycle. A removed
+    cycle neither advances nor offers a word."""
+    run = ThrottlePhaseRun()
+    records = throttle_records(run)
+    run.generate(scenario_folder("osc_test_throttle_phase"))
+    throttle_in = 0
+    high = 0
+    last_stretch = None
+    seen = {"first_removed": 0, "held_then_removed": 0, "rise_after_odd": 0, "removed_words": 0}
+    for cycle, (pin, inv_ready, out_full, in_reset, advanced, inv_valid) in enumerate(records):
+        if in_reset:
+            throttle_in = 0
+            high = 0
+            continue
+        removed = bool(throttle_in) and high % 2 == 0
+        assert advanced == bool((inv_ready or not out_full) and not removed), cycle
+        assert inv_valid == int(bool(out_full) and not removed), cycle
+        if removed and high == 0:
+            seen["first_removed"] += 1
+            if last_stretch is not None and last_stretch % 2:
+                seen["rise_after_odd"] += 1
+        if removed and out_full:
+            seen["removed_words"] += 1
+        if throttle_in and pin and not removed and out_full and not inv_ready:
+            seen["held_then_removed"] += 1
+        if throttle_in:
+            high += 1
+        elif high:
+            last_stretch = high
+            high = 0
+        throttle_in = pin
+    assert all(seen.values()), seen
+
+
+def test_throttle_status_set_and_clear():
+    """THROTTLE is set at the end of every cycle with throttle_in high, so a
+    read in the first such cycle returns it clear. A write of 1 clears it
+    unless it is set in the same cycle."""
+    run = osc_scenarios.ThrottleIdle()
+    cases = [
+        (("throttle_pulse", 5), 8),
+        (("throttle_access", "clear", -3, 6), 8),
+        (("throttle_access", "clear", -6, 6), 0),
+        (("throttle_access", "read", 0, 4), 0),
+        (("read_status",), 8),
+        (("throttle_access", "clear", -3, 4), 8),
+        (("throttle_access", "clear", -4, 4), 0),
+        (("throttle_access", "clear", 0, 1), 8),
+        (("write", osc_scenarios.STATUS, 7), 8),
+        (("write", osc_scenarios.STATUS, 8), 0)]
+    run.steps = [("wait_ready",)]
+    expected = []
+    for step, value in cases:
+        run.steps += [step, ("delay", 30), ("wait_registers",)]
+        if step[0] != "read_status" and step[1:2] != ("read",):
+            run.steps += [("read_status",), ("wait_registers",)]
+        expected.append(value)
+    run.generate(scenario_folder("osc_test_throttle_status"))
+    assert run.status_reads == expected, (run.status_reads, expected)
+    counts = run.model.counts
+    assert counts["throttle_clear_on_rise"] == 1 and counts["throttle_clear_after_fall"] == 2, counts
+
+
+def test_throttle_core_reset_clears():
+    """A core reset clears throttle_in, the phase and THROTTLE, and the first
+    cycle after it with the pin high is removed again."""
+    model = OscModel(4, throttle=True)
+    inputs = ClockInputs()
+    inputs.inv_ready = 1
+    removed = []
+    for cycle in range(40):
+        inputs.rst_n = 0 if cycle < 4 or 20 <= cycle < 24 else 1
+        inputs.spare = 1 if cycle >= 10 else 0
+        removed.append(not model.core_in_reset() and not model.throttle_ok())
+        if cycle == 21:
+            assert model.status == osc_model.STATUS_THROTTLE and model.throttle_in, cycle
+        if cycle == 26:
+            assert (model.status, model.throttle_in, model.throttle_phase) == (0, 0, 0), cycle
+        model.clock_cycle(inputs)
+    assert not any(removed[:11]), removed
+    assert removed[11:30] == [True, False] * 5 + [True] + [False] * 5 + [True, False, True], removed
+
+
 if __name__ == "__main__":
     failed = 0
     ran = 0
