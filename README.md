@@ -53,8 +53,11 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model's self-test, the sign-off command's function groups
-(`signoff run signoff/osc_slice.toml --only lock,design,bench,coverage,mutants`),
+It runs the model's self-test, the sign-off command's function groups of
+both revisions (`signoff run signoff/osc_slice.toml --only
+lock,design,bench,coverage,mutants`, and the same on
+`signoff/osc_slice_eco.toml` after `make eco-rtl` has patched a copy of the
+RTL),
 the four-state reset check, the flow through global placement with its own
 checks and their failing cases, and `signoff run --early` on the placed
 database.
@@ -68,7 +71,8 @@ Other targets:
 
 | Target | Does |
 |---|---|
-| `make vectors` | regenerates the bench vectors from the reference model |
+| `make vectors`, `make eco-vectors` | regenerates the bench vectors of each revision from the reference model |
+| `make eco-rtl`, `make eco-bench`, `make eco-function` | the ECO revision's RTL (`eco/throttle.patch` on a copy in `build/eco/rtl`) and its bench and function groups |
 | `make bench` | runs the bench through the sign-off command |
 | `make synth scan floorplan global place` | flow stages to detailed placement, one database each under `build/osc_slice/` |
 | `make trunk`, `make ... ADVANCE_TRUNK=0` | the scripted advance trunk (`flow/advance_trunk.tcl`, plan 11.2) on the global placement, from which the placement stage starts; with `ADVANCE_TRUNK=0` it starts from global placement and leaves the fan-out to timing repair (run 28) |
@@ -95,104 +99,59 @@ Other targets:
 
 ## Open items
 
-- The throughput goal: 576 cycles per block, because the accumulator banks
-  have no port slot left for the readout at 512 (design review findings 13
-  and 16). Listed in `signoff/pending`.
-- The clock insertion delay at the slow corner meets its target by 53 ps
-  (3.447 ns against 3.5, with the constraints' 5% late derate, on the
-  sign-off command's parasitics; run 25: 3.495 ns). The latest registers
-  hang below taps without delay cells, and every cell on their paths is
-  the largest of its family (`runs/24_clock_stages.rst`). A routing that
-  comes out slower can miss it again; `make clock-check` fails the run
-  then.
-- The worst setup path of the final database is the output port
-  `scan_out[5]` in the functional mode (+0.041 ns at ss): the last register
-  of chain 5 lies in lane 1, far from its port, and the path runs through
-  ten buffers. The scan stitch orders chains by placement and does not
-  place a chain's end near its port (`runs/27_tree_guides.rst`).
+- Revision 2 is not yet signed off. Run 33 is its first run to GDS
+  (`runs/32_revision2.rst`); the table above gives its figures where it
+  has them.
+- The clock tree's insertion delay at the slow corner: 3.558 ns at global
+  route in run 33 (3.389 ns in run 32), against 3.5 ns. Revision 2 has 619
+  clock taps against about 280, 417 of them the readout queues' entry gates
+  and their copies in the south-east. Placing the top-tree cells at the
+  middle of their taps' extent instead of their centroid brought the
+  latest tap 0.25 ns earlier on the placement estimate but not on the
+  global routes. A cascade of the entry gates below one gate per queue,
+  fed from a higher level of the top tree, is the next design to try.
+- The clock gates' enables in the `inv_ready` cone meet the slow corner at
+  global route with little margin (run 33: -0.001 ns at the accumulator's
+  pending gate, +0.047 ns at the readout's output gate). Each copied gate
+  now gets its own copy of its enable cell, and the readout's read slot
+  moves one cycle after a pop (`runs/32_revision2.rst`, section 3).
+- The global-route stage's setup repair stopped with RSZ-0074 in run 32 (a
+  new buffer's pin without a route in the incremental global route); the
+  stage now lets that repair end where it stops, and the closure stage
+  repairs the rest.
+- Global placement stalled on `scan_en` with about 17,000 pins; the scan
+  swap now builds a scan enable tree (`runs/32_revision2.rst`, section 1).
+- The ECO revision (throttle): its specification (plan 8.2), RTL patch
+  (`eco/throttle.patch`), model option and twelve bench runs
+  (`tests/cases/eco`) pass the sign-off command's function groups; the
+  script on the routed database and the ECO's layout sign-off are not
+  done, since the base revision has no final database yet.
 - OpenROAD's `repair_antennas` stops with a segmentation fault
   (`grt::RepairAntennas::setDiodeLoc`) on some routed databases (run 23 in
   the third closure pass, run 26 in the second), so the second and third
-  closure passes leave antennas to the diode rounds of `flow/reroute.py`
-  (`runs/23_reroute.rst`, `runs/27_tree_guides.rst`). The global router of
-  this version drops the clock layer range (met3 and met4) when it routes a
-  net again incrementally, above all in antenna repair; `flow/reroute.py`
-  gives top-tree nets met3 and met4 guides at the end of the global-route
-  stage and routes them again after the first and second closure passes,
-  but the detailed-route stage's own antenna repair can take them down
-  again until then (run 28: `clk_tree_101_7`), and any net that the third
-  pass routes again is left to the global router.
-- `make signoff` from a clean checkout of commit 658dc47 rebuilt run 17's
-  database byte for byte and gave the same sign-off figures
-  (`runs/17_closure_two_passes.rst`, section 5). For run 18 (commit
-  13f7955) the stages from the clock tree on ran once in the build folder,
-  where the stages before them were those of run 17. `make finish` from a
-  clean checkout of 669e5f9 (the flow of 13f7955) rebuilt `cts.odb`,
-  `groute.odb`, `route.odb`, `closure_1.odb` and `closure.odb` byte for
-  byte equal to run 18's (83 minutes at eight threads); the sign-off run
-  from that checkout was not made. Run 21 (flow of commit 22db569, closure
-  and finish again at 0a9b615 with the same flow files) ran `make finish`
-  in the build folder of run 20 from the stitched database on; it was not
-  rebuilt from a clean checkout. Run 23 (flow of commit 01edbfb) ran the
-  closure stage from its reroute step on in the build folder of run 21,
-  whose earlier stages and first two closure passes it keeps. `make
-  signoff` from a clean checkout of commit 5b37a0a then rebuilt every
-  database of run 23 byte for byte, from `synth.odb` to `final.odb` and
-  `final.v`, in 83 minutes at eight threads; its GDS differs only in the
-  header's date (KLayout's layout comparison finds them identical). The
-  whole `make signoff` took 109 minutes: the sign-off command gave the same
-  verdict (OPEN, 28 groups passed, the goal open) and figures, and of the
-  own scripts only the clock check failed, on the insertion delay at the
-  slow corner, so `make signoff` ends with a failure. Run 24 (flow of
-  commit 87feb2b) ran `make finish` in the build folder of run 23 from the
-  stitched database on, and run 25 (flow of 74fcc77) the closure stage and
-  finish in the build folder of run 24. `make signoff` from a clean
-  checkout of commit be715e3 (the flow of run 25 with its records) then
-  rebuilt every database of run 25 byte for byte, from `synth.odb` to
-  `final.odb` and `final.v`, and gave the same sign-off verdict and
-  figures; the own scripts passed (120 minutes at eight threads, beside
-  run 26; `runs/26_advance_trunk.rst`, section 5), and `make finish` from a
-  clean checkout of f8ea064, whose flow has the optional trunk stage,
-  rebuilt them byte for byte again (84 minutes). Runs 27, 28 and 29 are
-  `make` from clean checkouts of fa2f593, 052fe20 and 9ca4429; `make
-  finish` from a clean checkout of c2e330b (run 30) rebuilt every database
-  of run 28 byte for byte (78 minutes). Run 31 (flow of 78c0428) ran the closure
-  stage and finish in a copy of run 29's build folder, whose stages up to
-  detailed routing have the same inputs at 78c0428 but for the closure
-  recipe in `flow/backend.mk`. `make finish` from a clean checkout of
-  78c0428 then rebuilt every database of run 31 byte for byte, from
-  `synth.odb` to `final.odb`, `final.v` and `final.def` (90 minutes at
-  eight threads); the sign-off command was not run on that checkout. The global-route stage's
-  setup repair no longer removes buffers, since with the new tree that move
-  stopped the run (GRT-0703).
-- The flow's own stage reports read the constraints before any parasitics,
-  so their port budgets take another reference register than sign-off's
-  and their setup figures differ from sign-off's by up to 0.3 ns on port
-  paths (`runs/15_closure.rst`); only the closure stage reads them in
-  sign-off's order.
-- The ECO revision (throttle) is not started; its provisions are in the
-  base RTL (plan section 8).
-- Synthesized size is 41,050 cells against the planned 36,000, with the
-  carry-save lane products (`runs/10_carry_save.rst`).
-- The hand-off views (`make views`) were built from the database of run 31
-  (from a copy of `final.odb` and `final.gds`, one corner a session); they
-  have not been read back at a higher level.
-- Repair after routing by OpenROAD's own repair commands (run 14,
-  `flow/repair.tcl`, run by hand, not in the flow) buffered long nets with
-  overloaded cells at sign-off; the closure stage replaced it.
-- Mutant survivor: the front end's check that the synchronized acknowledge
-  is low before a new request cannot be reached by any legal request at
-  these clock ratios; it guards other ratios and stays as a listed weakness.
-  A run with clk_reg faster than clk reaches it: at 100 MHz the next
-  request comes while the last acknowledge is still high. Such a run was
-  written and passed on the RTL, but the bench already has the twelve runs
-  that the sign-off command allows, so it is not in the bench, and whether
-  it kills the mutant was not run.
+  closure passes leave antennas to the diode rounds of `flow/reroute.py`.
+  The global router of this version drops the clock layer range (met3 and
+  met4) when it routes a net again incrementally, above all in antenna
+  repair; `flow/reroute.py` gives top-tree nets met3 and met4 guides at
+  the end of the global-route stage and routes them again after the first
+  and second closure passes (`runs/27_tree_guides.rst`).
+- Run 33 ran its stages at six, seven and eight threads, so a clean
+  `make finish` at the default eight threads does not rebuild it byte for
+  byte. The first revision's final database (run 31) was rebuilt byte for
+  byte from a clean checkout of 78c0428.
+- Size: 66,656 synthesized cells (0.592 mm2) against the requirements'
+  first estimate of 36,000 and the limit file's 72,000; the readout queues
+  hold 12,416 of the 16,901 registers.
+- Mutant survivor: `readout_pair == 127` stuck at 0 in the readout's done
+  term of `osc_accum` keeps the readout's active flag one lane advance
+  longer, after its last read, which no port can see (the next readout
+  starts at least 500 advances later). The first revision's survivor (the
+  front end's wait for the synchronized acknowledge) is now killed by
+  `reset_reg`, which runs clk_reg at 10 ns.
 - `make lvs` of the flow installation does not serve; LVS is left to the
-  sign-off command, where it passes.
+  sign-off command.
 - The scan shift simulation of a routed netlist ties every clock pin to its
-  port (zero-delay races through the tree's levels otherwise; the tie walks
-  through buffers, gates and the tree's inverters, and refuses a pin that
-  the port reaches inverted), so the clock tree itself is not exercised
-  there; the clock gates' test enable is covered by the simulation of the
-  stitched netlist and by timing in shift mode.
+  port (zero-delay races through the tree's levels otherwise), so the clock
+  tree itself is not exercised there; the clock gates' test enable is
+  covered by the simulation of the stitched netlist and by timing in shift
+  mode.
