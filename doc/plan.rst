@@ -634,9 +634,9 @@ six 512-word macros measure 683.1 x 416.54 um and the four 256-word macros
 the flow from the synthesized cell area, and the outline joins the limits
 at RTL freeze.
 
-The first synthesis of revision 2 (the RTL of the revision 2 freeze) gives
-66,638 cells, 16,901 of them registers, of which 12,416 hold the readout
-queues. After the scan swap the cells take 0.698 mm\ :sup:`2`, and about
+The first synthesis of revision 2 (commit fb2e909) gave 66,638 cells,
+16,901 of them registers, of which 12,416 hold the readout queues, and the
+frozen RTL (commit 95e1447) gives 66,656. After the scan swap the cells take 0.698 mm\ :sup:`2`, and about
 60,000 tap cells at a 14 um pitch take 0.075 mm\ :sup:`2`. At 46% the core
 is therefore 7.06 mm\ :sup:`2`, 2909.0 x 2426.2 um, and the die adds a
 10 um margin on each side (2929.3 x 2448.0 um). The first revision's core

@@ -187,3 +187,28 @@ sign-off figure was 0.29 ns above its global-route figure, so run 33 can
 be expected near 3.8 ns at sign-off against the specification's 3.5 ns.
 The two runs differ in their placement too (the RTL change and the
 enable copies), so the comparison of the two trees is not clean.
+
+A static timing session on run 33's global routes (its ``groute.odb``
+routed again globally, with the global-route parasitics) put the latest
+register at 3.627 ns, in lane 0's stage 4, on a path with no delay cell.
+Its clock path, in ns::
+
+    clk (in)                                   0.236
+    clk_port_buffer          clkinv_16  0.382 pF  0.411
+    clk_tree_root_buffer     clkinv_16  0.336 pF  0.487
+    clk_tree_buffer_0        clkinv_16  0.230 pF  0.371
+    clk_tree_buffer_01_copy_2 clkinv_16 0.128 pF  0.246
+    clk_tree_buffer_011      clkinv_16  0.586 pF  0.485
+    clk_tree_buffer_011_0    clkinv_16  0.071 pF  0.358
+    u_stage3_gate_copy_1     sdlclkp_4  0.036 pF  0.428
+    u_stage3_gate_1_leaf_buffer_0 clkbuf_16 0.065 pF 0.319
+
+Three top-tree nets carry 0.3 to 0.6 pF on the global routes, where the
+placement estimate that the copy rules judge saw less: the copy rules
+split a tree net by the half-perimeter of its loads (``TREE_SPLIT_SPAN``,
+900 um), and a net whose four loads lie close together but whose route
+goes round a macro is not split. A trial of the clock stage with
+``TREE_SPLIT_SPAN`` at 600 um built the same tree (69 copies, the same
+figures), which confirms that the half-perimeter does not see these loads.
+The next step is to copy top-tree cells on the global routes, by the
+capacitance of their routed nets, in the global-route stage.
