@@ -224,7 +224,11 @@ below was fixed in the specification before the RTL was changed.
        from the lane branches (plan 6.2, 11.2). A placed trial of the
        whole cone meets the slow corner before detailed routing.
      - Placed, global-route and sign-off timing from ``inv_ready`` to
-       every endpoint of its cone, by region, in ``runs/``
+       every endpoint of its cone, by unit, in ``runs/32_revision2.rst``:
+       after run 32's clock stage the lane, accumulator and readout gates
+       were up to 0.7 ns short; with a copy of each gate's enable cell
+       beside each gate copy and the read slot out of the cone, every unit
+       meets the slow corner at run 33's global route (closest -0.001 ns)
    * - R3
      - A block cut short after a full one is followed at once by another
        block, which under the first revision's rule takes the half still

@@ -212,3 +212,14 @@ goes round a macro is not split. A trial of the clock stage with
 figures), which confirms that the half-perimeter does not see these loads.
 The next step is to copy top-tree cells on the global routes, by the
 capacitance of their routed nets, in the global-route stage.
+
+A trial of that step on run 33's clock stage found 13 top-tree cells over
+0.30 ns of output slew on the global routes (``clk_tree_buffer_011`` at
+0.633 ns, the root at 0.356 ns) and copied them, but the next incremental
+global route of the balancing stopped::
+
+    [ERROR EST-0104] inconsistent parasitics state
+
+The copies were made on OpenDB inside the session that held the global
+routes' parasitics. The step needs a session of its own between the
+global route and the balancing, and it is not in the flow.
