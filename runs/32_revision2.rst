@@ -223,3 +223,20 @@ global route of the balancing stopped::
 The copies were made on OpenDB inside the session that held the global
 routes' parasitics. The step needs a session of its own between the
 global route and the balancing, and it is not in the flow.
+
+Run 33 reached detailed routing with no violations and stopped in the
+first closure pass, in the incremental global route of its edits::
+
+    closure_1: 85 cells changed, 622 nets to route again, 485 of them clock nets
+    Signal 11 received
+     2# grt::GlobalRouter::updateDirtyRoutes(bool)
+     3# grt::GlobalRouter::endIncremental(bool)
+
+On the detailed routes every one of the 619 taps saw its registers' clock
+after 3.45 ns, the closure stage's limit (``CLOSURE_INSERTION_LIMIT``), so
+the pass took out every delay cell ahead of a tap with enough setup slack
+and changed 485 clock nets at once. The closure stage of run 33 was then
+run again with ``CLOSURE_INSERTION_LIMIT=10`` on the command line, which
+leaves the tree as the global-route stage balanced it; that run is a
+diagnosis of the rest of the layout, and its database is not one that a
+clean ``make finish`` gives.

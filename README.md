@@ -115,6 +115,11 @@ Other targets:
   pending gate, +0.047 ns at the readout's output gate). Each copied gate
   now gets its own copy of its enable cell, and the readout's read slot
   moves one cycle after a pop (`runs/32_revision2.rst`, section 3).
+- Run 33's first closure pass stopped with a segmentation fault in
+  OpenROAD's incremental global route (`GlobalRouter::updateDirtyRoutes`)
+  after its insertion-delay rule had changed 485 clock nets at once, since
+  every tap's registers saw the clock after 3.45 ns. Its closure stage was
+  run again with that rule off, as a diagnosis (`runs/32_revision2.rst`).
 - The global-route stage's setup repair stopped with RSZ-0074 in run 32 (a
   new buffer's pin without a route in the incremental global route); the
   stage now lets that repair end where it stops, and the closure stage
