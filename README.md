@@ -8,18 +8,23 @@ the four inputs per beam and streams both combined spectra to the inverse
 transform. It is one flat block, `osc_slice`, in sky130hd with ten kit SRAM
 macros, clocked at 83.33 MHz.
 
-![Routed slice (run 31), met2 to met4](runs/layout.png)
+![Routed slice of the first revision (run 31), met2 to met4](runs/layout.png)
 
-**Status: revision 2, not yet taken to GDS.** Revision 2 of the design
-reads each full block in the next block's free accumulator read slots into
-two readout queues, so a block takes 512 cycles (31.25 Msps per input):
-plan sections 4.3, 5 and 6, and design review findings R1 to R13. Its RTL
-passes the bench (twelve runs cycle-exact, `FIGURE block_cycles 512`),
-coverage and mutants. Its first run, run 32, stopped in the global-route
-stage, and the clock tree and the clock gates' enables were changed after
-it (`runs/32_revision2.rst`). The figures in the table below are those of run 31,
-the first revision (576 cycles per block), until run 32's sign-off replaces
-them.
+**Status: not signed off.** Revision 2 of the design reads each full block
+in the next block's free accumulator read slots into two readout queues,
+so a block takes 512 cycles (31.25 Msps per input): plan sections 4.3, 5,
+6 and 8, and design review findings R1 to R13. Its RTL passes the bench
+(twelve runs cycle-exact, `FIGURE block_cycles 512`), coverage and
+mutants, and so does the ECO revision's patched RTL. Its first runs to GDS
+are runs 32 and 33 (`runs/32_revision2.rst`): run 32 stopped in the
+global-route stage, run 33 routed with no violations and with every unit
+of the `inv_ready` cone within 1 ps of the slow corner at global route,
+and stopped in its first closure pass. The clock tree misses the
+insertion-delay target (3.558 ns at global route against 3.5 ns). No
+sign-off command run has been made on revision 2 yet. The layout picture
+and the sign-off figures in the last column are those of run 31, the first
+revision (576 cycles per block), whose database is kept in the flow's
+history (commit 78c0428).
 
 **RTL freeze:** commit 95e1447, revision 2. After it, an RTL change needs
 a reason from a report, a review finding or a failing test. The first
@@ -27,25 +32,28 @@ revision's freeze was af38524.
 
 ## Targets and results
 
-The table compares the requirements' targets with the latest measured figure.
-Each figure names the run (see `runs/`) and the commit it comes from.
+The table compares the requirements' targets with the latest measured
+figure of revision 2, and with the first revision's signed-off figure
+(run 31, commit 78c0428). Each figure names the run (see `runs/`) and the
+commit it comes from. Stage-report figures are the flow's own, on global
+routes, and are not sign-off figures.
 
-| Target | Requirement | Measured | Run, commit |
+| Target | Requirement | Revision 2 | First revision (run 31) |
 |---|---|---|---|
-| Cycle behaviour | equal to the reference model at every port | 12 of 12 bench runs cycle-exact (696,283 clk cycles) on RTL, coverage and mutants pass; gate-level runs pass on the synthesized and final netlists; equivalence and RTL match pass | run 31 sign-off, 78c0428 (cycle count from the bench logs of run 23) |
-| Throughput | 512 cycles per block (31.25 Msps) | 576 cycles per block (27.78 Msps), open | bench `workload` |
-| Core clock | 83.33 MHz at ss, 1.60 V, 100 C, OCV 5% | setup met in both modes at every corner: +0.041 ns worst at ss (output port `scan_out[5]`), +0.209 ns from `inv_ready` to the framer's beat gate, TNS 0 | run 31 sign-off, 78c0428 |
-| Register clock, shift clock | 20 MHz asynchronous, 25 MHz | clk_reg paths and shift mode met at every corner (shift +0.845 ns at ss) | run 31 sign-off, 78c0428 |
-| Hold | 50 ps uncertainty, at ff too | +0.041 ns worst over all modes and corners | run 31 sign-off, 78c0428 |
-| Clock tree | skew 0.6 ns, insertion 3.5 ns | clk at ss: skew 0.488 ns and insertion 3.447 ns, both met (run 25: 0.480 and 3.495); 0.298 and 1.977 ns at tt; clk_reg 0.316 and 2.062 ns at ss; clock pins within the 150 ps slew limit at tt (140 ps) | `make clock-check` and sign-off, run 31, 78c0428 |
-| Slew, load, fanout | constraints' 0.5 ns slew, Liberty loads | met at every corner and mode, worst 0.485 ns at an SRAM address pin at ss | run 31 sign-off, 78c0428 |
-| Idle power | at most 15% of sustained | 8.29% (5.35 mW idle against 64.53 mW sustained, standard cells and clock tree) | `make idle-power`, run 31, 78c0428 |
-| Outline | rectangle 1.2:1, 46% starting utilization | core 2728.3 x 2273.9 um (1.200), 45.9% | run 01c, 237e272 |
-| Layers | signals met1 to met4, met5 power | routed on met1 to met4; router violations 0, antenna nets 0 | run 31, 78c0428 |
-| Static IR drop | 3% per rail, SRAM at 6 mW | 0.51% (8.2 mV); the SRAMs' share is an estimate | run 31 sign-off, 78c0428 |
-| Layout checks | sign-off placement, macros, grid, routing, antenna, DRC, LVS | all pass (kit DRC deck, LVS with the SRAMs as black boxes) | run 31 sign-off, 78c0428 |
-| ECO | throttle, at most 200 cells | not started | |
-| Size | about 36,000 cells | 41,050 synthesized cells with the 10 SRAMs (41,040 standard cells at sign-off), 0.274 mm2 (limit file: 72,000) | run 31, 78c0428 |
+| Cycle behaviour | equal to the reference model at every port | 12 of 12 bench runs cycle-exact on RTL, coverage and mutants pass (29 of 30 mutants caught, one listed survivor); ECO revision likewise (`make ci`, 95e1447 and 045c922) | 12 of 12 on RTL, synthesized and final netlists; equivalence pass |
+| Throughput | 512 cycles per block (31.25 Msps) | 512 cycles per block, no overrun at 31.25 Msps (bench `workload`, 95e1447) | 576 cycles per block |
+| Core clock | 83.33 MHz at ss, 1.60 V, 100 C, OCV 5% | setup -0.001 ns at global route, closest in the `inv_ready` cone (run 33 stage report, 0e72146); no sign-off run | +0.041 ns |
+| Register clock, shift clock | 20 MHz asynchronous, 25 MHz | not yet measured | met (shift +0.845 ns) |
+| Hold | 50 ps uncertainty, at ff too | +0.047 ns at global route (run 33) | +0.041 ns |
+| Clock tree | skew 0.6 ns, insertion 3.5 ns | clk at ss: sink spread 0.443 ns, insertion 3.558 ns at global route, insertion missed (run 33) | skew 0.488 ns, insertion 3.447 ns |
+| Slew, load, fanout | constraints' 0.5 ns slew, Liberty loads | not yet measured | met, worst 0.485 ns |
+| Idle power | at most 15% of sustained | not yet measured | 8.29% |
+| Outline | rectangle 1.2:1, 46% starting utilization | core 2910.4 x 2426.2 um (1.200), 46.0% (run 33, 0e72146) | core 2728.3 x 2273.9 um |
+| Layers | signals met1 to met4, met5 power | detailed routing on met1 to met4 with 0 violations (run 33) | routed, antennas 0 |
+| Static IR drop | 3% per rail, SRAM at 6 mW | not yet measured | 0.51% |
+| Layout checks | sign-off placement, macros, grid, routing, antenna, DRC, LVS | not yet measured | all pass |
+| ECO | throttle, at most 200 cells | specification, RTL patch and twelve bench runs pass the function groups; the script on the routed database is not done | not started |
+| Size | about 36,000 cells | 66,656 synthesized cells, 0.592 mm2 (limit file 72,000) | 41,050 |
 
 ## Using the repository
 
