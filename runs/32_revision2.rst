@@ -240,3 +240,22 @@ run again with ``CLOSURE_INSERTION_LIMIT=10`` on the command line, which
 leaves the tree as the global-route stage balanced it; that run is a
 diagnosis of the rest of the layout, and its database is not one that a
 clean ``make finish`` gives.
+
+After the first closure pass of that run (extracted parasitics, read in
+the sign-off command's order), the figures were as follows.
+
+===================================  ================
+Figure                               closure_1
+===================================  ================
+Setup WNS (slow)                     -0.047 ns
+Setup TNS (slow)                     -0.191 ns
+Hold WNS (fast)                      +0.036 ns
+Slew violations                      36
+clk insertion, latest (slow)         3.664 ns
+clk sink spread (slow)               0.576 ns
+Antenna violations                   0
+===================================  ================
+
+The worst setup endpoint is the accumulator's first-touch map gate copy
+(``u_accum.g_map[1].u_map_gate_copy_1``), in the ``inv_ready`` cone; the
+readout's output gate has +0.032 ns and the lanes about +0.4 ns.
