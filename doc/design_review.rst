@@ -32,8 +32,9 @@ named as in ``design.json``, where each is a ``+test=`` plusarg.
      - Every read path has a capture register loaded at the edge after the
        read whatever ``advance`` is, with a select ahead of the consumer
        (plan 3, 6.3).
-     - ``inv_stall`` (random drops next to reads and readout cycles),
-       ``workload`` (a readout cycle after every eight lane cycles)
+     - ``inv_stall`` (random drops next to reads, and in revision 2 lows
+       while the readout queues fill and across block ends), ``weights``
+       (writes while the lanes hold)
    * - 2
      - Offsets (0, 2, 0, 0) or (0, 64, 0, 64): one entry is updated two
        beats apart and a one-deep forward supplies another entry's sum.
@@ -55,8 +56,9 @@ named as in ``design.json``, where each is a ``+test=`` plusarg.
      - Framer readiness inside ``advance`` deadlocks the forward path
        after a long ``inv_ready`` low.
      - high
-     - ``advance`` depends only on ``inv_ready``, the readout queue and the
-       schedule. An empty return skid gives an empty beat (plan 6.2).
+     - ``advance`` depends only on ``inv_ready`` and registered output
+       state (in revision 2 ``out_full`` and the throttle term). An empty
+       return skid gives an empty beat (plan 6.2).
      - ``inv_stall`` (4000-cycle low, engine holding ``fwd_tx_ready`` low,
        uplinks stopping after a block)
    * - 5
@@ -74,7 +76,8 @@ named as in ``design.json``, where each is a ``+test=`` plusarg.
      - high
      - Start, readiness, overrun and flush rules (plan 4.3, 4.4), sticky
        ``OVERRUN``, uplink rate limited to 192 samples per block period.
-     - ``overrun`` (31.25 Msps)
+     - ``overrun`` (a late input, gaps, bursts and a long hold at
+       31.25 Msps)
    * - 7
      - A core reset during a register transfer returns a cleared or
        changing word, or repeats the request with a cleared address.
