@@ -259,3 +259,28 @@ Antenna violations                   0
 The worst setup endpoint is the accumulator's first-touch map gate copy
 (``u_accum.g_map[1].u_map_gate_copy_1``), in the ``inv_ready`` cone; the
 readout's output gate has +0.032 ns and the lanes about +0.4 ns.
+
+The reroute step after that pass (``flow/reroute.py``) routed 14 nets
+again on met3 and met4, added one repeater and 12 diodes, and stopped with
+two antenna violations left after its four diode rounds, among them the
+net into the accumulator's raw capture gate copy
+(``u_accum.g_raw[0].u_capture_gate_copy_1``), which got a diode in two
+rounds::
+
+    14 nets routed again on met3 and met4, 1 repeaters and 12 diodes added,
+    2 antenna violations left
+    reroute: 2 antenna violations left after 4 rounds
+
+Run 33 ends there. Its stages up to the first closure pass are in the
+table of ``runs/README.rst``; no sign-off command run was made on it.
+
+5. Next steps
+=============
+
+Three faults of run 33 decide the next run: the clock tree's insertion
+delay (3.664 ns after the first closure pass, with 0.576 ns of sink
+spread), the closure stage's insertion rule, which on such a tree changes
+hundreds of clock nets at once, and the reroute step's antenna rounds on
+the gate copies' enable nets. The tree needs copies judged on the global
+routes, in a session of their own, or fewer taps (the readout queues'
+entry gates below one gate for each queue, fed from a higher tree level).

@@ -51,6 +51,7 @@ Run    Commit   Stage         WNS ns    TNS ns    Hold ns   Overflow  DRC    Cel
 29     9ca4429  closure 3     -0.179    -0.179    +0.042    0         0      41,050, 0.274 mm2, 48.7%
 31     78c0428  final         +0.041    0.000     +0.041    0         0      41,050, 0.274 mm2, 48.7%
 32     04de47d  global route  -0.726    -5.940    +0.039    0         n/a    66,802, 0.593 mm2, 49.8%
+33     0e72146  closure 1     -0.047    -0.191    +0.036    0         0      66,656, 0.592 mm2, 50.0%
 =====  =======  ============  ========  ========  ========  ========  =====  ======================
 
 Runs 07 and 08 were trials of the clock stage and of repair after routing
@@ -110,6 +111,12 @@ the sign-off command's figures. Run 32 is the first run of revision 2, the
 512-cycle block (``make finish`` from a clean checkout of 04de47d); it
 stopped in the global-route stage's setup repair, and its row gives the
 stage's report after the taps were balanced on the global routes.
+Run 33 (``make groute`` and ``make finish`` from a clean checkout of
+0e72146, at six to eight threads) routed with no violations; its first
+closure pass stopped in the incremental global route, and with the
+closure's insertion rule off (on the command line) the pass ran and the
+next reroute step stopped with two antenna violations. Its row gives that
+first closure pass's report.
 
 Run 01a had electrical repair only. Run 01c is the chosen synthesis recipe
 with setup and hold repair at placement. Runs 02 and 03 started from the
