@@ -18,9 +18,11 @@ so a block takes 512 cycles (31.25 Msps per input): plan sections 4.3, 5,
 mutants, and so does the ECO revision's patched RTL. Its first runs to GDS
 are runs 32 and 33 (`runs/32_revision2.rst`): run 32 stopped in the
 global-route stage, run 33 routed with no violations and with every unit
-of the `inv_ready` cone within 1 ps of the slow corner at global route,
-and stopped in its first closure pass. The clock tree misses the
-insertion-delay target (3.558 ns at global route against 3.5 ns). No
+of the `inv_ready` cone within 1 ps of the slow corner at global route; its
+first closure pass stopped in OpenROAD's incremental global route, and run
+again with its insertion rule off it left setup 47 ps short, after which
+the reroute step stopped with two antenna violations. The clock tree
+misses the insertion-delay target (3.664 ns against 3.5 ns). No
 sign-off command run has been made on revision 2 yet. The layout picture
 and the sign-off figures in the last column are those of run 31, the first
 revision (576 cycles per block), whose database is kept in the flow's
@@ -42,14 +44,14 @@ routes, and are not sign-off figures.
 |---|---|---|---|
 | Cycle behaviour | equal to the reference model at every port | 12 of 12 bench runs cycle-exact on RTL, coverage and mutants pass (29 of 30 mutants caught, one listed survivor); ECO revision likewise (`make ci`, 95e1447 and 045c922) | 12 of 12 on RTL, synthesized and final netlists; equivalence pass |
 | Throughput | 512 cycles per block (31.25 Msps) | 512 cycles per block, no overrun at 31.25 Msps (bench `workload`, 95e1447) | 576 cycles per block |
-| Core clock | 83.33 MHz at ss, 1.60 V, 100 C, OCV 5% | setup -0.001 ns at global route, closest in the `inv_ready` cone (run 33 stage report, 0e72146); no sign-off run | +0.041 ns |
+| Core clock | 83.33 MHz at ss, 1.60 V, 100 C, OCV 5% | setup -0.047 ns after the first closure pass, at an accumulator map gate in the `inv_ready` cone (run 33 stage report on extracted parasitics, 0e72146); no sign-off run | +0.041 ns |
 | Register clock, shift clock | 20 MHz asynchronous, 25 MHz | not yet measured | met (shift +0.845 ns) |
-| Hold | 50 ps uncertainty, at ff too | +0.047 ns at global route (run 33) | +0.041 ns |
-| Clock tree | skew 0.6 ns, insertion 3.5 ns | clk at ss: sink spread 0.443 ns, insertion 3.558 ns at global route, insertion missed (run 33) | skew 0.488 ns, insertion 3.447 ns |
+| Hold | 50 ps uncertainty, at ff too | +0.036 ns after the first closure pass (run 33) | +0.041 ns |
+| Clock tree | skew 0.6 ns, insertion 3.5 ns | clk at ss: sink spread 0.576 ns, insertion 3.664 ns after the first closure pass, insertion missed (run 33) | skew 0.488 ns, insertion 3.447 ns |
 | Slew, load, fanout | constraints' 0.5 ns slew, Liberty loads | not yet measured | met, worst 0.485 ns |
 | Idle power | at most 15% of sustained | not yet measured | 8.29% |
 | Outline | rectangle 1.2:1, 46% starting utilization | core 2910.4 x 2426.2 um (1.200), 46.0% (run 33, 0e72146) | core 2728.3 x 2273.9 um |
-| Layers | signals met1 to met4, met5 power | detailed routing on met1 to met4 with 0 violations (run 33) | routed, antennas 0 |
+| Layers | signals met1 to met4, met5 power | detailed routing on met1 to met4 with 0 violations; two antenna violations left by the reroute step (run 33) | routed, antennas 0 |
 | Static IR drop | 3% per rail, SRAM at 6 mW | not yet measured | 0.51% |
 | Layout checks | sign-off placement, macros, grid, routing, antenna, DRC, LVS | not yet measured | all pass |
 | ECO | throttle, at most 200 cells | specification, RTL patch and twelve bench runs pass the function groups; the script on the routed database is not done | not started |
