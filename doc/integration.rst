@@ -50,14 +50,28 @@ streams, so a partner that holds regularly needs uplinks below that rate.
 After a core reset the inverse engine must expect a new block: a block cut
 by the reset is not completed and its ``inv_last`` is never sent.
 
-4. Test
+4. Revisions and the throttle
+=============================
+
+Two revisions of the slice ship. The base revision does not read
+``spare_in``, and its STATUS bit 3 reads as zero. The ECO revision is the
+base revision's routed database changed by script (``eco/``): in it
+``spare_in[0]`` is the throttle input from the payload power controller,
+synchronous to ``clk`` with the uplinks' 4.8 ns budget, and STATUS bit 3
+(THROTTLE) records that it was high (plan 8.2). In the base revision the
+chip ties ``spare_in[0]`` low. In the ECO revision the power controller
+drives it, and while it is high the slice advances and offers an inverse
+word only in every other cycle, so each block takes twice as long and the
+uplinks must stay below 15.6 Msps per input to avoid an overrun.
+
+5. Test
 =======
 
 ``test_mode`` and ``scan_en`` are held low in functional operation. In
 shift mode both clocks run at 25 MHz from the tester. Chains 0 to 6 are on
 ``clk`` and chain 7 on ``clk_reg``, so the tester must clock both.
 
-5. Views
+6. Views
 ========
 
 The hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC) are to be
