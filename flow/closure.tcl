@@ -751,18 +751,43 @@ foreach net_name [lsort [dict keys $far_nets]] {
 # cells come out of detailed routing later than the latest tap without
 # one. Such a tap loses the delay cell just ahead of it where the setup
 # slack at its sinks covers that cell's delay.
+# Taking a delay cell out lowers the insertion delay only where its tap
+# comes later than the latest tap without one. Run 33's whole tree came out
+# of detailed routing over the limit, and the rule took a delay cell from
+# every tap with setup slack: 485 clock nets changed at once, the
+# incremental global route stopped with a segmentation fault, and the
+# latest tap, which has no delay cell, would not have moved. The limit is
+# therefore the latest arrival below a tap without a delay cell, where that
+# is above CLOSURE_INSERTION_LIMIT.
 source $::env(FLOW_DIR)/balance.tcl
 balance_setup
-set trimmed 0
+set tap_latest {}
+set tap_cell {}
+set floor 0.0
+set floor_tap ""
 foreach tap $balance_taps_list sinks $balance_sinks {
     set latest 0.0
     foreach sink $sinks {
         set latest [expr {max($latest, [get_property $sink arrival_max_rise])}]
     }
-    if {$latest <= $::env(CLOSURE_INSERTION_LIMIT)} continue
     set input [get_pins -of_objects $tap -filter "lib_pin_name == CLK || lib_pin_name == A"]
     set driver [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]
     set cell [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    lappend tap_latest $latest
+    lappend tap_cell $cell
+    if {![string match clock_balance* [$cell getName]] && $latest > $floor} {
+        set floor $latest
+        set floor_tap [get_full_name $tap]
+    }
+}
+set limit [expr {max($::env(CLOSURE_INSERTION_LIMIT), $floor)}]
+note [format "insertion: latest tap without a delay cell %s at %.3f ns, limit %.3f ns" \
+          $floor_tap $floor $limit]
+set trimmed 0
+foreach tap $balance_taps_list sinks $balance_sinks latest $tap_latest cell $tap_cell {
+    if {$latest <= $limit} continue
+    set input [get_pins -of_objects $tap -filter "lib_pin_name == CLK || lib_pin_name == A"]
+    set driver [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]
     if {![string match clock_balance* [$cell getName]]} {
         note [format "insertion: %s at %.3f ns has no delay cell ahead" [get_full_name $tap] $latest]
         continue

@@ -472,9 +472,13 @@ if select and not guides_mode:
 # ------------------------------------------------------------------------------
 
 # The long met3 and met4 runs can break the side-area ratio at the loads.
-# Each round puts a diode beside every pin over the ratio, joins it to the
+# Each round puts diodes beside every pin over the ratio, joins them to the
 # net and routes the net again on its guides; the global router's own
-# repair would route the net afresh, down on met1 and met2.
+# repair would route the net afresh, down on met1 and met2. Round r puts
+# 2^r diodes at each pin: a diode_2 raises the met4 side-area limit by
+# about 170 (the kit's piecewise-linear rule), and run 33's 800 um met4
+# runs into buf_2 inputs were still about two diodes short after four
+# rounds of one.
 
 
 def antenna_pins(path):
@@ -505,7 +509,8 @@ if not guides_mode:
             break
         touched = set()
         new_cells = []
-        for net_name, pin_name in antenna_pins(antenna_report):
+        for net_name, pin_name in [pair for pair in antenna_pins(antenna_report)
+                                   for _ in range(2 ** round_index)]:
             net = find("net", net_name)
             inst_name, _, term_name = pin_name.rpartition("/")
             load = find("inst", inst_name)
