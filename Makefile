@@ -9,6 +9,7 @@ include flow/backend.mk
 include flow/closure.mk
 include flow/views.mk
 include verify.mk
+include flow/eco.mk
 
 .PHONY: ci
 
