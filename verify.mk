@@ -101,6 +101,10 @@ scan-shift-case: $(SCAN_DIR)/scan.vvp
 	    > $(SCAN_DIR)/shift_case.log
 	grep -q '^SCAN FAIL' $(SCAN_DIR)/shift_case.log
 	@echo "scan shift fails as expected with a wrong chain length"
+	vvp -n $< $$(awk '{printf "+length%s=%s ", $$1, ($$1 == 3) ? 9000 : $$2}' $(SCAN_DIR)/chains.txt) \
+	    > $(SCAN_DIR)/shift_case_long.log
+	grep -q '^SCAN FAIL: chains of 9000 flops exceed' $(SCAN_DIR)/shift_case_long.log
+	@echo "scan shift fails as expected with a chain longer than its history"
 
 # ------------------------------------------------------------------------------
 # Clock skew and insertion delay at every corner

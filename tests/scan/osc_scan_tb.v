@@ -63,7 +63,10 @@ module osc_scan_tb;
   integer errors = 0;
   integer checked = 0;
   integer value;
-  reg     history [0:7][0:4095];
+  // Bits shifted in, one entry a cycle: two passes of the longest chain
+  // (about 2,400 flops in revision 2) and 16 cycles must fit
+  localparam DEPTH = 16384;
+  reg     history [0:7][0:DEPTH-1];
   reg [31:0] lfsr = 32'h1badb002;
   reg [8*16-1:0] name;
 
@@ -78,6 +81,11 @@ module osc_scan_tb;
       if (length[chain] > longest) begin
         longest = length[chain];
       end
+    end
+
+    if (2 * longest + 16 > DEPTH) begin
+      $display("SCAN FAIL: chains of %0d flops exceed the history of %0d cycles", longest, DEPTH);
+      $finish;
     end
 
     // Two passes of the longest chain with a pseudo-random stream
