@@ -48,6 +48,13 @@ export TREE_FANOUT          = 4
 export TREE_SPLIT_SPAN      = 900
 export TREE_CLUSTER_SPAN    = 200
 export CLOCK_GATE           = sky130_fd_sc_hd__sdlclkp_4
+# With TREE_COPIES = 1, a top-tree cell whose output slew on the global
+# routes exceeds TREE_ROUTED_SLEW ns is copied before the global-route stage
+# (tree_copies.tcl). On run 33's clock stage it copied 31 cells and brought
+# the latest register from 3.558 to 3.513 ns at global route, with setup
+# at -0.097 ns against -0.001 ns (runs/34_signoff.rst), so it is off
+export TREE_COPIES         ?= 0
+export TREE_ROUTED_SLEW     = 0.25
 export BALANCE_ROUNDS       = 4
 export BALANCE_STEP         = 0.25
 export DELAY_CELL           = sky130_fd_sc_hd__clkbuf_2
@@ -91,8 +98,8 @@ BACKEND_COMMON = $(COMMON) $(FLOW_DIR)/backend.mk $(FLOW_DIR)/open.tcl \
 STITCH_IN      = $(BACKEND_COMMON) $(PLACED_DB) $(FLOW_DIR)/scan_stitch.py
 CTS_IN         = $(BACKEND_COMMON) $(B)/stitch.key $(FLOW_DIR)/clock_leaves.py $(FLOW_DIR)/cts.tcl \
                  $(FLOW_DIR)/balance.tcl
-GROUTE_IN      = $(BACKEND_COMMON) $(B)/cts.key $(FLOW_DIR)/groute.tcl $(FLOW_DIR)/balance.tcl \
-                 $(FLOW_DIR)/reroute.py
+GROUTE_IN      = $(BACKEND_COMMON) $(B)/cts.key $(FLOW_DIR)/tree_copies.tcl $(FLOW_DIR)/groute.tcl \
+                 $(FLOW_DIR)/balance.tcl $(FLOW_DIR)/reroute.py
 ROUTE_IN       = $(BACKEND_COMMON) $(B)/groute.key $(FLOW_DIR)/route.tcl
 CLOSURE_IN     = $(BACKEND_COMMON) $(FLOW_DIR)/closure.mk $(B)/route.key $(FLOW_DIR)/closure.tcl \
                  $(FLOW_DIR)/reroute.py
@@ -110,7 +117,7 @@ $(B)/cts.key: $(B)/stitch.odb FORCE
 	@$(KEY) $@ -- $(CTS_IN)
 
 $(B)/groute.key: $(B)/cts.odb FORCE
-	@$(KEY) $@ -- $(GROUTE_IN)
+	@$(KEY) $@ TREE_COPIES=$(TREE_COPIES) -- $(GROUTE_IN)
 
 $(B)/route.key: $(B)/groute.odb FORCE
 	@$(KEY) $@ -- $(ROUTE_IN)
@@ -140,6 +147,9 @@ $(B)/cts.odb: $(B)/cts.key
 # of guides on met1 and met2 then get guides on met3 and met4 from
 # reroute.py's own path search (run 26 left clk_tree_1 on met1 and met2).
 $(B)/groute.odb: $(B)/groute.key
+	if [ "$(TREE_COPIES)" = 1 ]; then \
+	    $(RUN) tree_copies $(OPENROAD) $(FLOW_DIR)/tree_copies.tcl && head -1 $(B)/reports/tree_copies.txt; \
+	fi
 	$(RUN) groute     $(OPENROAD) $(FLOW_DIR)/groute.tcl
 	@head -14 $(B)/reports/groute.txt
 	$(RUN) tree_guides env REROUTE_MODE=guides REROUTE_FROM=groute_grt REROUTE_TO=groute \

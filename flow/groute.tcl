@@ -3,12 +3,17 @@
 # Global route on met1 to met4, repair and antennas
 # ==============================================================================
 
-set database $::env(BUILD_DIR)/cts.odb
+# With TREE_COPIES, the copies of overloaded top-tree cells
+# (tree_copies.tcl) stand on their originals and are legalized here
+set database $::env(BUILD_DIR)/[expr {$::env(TREE_COPIES) ? "cts_routed" : "cts"}].odb
 source $::env(FLOW_DIR)/open.tcl
 source $::env(FLOW_DIR)/backend_report.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+if {$::env(TREE_COPIES)} {
+    detailed_placement
+}
 
 # The clock stage's delay cells served its own timing repair; the taps are
 # balanced afresh on the global routes below
