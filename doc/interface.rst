@@ -30,8 +30,11 @@ rst_reg_n            in     1          register port reset, active low, 100 ns m
 scan_en              in     1          scan shift enable
 test_mode            in     1          opens clock gates, bypasses reset synchronizers
 scan_in              in     8          scan chain inputs (chains 0..6 clk, 7 clk_reg)
-scan_out             out    8          scan chain outputs, low in functional mode
+scan_out             out    8          scan chain outputs, unread in functional mode
 ===================  =====  =========  ===========================================
+
+Each ``scan_out`` is driven by the last register of its chain and follows
+that register in functional mode.
 
 1.2 Uplink inputs
 -----------------

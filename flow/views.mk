@@ -56,8 +56,8 @@ views-base views-eco:
 
 # OpenROAD reads each corner's abstract and model against the port budgets,
 # and OpenSTA the netlist, slow parasitics and func constraints against
-# sign-off's slow setup slack. Every revision with views is checked, and the
-# target fails when there is none.
+# sign-off's slow setup slack. Both revisions are checked, and the target
+# fails when either has no views.
 VIEW_CHECK_DIR  = check
 MODEL_CHECK     = openroad -no_init -no_splash -exit scripts/check_views_model.tcl
 NETLIST_CHECK   = sta -no_init -no_splash -exit scripts/check_views_netlist.tcl
@@ -84,7 +84,7 @@ views-check:
 	@checked=0; status=0; \
 	for revision in $(VIEW_REVISIONS); do \
 	    build=$${revision%%:*}; report=$${revision#*:}; \
-	    test -d $$build/handoff || { echo "views-check: no views in $$build, skipped"; continue; }; \
+	    test -d $$build/handoff || { echo "views-check: no views in $$build; make views builds them"; status=1; continue; }; \
 	    checked=$$((checked + 1)); mkdir -p $$build/$(VIEW_CHECK_DIR); \
 	    for entry in $(VIEW_CORNERS); do \
 	        corner=$${entry%%:*}; rest=$${entry#*:}; lib=$${rest%:*}; \
