@@ -163,6 +163,20 @@ signoff:
 	exit $$status
 
 # ------------------------------------------------------------------------------
+# Run record of a sign-off run
+# ------------------------------------------------------------------------------
+
+.PHONY: signoff-record
+
+# runs/signoff.csv takes the figures of the sign-off run named by
+# RECORD_REPORT (the base revision's by default, build/signoff_eco for the
+# ECO revision); the record check of the next run compares with them
+RECORD_REPORT ?= build/signoff/osc_slice/report.json
+
+signoff-record:
+	$(PYTHON) scripts/signoff_record.py $(RECORD_REPORT) runs/signoff.csv
+
+# ------------------------------------------------------------------------------
 # ECO revision: patched RTL copy, vectors and function groups
 # ------------------------------------------------------------------------------
 

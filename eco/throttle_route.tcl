@@ -105,20 +105,14 @@ proc antenna_violations {names} {
     return $count
 }
 
-# Detailed route, then diodes where a new route of the named nets breaks an
-# antenna rule
+# Detailed route; the antenna violations of the named nets are counted and
+# mended afterwards by the flow's diode step (reroute.py), since
+# repair_antennas of this OpenROAD version stopped with a segmentation fault
+# in setDiodeLoc on run 34's ECO (nine violations)
 proc route_and_mend {names} {
     set drc_report $::env(BUILD_DIR)/reports/eco_route_drc.rpt
     detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
     set ::violations [antenna_violations $names]
-    for {set round 0} {$::violations > 0 && $round < 3} {incr round} {
-        set states [cell_states]
-        repair_antennas $::env(DIODE_CELL) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
-        legalize_changes $states
-        global_connect
-        detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-        set ::violations [antenna_violations $names]
-    }
 }
 
 # Worst setup and hold paths through the ECO's cells; returns both slacks
@@ -259,10 +253,10 @@ if {$setup_slack < $::env(SETUP_MARGIN) || $hold_slack < $::env(HOLD_MARGIN)} {
 }
 
 # ------------------------------------------------------------------------------
-# Filler and database
+# Database
 # ------------------------------------------------------------------------------
 
-filler_placement $::env(FILL_CELLS)
+# Filler goes in after the diode step, in the flow's finish stage
 check_changes $cells_start
 global_connect
 write_db $::env(ECO_ROUTED_DB)

@@ -18,6 +18,11 @@ export CLOSURE_CLOCK_SLEW   = 0.14
 # specification's 3.5 ns less the difference between the flow's extraction
 # and sign-off's
 export CLOSURE_INSERTION_LIMIT = 3.45
+# A clock gate whose enable misses setup gets a delay cell ahead of its
+# clock pin where its registers can take it (closure.tcl, step 9b), in the
+# passes named here; the last pass leaves it out, since only a later pass
+# mends the hold that it costs
+export CLOSURE_GATE_SKEW_PASSES = closure_1 closure_2
 export CLOSURE_SETUP_MARGIN = 0.05
 export CLOSURE_PASSES       = 4
 

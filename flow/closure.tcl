@@ -25,7 +25,11 @@
 #   8. a long signal net whose far pins still exceed the slew limit, and
 #      whose setup slack can spare a cell delay, gets a repeater halfway.
 #   9. a clock tap whose registers see the clock after the insertion limit
-#      loses the delay cell just ahead of it.
+#      loses the delay cell just ahead of it;
+#  10. a clock driver over the slew limit with no larger master gets a copy
+#      beside it that takes half its loads (in step 2);
+#  11. a clock gate whose enable misses setup gets a delay cell ahead of its
+#      clock pin where its registers can take it (step 9b).
 # Every edit keeps the netlist's logic, and no register moves. Only the nets
 # whose pins change or move lose their wires and are routed again, so the
 # rest of the routed design stays as it was. The stage runs three times,
@@ -288,6 +292,25 @@ proc driver_inst {pin_name} {
     return NULL
 }
 
+# A buffer leaves the netlist: its loads join its input net and both its
+# pins are disconnected. The cell and its empty output net are destroyed
+# only after detailed routing: destroyed during the incremental global
+# route, such cells stopped it with a segmentation fault (run 33, and a
+# trial pass on run 34 that took out 74 delay cells)
+set loose_cells {}
+proc bypass_buffer {cell} {
+    set input_net [[$cell findITerm A] getNet]
+    set output_net [[$cell findITerm X] getNet]
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm getInst] eq $cell} continue
+        $iterm disconnect
+        $iterm connect $input_net
+    }
+    [$cell findITerm A] disconnect
+    [$cell findITerm X] disconnect
+    lappend ::loose_cells [list [$cell getName] [$output_net getName]]
+}
+
 # ------------------------------------------------------------------------------
 # Snapshot of cells and connections
 # ------------------------------------------------------------------------------
@@ -374,17 +397,104 @@ foreach line [split [string trim [read $handle]] "\n"] {
 }
 close $handle
 note "clock slew: [dict size $clock_drivers] clock drivers with pins over $::env(CLOSURE_CLOCK_SLEW) ns at the typical corner"
+# A clock driver with no larger master gets a copy beside it on its own
+# input net, and the copy takes the half of the loads beyond the middle of
+# their extent along the longer side, so that each drives half the routed
+# wire. The count of cells to every sink stays the same. Run 34's
+# clk_tree_buffer_011, a clkinv_16, drove 0.59 pF of a route round a macro
+# and left five pins at 0.62 ns at the slow corner, over the 0.5 ns limit.
+proc split_clock_driver {inst} {
+    global block to clock_copies
+    set output_net [[$inst findITerm Y] getNet]
+    if {$output_net eq "NULL"} {
+        set output_net [[$inst findITerm X] getNet]
+    }
+    set loads {}
+    set xs {}
+    set ys {}
+    foreach iterm [$output_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] ok x y
+        if {!$ok} {
+            error "clock split: no position for a load of [$inst getName]"
+        }
+        lappend loads $iterm
+        lappend xs $x
+        lappend ys $y
+    }
+    if {[llength $loads] < 2} {
+        return 0
+    }
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set values [expr {$dx >= $dy ? $xs : $ys}]
+    set middle [expr {([tcl::mathfunc::max {*}$values] + [tcl::mathfunc::min {*}$values]) / 2.0}]
+    set moved {}
+    foreach iterm $loads value $values {
+        if {$value > $middle} {
+            lappend moved $iterm
+        }
+    }
+    if {![llength $moved] || [llength $moved] == [llength $loads]} {
+        return 0
+    }
+    set name "${to}_clock_copy_$clock_copies"
+    incr clock_copies
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+    }
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    foreach iterm [$copy getITerms] {
+        if {[$iterm isOutputSignal]} {
+            $iterm connect $net
+        }
+    }
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    $copy setLocation {*}[$inst getLocation]
+    $copy setPlacementStatus PLACED
+    note "clock split: $name beside [$inst getName] ([[$inst getMaster] getName]) takes [llength $moved] of its [llength $loads] loads"
+    return 1
+}
+set clock_copies 0
+
 foreach name [lsort [dict keys $clock_drivers]] {
     set inst [$block findInst $name]
     if {$inst eq "NULL" || ![resizable $inst]} continue
     set larger [larger_masters [[$inst getMaster] getName]]
     if {$larger eq {}} {
         note "clock slew: $name ([[$inst getMaster] getName]) has no larger master, [dict get $clock_drivers $name] pins over"
+        split_clock_driver $inst
         continue
     }
     set master [lindex $larger end]
     note "clock slew: $name [[$inst getMaster] getName] -> $master, [dict get $clock_drivers $name] pins over"
     resize $inst $master
+}
+
+# The same at the slow corner's slew limit, which the typical corner's
+# list above need not hold: a clock driver over it is sized up within its
+# family, or split where it has no larger master
+set split_done [dict create]
+foreach pin_name [violating_pins {report_check_types -max_slew -violators -max_count 1000000 -no_line_splits}] {
+    set driver [driver_inst $pin_name]
+    if {$driver eq "NULL" || ![resizable $driver] || ![on_clock $driver]} continue
+    if {[dict exists $split_done [$driver getName]]} continue
+    dict set split_done [$driver getName] 1
+    set larger [larger_masters [[$driver getMaster] getName]]
+    if {$larger ne {}} {
+        note "clock slew, slow corner: [$driver getName] [[$driver getMaster] getName] -> [lindex $larger end], $pin_name over"
+        resize $driver [lindex $larger end]
+    } else {
+        note "clock slew, slow corner: [$driver getName] ([[$driver getMaster] getName]) has no larger master, $pin_name over"
+        split_clock_driver $driver
+    }
 }
 
 # ------------------------------------------------------------------------------
@@ -807,20 +917,79 @@ foreach tap $balance_taps_list sinks $balance_sinks latest $tap_latest cell $tap
         note [format "insertion: %s at %.3f ns kept, setup slack %.3f ns at its sinks" [get_full_name $tap] $latest $slack]
         continue
     }
-    set input_net [[$cell findITerm A] getNet]
-    set output_net [[$cell findITerm X] getNet]
-    foreach iterm [$output_net getITerms] {
-        if {[$iterm getInst] eq $cell} continue
-        $iterm disconnect
-        $iterm connect $input_net
-    }
     note [format "insertion: %s at %.3f ns loses %s (%.3f ns), setup slack %.3f ns at its sinks" \
               [get_full_name $tap] $latest [$cell getName] $delay $slack]
-    odb::dbInst_destroy $cell
-    odb::dbNet_destroy $output_net
+    bypass_buffer $cell
     incr trimmed
 }
 note "insertion: $trimmed delay cells removed"
+
+# ------------------------------------------------------------------------------
+# 9b. Clock gates whose enable misses setup
+# ------------------------------------------------------------------------------
+
+# A clock gate is a tap of the top tree, about 1 ns ahead of the registers
+# that the port budgets count from, and the enables formed from inv_ready
+# end at such gates (run 34: eight gate enables 38 ps short at most). A
+# gate whose enable misses setup gets one delay cell ahead of its clock pin
+# where its registers can take it: their latest
+# arrival plus the cell stays at or below the latest tap without a delay
+# cell (so neither the insertion delay nor the spread grows), and the setup
+# slack of the paths that they launch covers the cell with the margin. Hold
+# into those registers is mended by the next pass's hold step, so only the
+# passes in CLOSURE_GATE_SKEW_PASSES take this step.
+set skewed 0
+if {$to in $::env(CLOSURE_GATE_SKEW_PASSES)} {
+    set tap_index [dict create]
+    foreach tap $balance_taps_list sinks $balance_sinks latest $tap_latest {
+        dict set tap_index [get_full_name $tap] [list $sinks $latest]
+    }
+    # The path ends are read out before the first edit: an edit leaves
+    # them stale (a trial stopped in the second gate with an index fault)
+    set failing {}
+    foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+        lappend failing [list [get_full_name [$end pin]] [$end slack]]
+    }
+    foreach entry $failing {
+        lassign $entry pin_name slack
+        set pin [get_pins $pin_name]
+        if {[get_property $pin lib_pin_name] ne "GATE"} continue
+        set gate [get_cells -of_objects $pin]
+        set gate_name [get_full_name $gate]
+        if {![dict exists $tap_index $gate_name]} continue
+        lassign [dict get $tap_index $gate_name] sinks latest
+        set clock_pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+        set launch 1e30
+        foreach sink $sinks {
+            foreach output [get_pins -of_objects [get_cells -of_objects $sink] -filter "direction == output"] {
+                set output_slack [get_property $output slack_max]
+                if {[string is double -strict $output_slack]} {
+                    set launch [expr {min($launch, $output_slack)}]
+                }
+            }
+        }
+        set dbu [$block getDbUnitsPerMicron]
+        set box [[sta::sta_to_db_inst $gate] getBBox]
+        set x [expr {double([$box xMin]) / $dbu}]
+        set y [expr {double([$box yMin]) / $dbu}]
+        set before [get_property $clock_pin arrival_max_rise]
+        insert_buffer -buffer_cell $::env(DELAY_CELL) -load_pins [list $clock_pin] \
+            -location [list $x $y] -buffer_name ${to}_gate_skew -net_name ${to}_gate_skew_net
+        set delay [expr {[get_property $clock_pin arrival_max_rise] - $before}]
+        set cell [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects \
+            [get_nets -of_objects $clock_pin] -filter "direction == output"]]]
+        if {$latest + $delay <= $limit && $launch >= $delay + $::env(CLOSURE_SETUP_MARGIN)} {
+            note [format "gate skew: %s (enable slack %.3f ns) gets %s (%.3f ns); registers latest %.3f ns, launch slack %.3f ns" \
+                      $gate_name $slack [$cell getName] $delay $latest $launch]
+            incr skewed
+            continue
+        }
+        note [format "gate skew: %s (enable slack %.3f ns) left: registers latest %.3f + %.3f ns against %.3f ns, launch slack %.3f ns" \
+                  $gate_name $slack $latest $delay $limit $launch]
+        bypass_buffer $cell
+    }
+}
+note "gate skew: $skewed delay cells ahead of gates"
 
 # ------------------------------------------------------------------------------
 # Legalize: only new and resized cells move
@@ -921,6 +1090,12 @@ foreach name $loose_diodes {
     odb::dbInst_destroy [$block findInst $name]
 }
 note "[llength $loose_diodes] disconnected diodes removed"
+foreach entry $loose_cells {
+    lassign $entry name net_name
+    odb::dbInst_destroy [$block findInst $name]
+    odb::dbNet_destroy [$block findNet $net_name]
+}
+note "[llength $loose_cells] bypassed buffers removed"
 close $edits
 
 write_db $::env(BUILD_DIR)/$to.odb

@@ -37,12 +37,18 @@ $(ECO_BUILD)/edit.odb: $(B)/final.gds eco/throttle_eco.py
 	    $(RUN) eco_apply  $(OPENROAD_PY) eco/throttle_eco.py
 	@head -6 $(ECO_BUILD)/reports/eco_cells.txt
 
-# The route step writes closure.odb, so that the base flow's finish and
-# stream steps make the final database, netlist, parasitics and GDS
-$(ECO_BUILD)/final.gds: $(ECO_BUILD)/edit.odb eco/throttle_route.tcl $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/stream.py
-	BUILD_DIR=$(ECO_BUILD) ECO_EDIT_DB=$< ECO_ROUTED_DB=$(ECO_BUILD)/closure.odb \
+# The route step writes eco_routed.odb; the flow's diode step (reroute.py,
+# diodes only) mends its antenna violations and writes closure.odb, so that
+# the base flow's finish and stream steps make the final database, netlist,
+# parasitics and GDS
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/edit.odb eco/throttle_route.tcl $(FLOW_DIR)/reroute.py \
+                        $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/stream.py
+	BUILD_DIR=$(ECO_BUILD) ECO_EDIT_DB=$< ECO_ROUTED_DB=$(ECO_BUILD)/eco_routed.odb \
 	    $(RUN) eco_route  $(OPENROAD) eco/throttle_route.tcl
 	@tail -3 $(ECO_BUILD)/reports/eco_timing.txt
+	BUILD_DIR=$(ECO_BUILD) REROUTE_FROM=eco_routed REROUTE_TO=closure REROUTE_SELECT=0 \
+	    REROUTE_REPORT=$(ECO_BUILD)/reports/eco_diodes.txt $(RUN) eco_diodes $(OPENROAD_PY) $(FLOW_DIR)/reroute.py
+	@head -1 $(ECO_BUILD)/reports/eco_diodes.txt
 	BUILD_DIR=$(ECO_BUILD) $(RUN) finish     $(OPENROAD) $(FLOW_DIR)/finish.tcl
 	BUILD_DIR=$(ECO_BUILD) $(RUN) stream     klayout -b -r $(FLOW_DIR)/stream.py
 	@head -14 $(ECO_BUILD)/reports/final.txt
