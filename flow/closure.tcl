@@ -925,19 +925,21 @@ foreach tap $balance_taps_list sinks $balance_sinks latest $tap_latest cell $tap
 note "insertion: $trimmed delay cells removed"
 
 # ------------------------------------------------------------------------------
-# 9b. Clock gates whose enable misses setup
+# 9b. Clock gates whose enable has too little setup slack
 # ------------------------------------------------------------------------------
 
 # A clock gate is a tap of the top tree, about 1 ns ahead of the registers
 # that the port budgets count from, and the enables formed from inv_ready
 # end at such gates (run 34: eight gate enables 38 ps short at most). A
-# gate whose enable misses setup gets one delay cell ahead of its clock pin
-# where its registers can take it: their latest
-# arrival plus the cell stays at or below the latest tap without a delay
-# cell (so neither the insertion delay nor the spread grows), and the setup
-# slack of the paths that they launch covers the cell with the margin. Hold
-# into those registers is mended by the next pass's hold step, so only the
-# passes in CLOSURE_GATE_SKEW_PASSES take this step.
+# gate whose enable has less than CLOSURE_SETUP_MARGIN of setup slack gets
+# one delay cell ahead of its clock pin, where its registers can take it:
+# their latest arrival plus the cell stays at or below the latest tap
+# without a delay cell (so neither the insertion delay nor the spread
+# grows), and the setup slack of the paths that they launch covers the cell
+# with the margin. The margin is kept for the throttle ECO, which adds a
+# gate to the decision (on run 34 it left -0.089 ns at the accumulator's
+# pending gate). Hold into those registers is mended by the next pass's
+# hold step, so only the passes in CLOSURE_GATE_SKEW_PASSES take this step.
 set skewed 0
 if {$to in $::env(CLOSURE_GATE_SKEW_PASSES)} {
     set tap_index [dict create]
@@ -947,7 +949,8 @@ if {$to in $::env(CLOSURE_GATE_SKEW_PASSES)} {
     # The path ends are read out before the first edit: an edit leaves
     # them stale (a trial stopped in the second gate with an index fault)
     set failing {}
-    foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+    foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                     -slack_max $::env(CLOSURE_SETUP_MARGIN)] {
         lappend failing [list [get_full_name [$end pin]] [$end slack]]
     }
     foreach entry $failing {
