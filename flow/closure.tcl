@@ -397,12 +397,13 @@ foreach line [split [string trim [read $handle]] "\n"] {
 }
 close $handle
 note "clock slew: [dict size $clock_drivers] clock drivers with pins over $::env(CLOSURE_CLOCK_SLEW) ns at the typical corner"
-# A clock driver with no larger master gets a copy beside it on its own
-# input net, and the copy takes the half of the loads beyond the middle of
-# their extent along the longer side, so that each drives half the routed
-# wire. The count of cells to every sink stays the same. Run 34's
-# clk_tree_buffer_011, a clkinv_16, drove 0.59 pF of a route round a macro
-# and left five pins at 0.62 ns at the slow corner, over the 0.5 ns limit.
+# A clock driver over the slow corner's slew limit with no larger master
+# gets a copy beside it on its own input net, and the copy takes the half
+# of the loads beyond the middle of their extent along the longer side, so
+# that each drives half the routed wire. The count of cells to every sink
+# stays the same. Run 34's clk_tree_buffer_011, a clkinv_16, drove 0.59 pF
+# of a route round a macro and left five pins at 0.62 ns at the slow
+# corner, over the 0.5 ns limit. The typical corner's list above only sizes.
 proc split_clock_driver {inst} {
     global block to clock_copies
     set output_net [[$inst findITerm Y] getNet]
@@ -470,7 +471,6 @@ foreach name [lsort [dict keys $clock_drivers]] {
     set larger [larger_masters [[$inst getMaster] getName]]
     if {$larger eq {}} {
         note "clock slew: $name ([[$inst getMaster] getName]) has no larger master, [dict get $clock_drivers $name] pins over"
-        split_clock_driver $inst
         continue
     }
     set master [lindex $larger end]
@@ -869,6 +869,15 @@ foreach net_name [lsort [dict keys $far_nets]] {
 # latest tap, which has no delay cell, would not have moved. The limit is
 # therefore the latest arrival below a tap without a delay cell, where that
 # is above CLOSURE_INSERTION_LIMIT.
+# A pass that split a clock driver judges no tap: the new nets have no
+# parasitics yet, so every arrival below them reads early. In a trial pass
+# on run 34 the split lowered the latest undelayed tap to 3.725 ns on that
+# estimate, 74 delay cells came out, and the routed result had 0.98 ns of
+# sink spread. The next pass judges the taps on the new routes.
+set judge_taps [expr {$clock_copies == 0}]
+if {!$judge_taps} {
+    note "insertion: $clock_copies clock drivers split in this pass, taps not judged"
+}
 source $::env(FLOW_DIR)/balance.tcl
 balance_setup
 set tap_latest {}
@@ -895,7 +904,7 @@ note [format "insertion: latest tap without a delay cell %s at %.3f ns, limit %.
           $floor_tap $floor $limit]
 set trimmed 0
 foreach tap $balance_taps_list sinks $balance_sinks latest $tap_latest cell $tap_cell {
-    if {$latest <= $limit} continue
+    if {!$judge_taps || $latest <= $limit} continue
     set input [get_pins -of_objects $tap -filter "lib_pin_name == CLK || lib_pin_name == A"]
     set driver [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]
     if {![string match clock_balance* [$cell getName]]} {
@@ -941,7 +950,7 @@ note "insertion: $trimmed delay cells removed"
 # pending gate). Hold into those registers is mended by the next pass's
 # hold step, so only the passes in CLOSURE_GATE_SKEW_PASSES take this step.
 set skewed 0
-if {$to in $::env(CLOSURE_GATE_SKEW_PASSES)} {
+if {$judge_taps && $to in $::env(CLOSURE_GATE_SKEW_PASSES)} {
     set tap_index [dict create]
     foreach tap $balance_taps_list sinks $balance_sinks latest $tap_latest {
         dict set tap_index [get_full_name $tap] [list $sinks $latest]
