@@ -23,6 +23,12 @@ export CLOSURE_INSERTION_LIMIT = 3.45
 # passes named here; the last pass leaves it out, since only a later pass
 # mends the hold that it costs
 export CLOSURE_GATE_SKEW_PASSES = closure_1 closure_2
+# The enable slack that the step gives a gate, and its most delay cells;
+# the throttle ECO took up to 0.13 ns from the inv_ready cone (run 34)
+export CLOSURE_GATE_SKEW_SLACK = 0.2
+export CLOSURE_GATE_SKEW_COUNT = 2
+# How far a gate's registers may come after the latest undelayed tap
+export CLOSURE_GATE_SKEW_OVER  = 0.05
 export CLOSURE_SETUP_MARGIN = 0.05
 export CLOSURE_PASSES       = 4
 

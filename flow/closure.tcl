@@ -940,15 +940,19 @@ note "insertion: $trimmed delay cells removed"
 # A clock gate is a tap of the top tree, about 1 ns ahead of the registers
 # that the port budgets count from, and the enables formed from inv_ready
 # end at such gates (run 34: eight gate enables 38 ps short at most). A
-# gate whose enable has less than CLOSURE_SETUP_MARGIN of setup slack gets
-# one delay cell ahead of its clock pin, where its registers can take it:
-# their latest arrival plus the cell stays at or below the latest tap
-# without a delay cell (so neither the insertion delay nor the spread
-# grows), and the setup slack of the paths that they launch covers the cell
-# with the margin. The margin is kept for the throttle ECO, which adds a
-# gate to the decision (on run 34 it left -0.089 ns at the accumulator's
-# pending gate). Hold into those registers is mended by the next pass's
-# hold step, so only the passes in CLOSURE_GATE_SKEW_PASSES take this step.
+# gate whose enable has less than CLOSURE_GATE_SKEW_SLACK of setup slack
+# gets up to CLOSURE_GATE_SKEW_COUNT delay cells ahead of its clock pin,
+# until it has that slack, where its registers can take them: their latest
+# arrival plus the cells stays within CLOSURE_GATE_SKEW_OVER of the latest
+# tap without a delay cell, and the setup slack of the paths that they
+# launch covers the cells with the margin. On a trial pass the worst gate's
+# registers were 0.144 ns below that tap, less than one cell; the allowance
+# lets the insertion delay, already over its target, and the spread grow
+# by at most that much.
+# The slack is kept for the throttle ECO, which adds a gate and its diodes
+# to the decision (on run 34 it took 0.13 ns from the accumulator's map
+# gate). Hold into those registers is mended by the next pass's hold step,
+# so only the passes in CLOSURE_GATE_SKEW_PASSES take this step.
 set skewed 0
 if {$judge_taps && $to in $::env(CLOSURE_GATE_SKEW_PASSES)} {
     set tap_index [dict create]
@@ -959,13 +963,13 @@ if {$judge_taps && $to in $::env(CLOSURE_GATE_SKEW_PASSES)} {
     # them stale (a trial stopped in the second gate with an index fault)
     set failing {}
     foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-                     -slack_max $::env(CLOSURE_SETUP_MARGIN)] {
-        lappend failing [list [get_full_name [$end pin]] [$end slack]]
+                     -slack_max $::env(CLOSURE_GATE_SKEW_SLACK)] {
+        lappend failing [get_full_name [$end pin]]
     }
-    foreach entry $failing {
-        lassign $entry pin_name slack
+    foreach pin_name $failing {
         set pin [get_pins $pin_name]
         if {[get_property $pin lib_pin_name] ne "GATE"} continue
+        set slack [get_property $pin slack_max]
         set gate [get_cells -of_objects $pin]
         set gate_name [get_full_name $gate]
         if {![dict exists $tap_index $gate_name]} continue
@@ -984,21 +988,32 @@ if {$judge_taps && $to in $::env(CLOSURE_GATE_SKEW_PASSES)} {
         set box [[sta::sta_to_db_inst $gate] getBBox]
         set x [expr {double([$box xMin]) / $dbu}]
         set y [expr {double([$box yMin]) / $dbu}]
-        set before [get_property $clock_pin arrival_max_rise]
-        insert_buffer -buffer_cell $::env(DELAY_CELL) -load_pins [list $clock_pin] \
-            -location [list $x $y] -buffer_name ${to}_gate_skew -net_name ${to}_gate_skew_net
-        set delay [expr {[get_property $clock_pin arrival_max_rise] - $before}]
-        set cell [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects \
-            [get_nets -of_objects $clock_pin] -filter "direction == output"]]]
-        if {$latest + $delay <= $limit && $launch >= $delay + $::env(CLOSURE_SETUP_MARGIN)} {
-            note [format "gate skew: %s (enable slack %.3f ns) gets %s (%.3f ns); registers latest %.3f ns, launch slack %.3f ns" \
-                      $gate_name $slack [$cell getName] $delay $latest $launch]
+        set total 0.0
+        set kept {}
+        set reason [format "at most %d cells" $::env(CLOSURE_GATE_SKEW_COUNT)]
+        for {set count 0} {$count < $::env(CLOSURE_GATE_SKEW_COUNT)} {incr count} {
+            if {$slack + $total >= $::env(CLOSURE_GATE_SKEW_SLACK)} {
+                set reason "slack reached"
+                break
+            }
+            set before [get_property $clock_pin arrival_max_rise]
+            insert_buffer -buffer_cell $::env(DELAY_CELL) -load_pins [list $clock_pin] \
+                -location [list $x $y] -buffer_name ${to}_gate_skew -net_name ${to}_gate_skew_net
+            set delay [expr {[get_property $clock_pin arrival_max_rise] - $before}]
+            set cell [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects \
+                [get_nets -of_objects $clock_pin] -filter "direction == output"]]]
+            if {$latest + $total + $delay > $limit + $::env(CLOSURE_GATE_SKEW_OVER)
+                || $launch < $total + $delay + $::env(CLOSURE_SETUP_MARGIN)} {
+                bypass_buffer $cell
+                set reason [format "registers latest %.3f ns, launch slack %.3f ns" $latest $launch]
+                break
+            }
+            set total [expr {$total + $delay}]
+            lappend kept [$cell getName]
             incr skewed
-            continue
         }
-        note [format "gate skew: %s (enable slack %.3f ns) left: registers latest %.3f + %.3f ns against %.3f ns, launch slack %.3f ns" \
-                  $gate_name $slack $latest $delay $limit $launch]
-        bypass_buffer $cell
+        note [format "gate skew: %s (enable slack %.3f ns) gets %d cells, %.3f ns (%s; limit %.3f ns)" \
+                  $gate_name $slack [llength $kept] $total $reason $limit]
     }
 }
 note "gate skew: $skewed delay cells ahead of gates"
