@@ -744,8 +744,20 @@ Each clock's tree is built by script in four parts
   global routes, which see the detours of the tree's nets round the
   macros, in rounds that route the changed nets before judging again.
   On the routed database, each closure pass takes out the delay cell
-  ahead of a tap whose registers see the clock after 3.45 ns (derated),
-  where the setup slack at those registers covers the cell's delay.
+  ahead of a tap whose registers see the clock after both 3.45 ns
+  (derated) and the latest tap without a delay cell, where the setup
+  slack at those registers covers the cell's delay.
+- Closure edits on the tree. A clock driver over the slow corner's slew
+  limit with no larger master gets a copy beside it on its own input net
+  that takes half its loads, and a pass that makes such a copy judges no
+  tap, since the new nets have no parasitics until they are routed. In
+  the first two closure passes, a clock gate whose enable has less than
+  0.2 ns of setup slack gets up to two delay cells ahead of its clock pin,
+  where its registers then see the clock at most 0.05 ns after the latest
+  tap without a delay cell and the paths that they launch keep their
+  margin. The enables formed from ``inv_ready`` end at such gates, and the
+  slack is kept for the throttle ECO (section 8.2), which adds a gate to
+  the decision.
 
 The clock nets are routed on met3 and met4. The incremental routes of the
 global-route stage (tap balancing, repair and, above all, antenna repair)

@@ -933,6 +933,15 @@ foreach tap $balance_taps_list sinks $balance_sinks latest $tap_latest cell $tap
 }
 note "insertion: $trimmed delay cells removed"
 
+# Taps that come early get delay cells, as the global-route stage balances
+# them (balance.tcl, counts rounded down). A split driver's taps come early
+# after it: in run 35 the split of clk_tree_buffer_011 brought its taps,
+# balanced with delay cells before, 0.36 ns ahead, and the sink spread went
+# from 0.58 to 0.93 ns.
+if {$judge_taps} {
+    note "balance: [balance_round $to 1] delay cells ahead of early taps"
+}
+
 # ------------------------------------------------------------------------------
 # 9b. Clock gates whose enable has too little setup slack
 # ------------------------------------------------------------------------------
