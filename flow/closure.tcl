@@ -933,13 +933,42 @@ foreach tap $balance_taps_list sinks $balance_sinks latest $tap_latest cell $tap
 }
 note "insertion: $trimmed delay cells removed"
 
-# Taps that come early get delay cells, as the global-route stage balances
-# them (balance.tcl, counts rounded down). A split driver's taps come early
-# after it: in run 35 the split of clk_tree_buffer_011 brought its taps,
-# balanced with delay cells before, 0.36 ns ahead, and the sink spread went
-# from 0.58 to 0.93 ns.
+# A tap whose registers' mean arrival trails the latest tap of its tree by
+# more than CLOSURE_BALANCE_DEFICIT gets a delay cell for each BALANCE_STEP
+# of its deficit, rounded down. A split driver's taps come early after it:
+# in run 35 the split of clk_tree_buffer_011 brought its taps, balanced
+# with delay cells before, 0.36 ns ahead, and the sink spread went from
+# 0.58 to 0.93 ns. Balancing every tap afresh, as the global-route stage
+# does, would have put 336 delay cells on the tree, whose clock power the
+# idle power limit does not leave room for.
 if {$judge_taps} {
-    note "balance: [balance_round $to 1] delay cells ahead of early taps"
+    set means {}
+    set target [dict create]
+    foreach sinks $balance_sinks tree $balance_trees {
+        set mean [mean_arrival $sinks]
+        lappend means $mean
+        if {![dict exists $target $tree] || [dict get $target $tree] < $mean} {
+            dict set target $tree $mean
+        }
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set balanced 0
+    foreach tap $balance_taps_list mean $means tree $balance_trees {
+        set deficit [expr {[dict get $target $tree] - $mean}]
+        if {$deficit <= $::env(CLOSURE_BALANCE_DEFICIT)} continue
+        set count [expr {int(floor($deficit / $::env(BALANCE_STEP)))}]
+        set input [get_pins -of_objects $tap -filter "lib_pin_name == CLK || lib_pin_name == A"]
+        set box [[sta::sta_to_db_inst $tap] getBBox]
+        set x [expr {double([$box xMin]) / $dbu}]
+        set y [expr {double([$box yMin]) / $dbu}]
+        for {set cell 0} {$cell < $count} {incr cell} {
+            insert_buffer -buffer_cell $::env(DELAY_CELL) -load_pins [list $input] \
+                -location [list $x $y] -buffer_name clock_balance -net_name clock_balance_net
+        }
+        note [format "balance: %s trails by %.3f ns, %d delay cells" [get_full_name $tap] $deficit $count]
+        incr balanced $count
+    }
+    note "balance: $balanced delay cells ahead of early taps"
 }
 
 # ------------------------------------------------------------------------------
@@ -976,8 +1005,9 @@ if {$judge_taps && $to in $::env(CLOSURE_GATE_SKEW_PASSES)} {
         lappend failing [get_full_name [$end pin]]
     }
     foreach pin_name $failing {
-        set pin [get_pins $pin_name]
-        if {[get_property $pin lib_pin_name] ne "GATE"} continue
+        # Ports end paths too, and have no pin of a cell
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq {} || [get_property $pin lib_pin_name] ne "GATE"} continue
         set slack [get_property $pin slack_max]
         set gate [get_cells -of_objects $pin]
         set gate_name [get_full_name $gate]
