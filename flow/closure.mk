@@ -32,6 +32,7 @@ export CLOSURE_GATE_SKEW_OVER  = 0.05
 # A tap that trails the latest tap of its tree by more than this gets
 # delay cells in a pass that judges the taps
 export CLOSURE_BALANCE_DEFICIT = 0.4
+export CLOSURE_BALANCE_PASSES  = closure_2
 export CLOSURE_SETUP_MARGIN = 0.05
 export CLOSURE_PASSES       = 4
 

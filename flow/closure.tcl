@@ -940,8 +940,11 @@ note "insertion: $trimmed delay cells removed"
 # with delay cells before, 0.36 ns ahead, and the sink spread went from
 # 0.58 to 0.93 ns. Balancing every tap afresh, as the global-route stage
 # does, would have put 336 delay cells on the tree, whose clock power the
-# idle power limit does not leave room for.
-if {$judge_taps} {
+# idle power limit does not leave room for. Only the passes in
+# CLOSURE_BALANCE_PASSES take this step: after the gate step the latest
+# taps are the skewed gates, and in run 35's third pass the step, measured
+# against them, asked for 922 delay cells.
+if {$judge_taps && $to in $::env(CLOSURE_BALANCE_PASSES)} {
     set means {}
     set target [dict create]
     foreach sinks $balance_sinks tree $balance_trees {
