@@ -231,7 +231,11 @@ below was fixed in the specification before the RTL was changed.
        after run 32's clock stage the lane, accumulator and readout gates
        were up to 0.7 ns short; with a copy of each gate's enable cell
        beside each gate copy and the read slot out of the cone, every unit
-       meets the slow corner at run 33's global route (closest -0.001 ns)
+       meets the slow corner at run 33's global route (closest -0.001 ns).
+       Sign-off: run 34 missed by 0.038 ns at an accumulator map gate;
+       run 35, whose closure puts delay cells ahead of the cone's gates
+       with short enables, meets it with +0.100 ns (``runs/34_signoff.rst``),
+       at the cost of the clock skew target (listed in the pending list)
    * - R3
      - A block cut short after a full one is followed at once by another
        block, which under the first revision's rule takes the half still

@@ -52,6 +52,8 @@ Run    Commit   Stage         WNS ns    TNS ns    Hold ns   Overflow  DRC    Cel
 31     78c0428  final         +0.041    0.000     +0.041    0         0      41,050, 0.274 mm2, 48.7%
 32     04de47d  global route  -0.726    -5.940    +0.039    0         n/a    66,802, 0.593 mm2, 49.8%
 33     0e72146  closure 1     -0.047    -0.191    +0.036    0         0      66,656, 0.592 mm2, 50.0%
+34     03a17c5  final         -0.038    -0.131    +0.036    0         0      66,646, 0.592 mm2, 50.0%
+35     bd7801a  final         +0.100    0.000     +0.035    0         0      66,646, 0.592 mm2, 50.0%
 =====  =======  ============  ========  ========  ========  ========  =====  ======================
 
 Runs 07 and 08 were trials of the clock stage and of repair after routing
@@ -116,7 +118,15 @@ Run 33 (``make groute`` and ``make finish`` from a clean checkout of
 closure pass stopped in the incremental global route, and with the
 closure's insertion rule off (on the command line) the pass ran and the
 next reroute step stopped with two antenna violations. Its row gives that
-first closure pass's report.
+first closure pass's report. Run 34 is run 33's databases up to detailed
+routing with the closure stage, finish and ``make signoff`` of commit
+03a17c5 (eight threads); its row gives the sign-off command's figures
+(SIGNOFF FAIL on setup, five clock slew pins and the run record;
+``runs/34_signoff.rst``). Run 35 is ``make signoff THREADS=6`` from a
+clean checkout, its closure stage continued by hand at the commits named
+in ``runs/34_signoff.rst``, section 5, with the code of bd7801a for every
+step; its row gives the sign-off command's figures. It is revision 2's
+latest database.
 
 Run 01a had electrical repair only. Run 01c is the chosen synthesis recipe
 with setup and hold repair at placement. Runs 02 and 03 started from the
@@ -180,9 +190,13 @@ Record                      Subject
                             east margin of the accumulator banks, run 32
                             stopped in global route, clock tree at the middle
                             of its taps, enable copies at the lane gates
+``34_signoff``              first sign-off runs of revision 2 (runs 34 and
+                            35), closure edits for clock slew and gate
+                            enables, tree copies on the global routes, the
+                            throttle ECO on run 34
 ==========================  ===================================================
 
-``layout.png`` is the GDS of run 31 with met2 to met4 shown.
+``layout.png`` is the GDS of run 35 with met2 to met4 shown.
 ``place_units.png`` shows the placed design of run 01c: macros, pins, and
 registers coloured by unit (framer blue, return link teal, lanes red, swap
 orange, accumulator green, readout purple, control yellow, register file and

@@ -8,25 +8,27 @@ the four inputs per beam and streams both combined spectra to the inverse
 transform. It is one flat block, `osc_slice`, in sky130hd with ten kit SRAM
 macros, clocked at 83.33 MHz.
 
-![Routed slice of the first revision (run 31), met2 to met4](runs/layout.png)
+![Routed slice of revision 2 (run 35), met2 to met4](runs/layout.png)
 
 **Status: not signed off.** Revision 2 of the design reads each full block
 in the next block's free accumulator read slots into two readout queues,
 so a block takes 512 cycles (31.25 Msps per input): plan sections 4.3, 5,
 6 and 8, and design review findings R1 to R13. Its RTL passes the bench
 (twelve runs cycle-exact, `FIGURE block_cycles 512`), coverage and
-mutants, and so does the ECO revision's patched RTL. Its first runs to GDS
-are runs 32 and 33 (`runs/32_revision2.rst`): run 32 stopped in the
-global-route stage, run 33 routed with no violations and with every unit
-of the `inv_ready` cone within 1 ps of the slow corner at global route; its
-first closure pass stopped in OpenROAD's incremental global route, and run
-again with its insertion rule off it left setup 47 ps short, after which
-the reroute step stopped with two antenna violations. The clock tree
-misses the insertion-delay target (3.664 ns against 3.5 ns). No
-sign-off command run has been made on revision 2 yet. The layout picture
-and the sign-off figures in the last column are those of run 31, the first
-revision (576 cycles per block), whose database is kept in the flow's
-history (commit 78c0428).
+mutants, and so does the ECO revision's patched RTL. Run 35 (commit
+bd7801a, `runs/34_signoff.rst`, section 5) is revision 2's latest
+database. The sign-off command's first run on it failed only the run record
+(`runs/signoff.csv` held the first revision's figures); every timing,
+electrical, function and layout group passed. A second run with run 35's
+record was in progress at this commit. The project's own
+scripts miss three targets on it, all listed in `signoff/pending`: clock
+skew (0.724 ns against 0.6 ns) and insertion delay (4.131 ns against
+3.5 ns) at the slow corner, and idle power (15.89% against 15%). The
+throttle ECO was applied, routed and checked on run 34's database as a
+trial; on the final database it is not done, nor are the views of
+revision 2 and release 1.0. The last column of the table gives the first
+revision's signed-off figures (run 31, commit 78c0428, 576 cycles per
+block).
 
 **RTL freeze:** commit 95e1447, revision 2. After it, an RTL change needs
 a reason from a report, a review finding or a failing test. The first
@@ -34,28 +36,29 @@ revision's freeze was af38524.
 
 ## Targets and results
 
-The table compares the requirements' targets with the latest measured
-figure of revision 2, and with the first revision's signed-off figure
-(run 31, commit 78c0428). Each figure names the run (see `runs/`) and the
-commit it comes from. Stage-report figures are the flow's own, on global
-routes, and are not sign-off figures.
+The table compares the requirements' targets with revision 2's latest
+figures and with the first revision's signed-off figures (run 31, commit
+78c0428). Revision 2's figures are run 35's sign-off run (`signoff run
+signoff/osc_slice.toml`, version 1.6d; `runs/34_signoff.rst`, section 5)
+and the project's own scripts on that database, unless the row says
+otherwise.
 
-| Target | Requirement | Revision 2 | First revision (run 31) |
+| Target | Requirement | Revision 2 (run 35, bd7801a) | First revision (run 31) |
 |---|---|---|---|
-| Cycle behaviour | equal to the reference model at every port | 12 of 12 bench runs cycle-exact on RTL, coverage and mutants pass (29 of 30 mutants caught, one listed survivor); ECO revision likewise (`make ci`, 95e1447 and 045c922) | 12 of 12 on RTL, synthesized and final netlists; equivalence pass |
-| Throughput | 512 cycles per block (31.25 Msps) | 512 cycles per block, no overrun at 31.25 Msps (bench `workload`, 95e1447) | 576 cycles per block |
-| Core clock | 83.33 MHz at ss, 1.60 V, 100 C, OCV 5% | setup -0.047 ns after the first closure pass, at an accumulator map gate in the `inv_ready` cone (run 33 stage report on extracted parasitics, 0e72146); no sign-off run | +0.041 ns |
-| Register clock, shift clock | 20 MHz asynchronous, 25 MHz | not yet measured | met (shift +0.845 ns) |
-| Hold | 50 ps uncertainty, at ff too | +0.036 ns after the first closure pass (run 33) | +0.041 ns |
-| Clock tree | skew 0.6 ns, insertion 3.5 ns | clk at ss: sink spread 0.576 ns, insertion 3.664 ns after the first closure pass, insertion missed (run 33) | skew 0.488 ns, insertion 3.447 ns |
-| Slew, load, fanout | constraints' 0.5 ns slew, Liberty loads | not yet measured | met, worst 0.485 ns |
-| Idle power | at most 15% of sustained | not yet measured | 8.29% |
-| Outline | rectangle 1.2:1, 46% starting utilization | core 2910.4 x 2426.2 um (1.200), 46.0% (run 33, 0e72146) | core 2728.3 x 2273.9 um |
-| Layers | signals met1 to met4, met5 power | detailed routing on met1 to met4 with 0 violations; two antenna violations left by the reroute step (run 33) | routed, antennas 0 |
-| Static IR drop | 3% per rail, SRAM at 6 mW | not yet measured | 0.51% |
-| Layout checks | sign-off placement, macros, grid, routing, antenna, DRC, LVS | not yet measured | all pass |
-| ECO | throttle, at most 200 cells | specification, RTL patch and twelve bench runs pass the function groups; the script on the routed database is not done | not started |
-| Size | about 36,000 cells | 66,656 synthesized cells, 0.592 mm2 (limit file 72,000) | 41,050 |
+| Cycle behaviour | equal to the reference model at every port | 12 of 12 bench runs cycle-exact on RTL and on the synthesized and final netlists (gate-level, 24 items), equivalence passes, coverage and mutants pass (29 of 30 mutants caught, one listed survivor); ECO revision's RTL likewise (`make ci`) | 12 of 12 on RTL, synthesized and final netlists; equivalence pass |
+| Throughput | 512 cycles per block (31.25 Msps) | 512 cycles per block, no overrun at 31.25 Msps (bench `workload`) | 576 cycles per block |
+| Core clock | 83.33 MHz at ss, 1.60 V, 100 C, OCV 5% | setup +0.100 ns at ss (func), +0.443 ns in shift mode | +0.041 ns |
+| Hold | 50 ps uncertainty, at ff too | +0.035 ns at ff after the 50 ps | +0.041 ns |
+| Clock tree | skew 0.6 ns, insertion 3.5 ns | own check at ss: skew 0.724 ns and insertion 4.131 ns, both missed; tt 0.406 and 2.334 ns, ff 0.272 and 1.584 ns, met (the sign-off command reports clock skew 0.690 ns and latency 3.447 ns and sets no limit on them) | skew 0.488 ns, insertion 3.447 ns |
+| Slew, load, fanout | constraints' 0.5 ns slew, Liberty loads | met at every corner (electrical, 19 of 19) | met, worst 0.485 ns |
+| Idle power | at most 15% of sustained | 15.89% (12.883 mW idle, 11.904 mW of it clock), missed | 8.29% |
+| Outline | rectangle 1.2:1, 46% starting utilization | core 2910.4 x 2426.2 um (1.200), 46.0% at the floorplan, 50.0% final | core 2728.3 x 2273.9 um |
+| Layers | signals met1 to met4, met5 power | routed on met1 to met4, antennas pass | routed, antennas 0 |
+| Static IR drop | 3% per rail, SRAM at 6 mW | 0.62% (9.86 mV) | 0.51% |
+| Layout checks | sign-off placement, macros, grid, routing, antenna, DRC, LVS | all pass | all pass |
+| Sign-off command | SIGNOFF PASS | first run: FAIL on the run record only (28 groups pass); second run with run 35's record: in progress at this commit | OPEN (throughput only) |
+| ECO | throttle, at most 200 cells | trial on run 34's database: 25 cells added and 1 removed by the script, 16 resized by its repair, 17 diodes; equiv, frozen, gate-level bench (24 items), DRC, LVS, routing and antenna pass; setup -0.167 ns and 12 clock pins over the slew limit, the base's five among them (`runs/34_signoff.rst`, section 4); not done on the final database | not started |
+| Size | about 36,000 cells | 66,646 synthesized cells, 0.592 mm2 (limit file 72,000) | 41,050 |
 
 ## Using the repository
 
@@ -86,11 +89,13 @@ Other targets:
 | `make bench` | runs the bench through the sign-off command |
 | `make synth scan floorplan global place` | flow stages to detailed placement, one database each under `build/osc_slice/` |
 | `make trunk`, `make ... ADVANCE_TRUNK=0` | the scripted advance trunk (`flow/advance_trunk.tcl`, plan 11.2) on the global placement, from which the placement stage starts; with `ADVANCE_TRUNK=0` it starts from global placement and leaves the fan-out to timing repair (run 28) |
-| `make stitch cts groute route closure finish` | scan chains, clock tree, global and detailed route, closure edits on the routed database, fill and GDS |
-| `make views` | hand-off views (GDS, LEF, Liberty and SPEF at three corners, netlist, SDC) from the final database |
+| `make stitch cts groute route closure finish` | scan chains, clock tree, global and detailed route, closure edits on the routed database, fill and GDS; `TREE_COPIES=1` adds the trial step that copies top-tree cells on the global routes (off) |
+| `make eco-synth`, `make eco-route`, `make eco-signoff` | the ECO revision's synthesis, the throttle script on the base's final database (`eco/throttle_eco.py`), its incremental route, diodes, fill and GDS (`eco/throttle_route.tcl`) in `build/osc_slice_eco/`, and its sign-off run (`signoff/osc_slice_eco.toml`) |
+| `make views`, `make views-check` | hand-off views of both revisions (GDS, LEF, Liberty and SPEF at three corners, netlist, SDC of both modes) from their final databases, and their read-back checks; `make views-check-case` shows each check failing |
+| `make signoff-record` | writes `runs/signoff.csv` from a sign-off run's report (`RECORD_REPORT`) |
 | `make clock-check` | skew and insertion over all clock sinks at every corner, after a sign-off run |
 | `make signoff` | the flow to GDS, the whole sign-off run, then the project's own scripts |
-| `make scan-shift` | shifts a stream through every scan chain (`SCAN_DB`, `SCAN_IDEAL=1` for a netlist with a clock tree) |
+| `make scan-shift`, `make scan-shift-case` | shifts a stream through every scan chain (`SCAN_DB`, `SCAN_IDEAL=1` for a netlist with a clock tree), and shows it failing on a wrong chain length and on a chain longer than its history |
 | `make idle-power` | idle against sustained power on the final layout |
 
 ## Layout of the repository
@@ -109,52 +114,61 @@ Other targets:
 
 ## Open items
 
-- Revision 2 is not yet signed off. Run 33 is its first run to GDS
-  (`runs/32_revision2.rst`); the table above gives its figures where it
-  has them.
-- The clock tree's insertion delay at the slow corner: 3.558 ns at global
-  route in run 33 (3.389 ns in run 32), against 3.5 ns. Revision 2 has 619
-  clock taps against about 280, 417 of them the readout queues' entry gates
-  and their copies in the south-east. Placing the top-tree cells at the
-  middle of their taps' extent instead of their centroid brought the
-  latest tap 0.25 ns earlier on the placement estimate but not on the
-  global routes. A cascade of the entry gates below one gate per queue,
-  fed from a higher level of the top tree, is the next design to try.
-- The clock gates' enables in the `inv_ready` cone meet the slow corner at
-  global route with little margin (run 33: -0.001 ns at the accumulator's
-  pending gate, +0.047 ns at the readout's output gate). Each copied gate
-  now gets its own copy of its enable cell, and the readout's read slot
-  moves one cycle after a pop (`runs/32_revision2.rst`, section 3).
-- Run 33's first closure pass stopped with a segmentation fault in
-  OpenROAD's incremental global route (`GlobalRouter::updateDirtyRoutes`)
-  after its insertion-delay rule had changed 485 clock nets at once, since
-  every tap's registers saw the clock after 3.45 ns. Its closure stage was
-  run again with that rule off, as a diagnosis (`runs/32_revision2.rst`).
-- The global-route stage's setup repair stopped with RSZ-0074 in run 32 (a
-  new buffer's pin without a route in the incremental global route); the
-  stage now lets that repair end where it stops, and the closure stage
-  repairs the rest.
-- Global placement stalled on `scan_en` with about 17,000 pins; the scan
-  swap now builds a scan enable tree (`runs/32_revision2.rst`, section 1).
-- The ECO revision (throttle): its specification (plan 8.2), RTL patch
-  (`eco/throttle.patch`), model option and twelve bench runs
-  (`tests/cases/eco`) pass the sign-off command's function groups; the
-  script on the routed database and the ECO's layout sign-off are not
-  done, since the base revision has no final database yet.
+- Clock insertion delay (own check, `make clock-check`): 4.131 ns at the
+  slow corner against 3.5 ns in run 35 (3.855 ns in run 34).
+  Three designs were tried on revision 2: the top tree at its taps'
+  centroids (run 32), at the middle of their extent (runs 33 to 35), and
+  copies of top-tree cells judged on the global routes (`TREE_COPIES=1`,
+  3.513 ns against 3.558 ns at global route, left off). The latest
+  register's clock passes six `clkinv_16` stages (the port inverter and
+  five tree levels) of 0.25 to 0.63 ns each at the slow corner, driving 0.24 to 0.49 pF of wire
+  across a die 14% larger than the first revision's with 619 taps against
+  about 280 (`runs/34_signoff.rst`, section 3). A tree with fewer levels,
+  or fewer taps with the readout queues' entry gates below one gate per
+  queue, is the next design; the second also serves the idle power.
+- Clock skew (own check): 0.724 ns at the slow corner against 0.6 ns in
+  run 35 (0.505 ns in run 34, met). The latest registers sit behind the
+  accumulator's clock gates that the closure stage delayed by one or two
+  cells, so that their enables, formed from `inv_ready`, meet setup with
+  room for the throttle ECO; the cells were judged on nets without
+  parasitics and came out later than planned. Run 34, without them, met
+  the skew and missed setup by 0.038 ns.
+- Idle power: 15.89% of sustained against 15% in run 35 (15.59% in run
+  34), 11.904 of its 12.883 mW in the clock tree. The 417 entry gates of
+  the readout queues (194 gates and their copies) hang directly on the
+  running tree, chosen for the insertion delay (plan 6.8); a gate per
+  queue above them would stop their clock in idle.
+- The throttle ECO has run on run 34's database only, as a trial
+  (`runs/34_signoff.rst`, section 4): 25 cells added and 1 removed by the
+  script, 16 resized by its repair and 17 diodes; the sign-off command's
+  equiv and frozen groups passed on it, and its setup missed by 0.167 ns
+  in the `inv_ready` cone, where run 34's base had no margin. The ECO on
+  the final database, its sign-off, the hand-off views of both revisions
+  and release 1.0 are not done.
+- The closure stage's tree edits (clock driver splits, balancing of early
+  taps after a split, delay cells ahead of gates whose enable is short)
+  were first run in run 35; run 35's closure stage was run by hand step by
+  step with the settings of the commits named in `runs/34_signoff.rst`,
+  since the settings changed between its passes.
 - OpenROAD's `repair_antennas` stops with a segmentation fault
-  (`grt::RepairAntennas::setDiodeLoc`) on some routed databases (run 23 in
-  the third closure pass, run 26 in the second), so the second and third
-  closure passes leave antennas to the diode rounds of `flow/reroute.py`.
-  The global router of this version drops the clock layer range (met3 and
-  met4) when it routes a net again incrementally, above all in antenna
-  repair; `flow/reroute.py` gives top-tree nets met3 and met4 guides at
-  the end of the global-route stage and routes them again after the first
-  and second closure passes (`runs/27_tree_guides.rst`).
-- Run 33 ran its stages at six, seven and eight threads, so a clean
-  `make finish` at the default eight threads does not rebuild it byte for
-  byte. The first revision's final database (run 31) was rebuilt byte for
-  byte from a clean checkout of 78c0428.
-- Size: 66,656 synthesized cells (0.592 mm2) against the requirements'
+  (`grt::RepairAntennas::setDiodeLoc`) on some routed databases (runs 23
+  and 26, and the throttle ECO on run 34), so only the first closure pass
+  uses it; the later passes and the ECO leave antennas to the diode rounds
+  of `flow/reroute.py`. OpenROAD's incremental global route stopped with
+  a segmentation fault when a closure pass destroyed cells within it (run
+  33, and a trial pass on run 34); cells that a pass takes out are now
+  destroyed after detailed routing.
+- The global router of this version drops the clock layer range (met3 and
+  met4) when it routes a net again incrementally; `flow/reroute.py` gives
+  top-tree nets met3 and met4 guides at the end of the global-route stage
+  and routes them again after the first and second closure passes
+  (`runs/27_tree_guides.rst`).
+- The Liberty model of the hand-off views reads the input budgets 0.5 to
+  0.65 ns more optimistic than the flat netlist (no on-chip variation
+  derate in the model); the integration notes say to time the slice flat
+  or with its netlist and SPEF. The views were built and read back on the
+  first revision's database only.
+- Size: 66,646 synthesized cells (0.592 mm2) against the requirements'
   first estimate of 36,000 and the limit file's 72,000; the readout queues
   hold 12,416 of the 16,901 registers.
 - Mutant survivor: `readout_pair == 127` stuck at 0 in the readout's done
