@@ -238,7 +238,11 @@ antenna, routing, IR drop (0.62%, 9.86 mV) and clocks (clock skew
 0.690 ns, latency 3.447 ns, slew 139 ps, figures without a limit in the
 sign-off command). ``make signoff-record`` then wrote run 35's figures
 into ``runs/signoff.csv``, and a second sign-off run on the same
-databases with that record was in progress when this record was written.
+databases with that record found each of the 16 compared figures within
+2% of it and failed the record check on the 76 others, which it does not
+measure (SIGNOFF FAIL, 28 groups passed). ``scripts/signoff_record.py``
+now writes only the 16 compared figures; no run has been made with that
+record.
 
 The project's own scripts on run 35:
 

@@ -17,10 +17,13 @@ so a block takes 512 cycles (31.25 Msps per input): plan sections 4.3, 5,
 (twelve runs cycle-exact, `FIGURE block_cycles 512`), coverage and
 mutants, and so does the ECO revision's patched RTL. Run 35 (commit
 bd7801a, `runs/34_signoff.rst`, section 5) is revision 2's latest
-database. The sign-off command's first run on it failed only the run record
-(`runs/signoff.csv` held the first revision's figures); every timing,
-electrical, function and layout group passed. A second run with run 35's
-record was in progress at this commit. The project's own
+database. The sign-off command's runs on it failed only the run record: every
+timing, electrical, function and layout group passed (28 groups). The
+first run compared with the first revision's `runs/signoff.csv`; the
+second, with all 92 of run 35's figures in it, found every compared
+figure within 2% and failed on the 76 that the check does not measure.
+`runs/signoff.csv` now holds only the 16 compared figures of run 35; no
+run has been made with it. The project's own
 scripts miss three targets on it, all listed in `signoff/pending`: clock
 skew (0.724 ns against 0.6 ns) and insertion delay (4.131 ns against
 3.5 ns) at the slow corner, and idle power (15.89% against 15%). The
@@ -56,7 +59,7 @@ otherwise.
 | Layers | signals met1 to met4, met5 power | routed on met1 to met4, antennas pass | routed, antennas 0 |
 | Static IR drop | 3% per rail, SRAM at 6 mW | 0.62% (9.86 mV) | 0.51% |
 | Layout checks | sign-off placement, macros, grid, routing, antenna, DRC, LVS | all pass | all pass |
-| Sign-off command | SIGNOFF PASS | first run: FAIL on the run record only (28 groups pass); second run with run 35's record: in progress at this commit | OPEN (throughput only) |
+| Sign-off command | SIGNOFF PASS | FAIL on the run record only, twice (28 groups pass); the record now holds the 16 compared figures, not yet confirmed by a run | OPEN (throughput only) |
 | ECO | throttle, at most 200 cells | trial on run 34's database: 25 cells added and 1 removed by the script, 16 resized by its repair, 17 diodes; equiv, frozen, gate-level bench (24 items), DRC, LVS, routing and antenna pass; setup -0.167 ns and 12 clock pins over the slew limit, the base's five among them (`runs/34_signoff.rst`, section 4); not done on the final database | not started |
 | Size | about 36,000 cells | 66,646 synthesized cells, 0.592 mm2 (limit file 72,000) | 41,050 |
 
@@ -92,7 +95,7 @@ Other targets:
 | `make stitch cts groute route closure finish` | scan chains, clock tree, global and detailed route, closure edits on the routed database, fill and GDS; `TREE_COPIES=1` adds the trial step that copies top-tree cells on the global routes (off) |
 | `make eco-synth`, `make eco-route`, `make eco-signoff` | the ECO revision's synthesis, the throttle script on the base's final database (`eco/throttle_eco.py`), its incremental route, diodes, fill and GDS (`eco/throttle_route.tcl`) in `build/osc_slice_eco/`, and its sign-off run (`signoff/osc_slice_eco.toml`) |
 | `make views`, `make views-check` | hand-off views of both revisions (GDS, LEF, Liberty and SPEF at three corners, netlist, SDC of both modes) from their final databases, and their read-back checks; `make views-check-case` shows each check failing |
-| `make signoff-record` | writes `runs/signoff.csv` from a sign-off run's report (`RECORD_REPORT`) |
+| `make signoff-record` | writes the 16 figures that the record check compares into `runs/signoff.csv`, from a sign-off run's report (`RECORD_REPORT`) |
 | `make clock-check` | skew and insertion over all clock sinks at every corner, after a sign-off run |
 | `make signoff` | the flow to GDS, the whole sign-off run, then the project's own scripts |
 | `make scan-shift`, `make scan-shift-case` | shifts a stream through every scan chain (`SCAN_DB`, `SCAN_IDEAL=1` for a netlist with a clock tree), and shows it failing on a wrong chain length and on a chain longer than its history |
