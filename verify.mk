@@ -7,7 +7,9 @@ PYTHON        ?= python3
 SIGNOFF       ?= signoff
 SIGNOFF_CORES ?= 8
 KIT_VERILOG    = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-XCHECK_DIR     = build/xcheck
+XCHECK_DIR    ?= build/xcheck
+# RTL list of the four-state check; the ECO revision's names the patched copy
+XCHECK_LIST   ?= rtl/files.f
 
 .PHONY: vectors model-test bench function xcheck xcheck-fault
 
@@ -37,10 +39,10 @@ function:
 # Four-state check: no control output unknown after reset
 # ------------------------------------------------------------------------------
 
-$(XCHECK_DIR)/rtl.vvp: $(shell cat rtl/files.f) tests/xcheck/osc_xcheck_tb.v tests/xcheck/osc_sram_models.v
+$(XCHECK_DIR)/rtl.vvp: $(XCHECK_LIST) $(shell cat $(XCHECK_LIST) 2>/dev/null) tests/xcheck/osc_xcheck_tb.v tests/xcheck/osc_sram_models.v
 	@mkdir -p $(XCHECK_DIR)
 	iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY= -o $@ -s osc_xcheck_tb \
-	    $(shell cat rtl/files.f) tests/xcheck/osc_sram_models.v tests/xcheck/osc_xcheck_tb.v \
+	    $$(cat $(XCHECK_LIST)) tests/xcheck/osc_sram_models.v tests/xcheck/osc_xcheck_tb.v \
 	    $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v 2> $(XCHECK_DIR)/compile.log
 
 xcheck: $(XCHECK_DIR)/rtl.vvp
@@ -59,12 +61,16 @@ xcheck-fault: $(XCHECK_DIR)/rtl.vvp
 
 .PHONY: idle-power idle-power-cases
 
+# Configuration and folder prefix; the ECO revision's are given by eco-own
+POWER_CONFIG ?= signoff/osc_slice.toml
+POWER_DIR    ?= build/power
+
 idle-power:
-	$(SIGNOFF) run signoff/osc_slice.toml --only power -D power_run=test=workload -j $(SIGNOFF_CORES) \
-	    --out build/power_workload
-	$(SIGNOFF) run signoff/osc_slice.toml --only power -D power_run=test=idle -j $(SIGNOFF_CORES) \
-	    --out build/power_idle
-	$(PYTHON) scripts/check_idle_power.py build/power_workload/report.json build/power_idle/report.json
+	$(SIGNOFF) run $(POWER_CONFIG) --only power -D power_run=test=workload -j $(SIGNOFF_CORES) \
+	    --out $(POWER_DIR)_workload
+	$(SIGNOFF) run $(POWER_CONFIG) --only power -D power_run=test=idle -j $(SIGNOFF_CORES) \
+	    --out $(POWER_DIR)_idle
+	$(PYTHON) scripts/check_idle_power.py $(POWER_DIR)_workload/report.json $(POWER_DIR)_idle/report.json
 
 # An idle figure of a quarter of the sustained one must fail
 idle-power-cases:
@@ -78,7 +84,7 @@ idle-power-cases:
 .PHONY: scan-shift scan-shift-case
 
 SCAN_DB    ?= build/osc_slice/stitch.odb
-SCAN_DIR    = build/scan
+SCAN_DIR   ?= build/scan
 # 1 ties every clock pin to its port, for a netlist with a clock tree
 SCAN_IDEAL ?= 0
 
@@ -118,16 +124,17 @@ CELL_LIBS_DIR   = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SRAM_VIEWS      = build/osc_slice/views/sky130_sram_2kbyte_1rw1r_32x512_8.lib \
                   build/osc_slice/views/sky130_sram_1kbyte_1rw1r_32x256_8.lib
 CLOCK_CORNERS   = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+CLOCK_DIR      ?= build/clock_check
 
 # Every corner is measured before the verdict
 clock-check:
-	@mkdir -p build/clock_check
+	@mkdir -p $(CLOCK_DIR)
 	failed=0; \
 	for corner in $(CLOCK_CORNERS); do \
 	    spef=$(CLOCK_SPEF_DIR)/$$corner.spef; \
 	    test -f $$spef || { echo "missing $$spef"; exit 1; }; \
 	    DB=$(CLOCK_DB) CORNER_LIB=$(CELL_LIBS_DIR)/sky130_fd_sc_hd__$$corner.lib SRAM_LIBS="$(SRAM_VIEWS)" \
-	    SPEF=$$spef SKEW_LIMIT=0.6 INSERTION_LIMIT=3.5 REPORT=build/clock_check/$$corner.txt \
+	    SPEF=$$spef SKEW_LIMIT=0.6 INSERTION_LIMIT=3.5 REPORT=$(CLOCK_DIR)/$$corner.txt \
 	    openroad -no_init -no_splash -exit scripts/check_clock_tree.tcl || failed=1; \
 	done; \
 	test $$failed = 0
@@ -140,41 +147,82 @@ clock-check-case:
 	    openroad -no_init -no_splash -exit scripts/check_clock_tree.tcl
 
 # ------------------------------------------------------------------------------
-# Whole sign-off: the flow to GDS, the sign-off command and own scripts
+# Whole sign-off of both revisions: the flows to GDS, the sign-off command and
+# own scripts
 # ------------------------------------------------------------------------------
 
-.PHONY: signoff
+.PHONY: signoff base-own eco-own
 
-# The sign-off command's verdict is read last, so that the project's own
-# scripts run and report even when it fails. Every own script runs even when
-# an earlier one fails; the target fails when any of them fails or when the
-# verdict is neither PASS nor OPEN.
-signoff:
-	$(MAKE) finish
-	-$(SIGNOFF) run signoff/osc_slice.toml -j $(SIGNOFF_CORES) --out build/signoff/osc_slice
+# --release on the command line of a release run
+SIGNOFF_FLAGS ?=
+
+# Own scripts of one revision; every one runs even when an earlier one fails
+base-own:
 	status=0; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) scan-shift SCAN_DB=build/osc_slice/final.odb SCAN_IDEAL=1 || status=1; \
 	$(MAKE) clock-check || status=1; \
 	$(MAKE) idle-power || status=1; \
-	$(PYTHON) -c "import json, sys; verdict = json.load(open('build/signoff/osc_slice/report.json'))['verdict']; \
-	    print('sign-off verdict', verdict); sys.exit(verdict not in ('PASS', 'OPEN'))" || status=1; \
-	echo "own scripts and verdict: $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; \
+	echo "own scripts of osc_slice: $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; \
 	exit $$status
 
+# The ECO revision's: the four-state check on the patched RTL, scan shift
+# through its changed chains, its clock tree at the parasitics of its own
+# sign-off run, and its idle power
+eco-own: eco-rtl
+	status=0; \
+	$(MAKE) xcheck XCHECK_LIST=$(ECO_FILE_LIST) XCHECK_DIR=build/xcheck_eco || status=1; \
+	$(MAKE) scan-shift SCAN_DB=$(ECO_BUILD)/final.odb SCAN_IDEAL=1 SCAN_DIR=build/scan_eco || status=1; \
+	$(MAKE) clock-check CLOCK_DB=$(ECO_BUILD)/final.odb CLOCK_SPEF_DIR=build/signoff_eco/parasitics \
+	    CLOCK_DIR=build/clock_check_eco || status=1; \
+	$(MAKE) idle-power POWER_CONFIG=signoff/osc_slice_eco.toml POWER_DIR=build/power_eco || status=1; \
+	echo "own scripts of osc_slice_eco: $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; \
+	exit $$status
+
+# The base revision to GDS; then, side by side, the base's sign-off run and
+# the ECO script on the base's final database with the ECO revision's
+# sign-off run; then both revisions' own scripts side by side. The verdicts
+# are read last, so that own scripts run and report even when a run fails;
+# the target fails when any own script fails or a verdict is neither PASS
+# nor OPEN.
+.PHONY: signoff-runs signoff-base-run signoff-eco-run
+
+signoff:
+	$(MAKE) finish
+	$(MAKE) -j2 signoff-runs
+	status=0; \
+	$(MAKE) -k -j2 base-own eco-own || status=1; \
+	for report in build/signoff/osc_slice/report.json build/signoff_eco/report.json; do \
+	    $(PYTHON) -c "import json, sys; verdict = json.load(open(sys.argv[1]))['verdict']; \
+	        print(sys.argv[1], 'verdict', verdict); sys.exit(verdict not in ('PASS', 'OPEN'))" $$report || status=1; \
+	done; \
+	echo "own scripts and verdicts: $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; \
+	exit $$status
+
+signoff-runs: signoff-base-run signoff-eco-run
+
+signoff-base-run:
+	-$(SIGNOFF) run signoff/osc_slice.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/osc_slice
+
+signoff-eco-run:
+	$(MAKE) eco-synth
+	$(MAKE) eco-route
+	-$(SIGNOFF) run signoff/osc_slice_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff_eco
+
 # ------------------------------------------------------------------------------
-# Run record of a sign-off run
+# Run record
 # ------------------------------------------------------------------------------
 
 .PHONY: signoff-record
 
-# runs/signoff.csv takes the figures of the sign-off run named by
-# RECORD_REPORT (the base revision's by default, build/signoff_eco for the
-# ECO revision); the record check of the next run compares with them
-RECORD_REPORT ?= build/signoff/osc_slice/report.json
+# A whole sign-off run of RECORD_CONFIG with --record: the command writes the
+# figures that its record check compares into runs/signoff.csv, in the rows
+# of that configuration, and leaves the record check of that run unjudged.
+# The next run without --record compares with them.
+RECORD_CONFIG ?= signoff/osc_slice.toml
 
 signoff-record:
-	$(PYTHON) scripts/signoff_record.py $(RECORD_REPORT) runs/signoff.csv
+	$(SIGNOFF) run $(RECORD_CONFIG) --record -j $(SIGNOFF_CORES) --out build/signoff_record
 
 # ------------------------------------------------------------------------------
 # ECO revision: patched RTL copy, vectors and function groups
@@ -187,6 +235,9 @@ ECO_PATCHES = eco/throttle.patch
 
 # The frozen RTL stays as it is. The patches go onto a fresh copy without
 # fuzz, and the copy takes the place of build/eco/rtl only when all apply.
+# The copy's own list names rtl/..., which resolves to the frozen RTL from
+# the checkout's root before the list's folder is tried, so build/eco/files.f
+# names the patched files.
 eco-rtl:
 	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/patched
 	mkdir -p $(ECO_DIR)/patched
@@ -196,6 +247,7 @@ eco-rtl:
 	done
 	mv $(ECO_DIR)/patched/rtl $(ECO_DIR)/rtl
 	rmdir $(ECO_DIR)/patched
+	sed -e 's|^rtl/|$(ECO_DIR)/rtl/|' $(ECO_DIR)/rtl/files.f > $(ECO_DIR)/files.f
 
 eco-vectors:
 	$(PYTHON) model/osc_scenarios.py --revision eco --out tests/cases/eco

@@ -15,12 +15,9 @@ eco-route: $(ECO_BUILD)/final.gds
 # Synthesis of the patched copy
 # ------------------------------------------------------------------------------
 
-# The copy's own list names rtl/..., which resolves to the frozen RTL from
-# the checkout's root before the list's folder is tried, so synthesis gets
-# a list of the patched files
+# Synthesis reads the list of the patched files that eco-rtl writes
 eco-synth: eco-rtl
 	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
-	sed -e 's|^rtl/|$(ECO_DIR)/rtl/|' $(ECO_DIR)/rtl/files.f > $(ECO_FILE_LIST)
 	BUILD_DIR=$(ECO_BUILD) VIEW_DIR=$(ECO_BUILD)/views \
 	    $(RUN) views      python3 $(FLOW_DIR)/make_views.py
 	BUILD_DIR=$(ECO_BUILD) VIEW_DIR=$(ECO_BUILD)/views RTL_FILE_LIST=$(ECO_FILE_LIST) \
@@ -58,4 +55,4 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/edit.odb eco/throttle_route.tcl $(FLOW_DIR)
 # ------------------------------------------------------------------------------
 
 eco-signoff:
-	$(SIGNOFF) run signoff/osc_slice_eco.toml -j $(SIGNOFF_CORES) --out build/signoff_eco
+	$(SIGNOFF) run signoff/osc_slice_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff_eco
