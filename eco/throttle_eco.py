@@ -505,12 +505,16 @@ def output_pin(kind):
     return one([term for term in master(kind).getMTerms() if term.getIoType() == "OUTPUT"], f"output of {kind}").getName()
 
 
-def drive(net, start, end, name, first=1):
+def drive(net, start, end, name, first=1, last=False):
     """Repeaters on net from start to end, one for every repeater_span um;
-    with first at 0, the first one stands beside the driver."""
+    with first at 0, the first one stands beside the driver, and with last,
+    a repeater stands beside the loads at end, so that the long wire ends
+    in its input and not in a small gate."""
     steps = math.ceil(distance(start, end) / (repeater_span * dbu))
-    for step in range(first, steps):
-        fraction = step / steps
+    points = [(step, step / steps) for step in range(first, steps)]
+    if last:
+        points.append((steps, 1.0))
+    for step, fraction in points:
         point = (start[0] + fraction * (end[0] - start[0]), start[1] + fraction * (end[1] - start[1]))
         repeated_net = new_net(f"{name}_{step}")
         for load in list(loads_of(net)):
@@ -561,7 +565,10 @@ for name, kind, data, output in (("throttle_in", strong_flop_cell, throttle_in_n
                                  ("throttle_phase", flop_cell, throttle_phase_next, throttle_phase)):
     throttle_flops.append(new_cell(kind, f"u_ctrl.{name}${register_suffix}",
                                    {"D": data, "Q": output, "CLK": throttle_leaf}, throttle_point))
-drive(throttle_pin, pin_point, throttle_point, "throttle_pin")
+# The last repeater stands beside the throttle register's NOR2B: on run 35
+# the 480 um met4 run from the last span repeater into its small input took
+# 15 antenna diodes in four rounds of the diode step
+drive(throttle_pin, pin_point, throttle_point, "throttle_pin", last=True)
 
 # Throttle terms: throttle_ok = !throttle_in | throttle_phase for the
 # decision, and its complement for inv_valid

@@ -240,9 +240,15 @@ sign-off command). ``make signoff-record`` then wrote run 35's figures
 into ``runs/signoff.csv``, and a second sign-off run on the same
 databases with that record found each of the 16 compared figures within
 2% of it and failed the record check on the 76 others, which it does not
-measure (SIGNOFF FAIL, 28 groups passed). ``scripts/signoff_record.py``
-now writes only the 16 compared figures; no run has been made with that
-record.
+measure (SIGNOFF FAIL, 28 groups passed). ``runs/signoff.csv`` was then
+cut to the 16 compared figures (commit f52f57b). A third run on the same
+databases with that record (``signoff run signoff/osc_slice.toml``,
+version 1.6d, from the checkout of run 35 with the locked limits
+compared) gave **SIGNOFF PASS**: 30 groups passed, ``record`` 18 of 18
+items, and frozen, rebuilt, levels and faults not applicable. Its figures:
+setup +0.099921 ns, hold +0.035198 ns, 66,646 synthesized cells, cell area
+989,970 um2, wire length 4,454,900 um, power 182.06 mW, 70,316 timed
+endpoints.
 
 The project's own scripts on run 35:
 
@@ -267,5 +273,54 @@ came out later than planned: the latest register, behind a delayed map
 gate of the accumulator, sees the clock at 4.131 ns with the late derate,
 where the step allowed 0.05 ns past the latest undelayed tap. A gate step
 judged on extracted parasitics (a pass of its own after the cells are
-routed), or fewer taps, is the next change. The throttle ECO was not run
-on run 35's database.
+routed), or fewer taps, is the next change.
+
+6. Throttle ECO on run 35
+=========================
+
+The recipes of ``make eco-synth`` and ``make eco-route`` (``flow/eco.mk``)
+on run 35's final database, with the settings that ``make`` exports at
+four threads. The steps ran by hand, since ``make`` would first judge the
+keys of the base stages that run 35 had continued by hand. The first
+attempt used the ECO scripts of commit 4848344; the second, the
+``eco/throttle_eco.py`` of the commit that follows this record, which
+puts one more repeater beside the throttle register's input.
+
+=====================================  ====================  ====================
+Step                                   First attempt         Second attempt
+=====================================  ====================  ====================
+``eco/throttle_eco.py``                25 cells added, 1     26 added, 1 removed,
+                                       removed, 42 nets      43 nets
+Route and repair                       26 min; throttle      24 min; the same
+(``eco/throttle_route.tcl``)           paths +0.044 ns
+                                       (slow), hold
+                                       +0.235 ns (fast);
+                                       sizing changed one
+                                       cell
+Diode step (``reroute.py``)            43 min, four rounds,  11 min, one round,
+                                       17 diodes             1 diode
+Finish, setup (slow) / hold (fast)     +0.069 / +0.041 ns    +0.069 / +0.041 ns
+=====================================  ====================  ====================
+
+The removed cell is the advance decision, replaced by three ``o21ai_4``
+that take ``throttle_ok``; every object was found by query
+(``reports/eco_cells.txt``). In the first attempt 15 of the 17 diodes sat
+on ``throttle_pin_2``, the 480 um met4 run from the last span repeater of
+``spare_in[0]`` into the ``nor2b_1`` input of the throttle register, and
+needed the fourth round of the diode step. In the second a repeater
+stands beside that input, and one diode (on ``throttle_stop_1``) was left
+to place.
+
+Sign-off of the first attempt (``signoff run signoff/osc_slice_eco.toml
+--record``, version 1.6d, locked limits compared): **SIGNOFF PASS**, 30
+groups passed; record not applicable (the run wrote its figures). Among
+them: equiv, frozen (pins, order, outline), gate-level bench (24 items),
+DRC, LVS, antenna, routing, setup +0.064618 ns at ss_100C_1v60, hold
++0.035138 ns, IR drop 0.62%, and the goal ``eco_cells_changed`` = 26
+(cells added 25 plus cells moved 1, at most 200). Own scripts on it: the
+four-state check on the patched RTL and the scan shift through every chain
+(21,728 bits, chains of 83 to 2,407 flops) passed; the clock check missed
+skew (0.725 ns) and insertion (4.133 ns) at the slow corner as the base
+does, and met tt and ff; idle power was stopped when the second attempt
+replaced the first. The second attempt's sign-off run and own scripts
+follow in section 7.

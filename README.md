@@ -95,11 +95,11 @@ Other targets:
 | `make stitch cts groute route closure finish` | scan chains, clock tree, global and detailed route, closure edits on the routed database, fill and GDS; `TREE_COPIES=1` adds the trial step that copies top-tree cells on the global routes (off) |
 | `make eco-synth`, `make eco-route`, `make eco-signoff` | the ECO revision's synthesis, the throttle script on the base's final database (`eco/throttle_eco.py`), its incremental route, diodes, fill and GDS (`eco/throttle_route.tcl`) in `build/osc_slice_eco/`, and its sign-off run (`signoff/osc_slice_eco.toml`) |
 | `make views`, `make views-check` | hand-off views of both revisions (GDS, LEF, Liberty and SPEF at three corners, netlist, SDC of both modes) from their final databases, and their read-back checks; `make views-check-case` shows each check failing |
-| `make signoff-record` | writes the 16 figures that the record check compares into `runs/signoff.csv`, from a sign-off run's report (`RECORD_REPORT`) |
-| `make clock-check` | skew and insertion over all clock sinks at every corner, after a sign-off run |
-| `make signoff` | the flow to GDS, the whole sign-off run, then the project's own scripts |
+| `make signoff-record` | a whole sign-off run of `RECORD_CONFIG` (default `signoff/osc_slice.toml`) with the command's `--record`, which writes the figures that its record check compares into `runs/signoff.csv` |
+| `make clock-check` | skew and insertion over all clock sinks at every corner, after a sign-off run (`CLOCK_DB`, `CLOCK_SPEF_DIR`) |
+| `make signoff` | both revisions: the base flow to GDS, then the base's sign-off run beside the throttle ECO (synthesis of the patched RTL, `eco/throttle_eco.py` on the base's final database, route, diodes, fill, GDS) and the ECO revision's sign-off run, then each revision's own scripts (`make base-own`, `make eco-own`); `SIGNOFF_FLAGS=--release` for a release run |
 | `make scan-shift`, `make scan-shift-case` | shifts a stream through every scan chain (`SCAN_DB`, `SCAN_IDEAL=1` for a netlist with a clock tree), and shows it failing on a wrong chain length and on a chain longer than its history |
-| `make idle-power` | idle against sustained power on the final layout |
+| `make idle-power` | idle against sustained power on the final layout (`POWER_CONFIG` for the ECO revision) |
 
 ## Layout of the repository
 
