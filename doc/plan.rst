@@ -550,6 +550,47 @@ register port reset changes none of them. While the throttle is high the
 slice carries half the block rate, so uplinks above 15.6 Msps per input
 overrun (section 4.4).
 
+8.3 The change on the routed database
+-------------------------------------
+
+The ECO revision is the base's final database changed by
+``eco/throttle_eco.py`` (OpenDB) and routed by ``eco/throttle_route.tcl``;
+``eco/throttle.patch`` is the same change in the RTL, which the
+equivalence check compares with the changed netlist. Macros, the power
+grid, the pins and the clock tree's buffers stay as they are.
+
+- Every object is found by query and checked by its function before any
+  edit: the advance decision is the NOR2 that takes ``inv_ready`` through
+  buffers only, and its truth table over ``inv_ready`` and ``out_full``
+  must be ``!(inv_ready | !out_full)``; ``inv_valid``'s NOR2 and its
+  core reset input, the status group's clock gate and leaf, the register
+  port's write strobe, read select and ``core_word[3]`` likewise. A query
+  that finds no cell or more than one stops the script.
+- ``spare_in[0]`` gets a ``buf_8`` at its pin on the south edge and
+  repeaters about every 480 um (one span at most 800 um) to the throttle
+  registers beside the ungated clock leaf nearest the decision; the last
+  repeater stands beside the registers' input, so that no long wire ends
+  in a small gate.
+- ``throttle_in`` and ``throttle_phase`` are scan flops on that existing
+  leaf, each stitched into the chain of a flop of the same leaf, after
+  it. STATUS bit 3 is a flop on the status group's leaf, whose gate
+  enable takes ``throttle_in`` as well, stitched after ``status_overrun``.
+- The decision NOR2 is replaced by ``o21ai_4`` cells that give
+  ``!((inv_ready | !out_full) & throttle_ok)``, one for each of its former
+  loads, so that ``inv_ready`` still passes one gate to each endpoint
+  group (review finding R2). ``inv_valid``'s NOR takes the throttle stop
+  on its reset input through an ``or2_4``, so the path from ``out_full``
+  keeps its cells (review finding R4).
+- New cells are legalized alone, with every other cell locked; the touched
+  nets are routed incrementally on met1 to met4, and timing is repaired by
+  sizing where a throttle path misses (buffering would rebuild trees on
+  the base's nets). Antennas go to the flow's diode step, fill and the GDS
+  to the flow's finish and stream stages.
+
+The sign-off configuration ``signoff/osc_slice_eco.toml`` names the base's
+final database under ``[frozen]`` (ports, pins, their order and the
+outline kept) and bounds cells added plus cells moved at 200.
+
 9. Register port
 ================
 
