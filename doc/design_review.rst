@@ -235,7 +235,10 @@ below was fixed in the specification before the RTL was changed.
        Sign-off: run 34 missed by 0.038 ns at an accumulator map gate;
        run 35, whose closure puts delay cells ahead of the cone's gates
        with short enables, meets it with +0.100 ns (``runs/34_signoff.rst``),
-       at the cost of the clock skew target (listed in the pending list)
+       at the cost of the clock skew target (listed in the pending list);
+       the throttle ECO on run 35, whose ``o21ai_4`` decision cells keep
+       ``inv_ready`` at one gate, finishes at +0.069 ns (sign-off
+       +0.065 ns, ``runs/34_signoff.rst``, section 6)
    * - R3
      - A block cut short after a full one is followed at once by another
        block, which under the first revision's rule takes the half still
