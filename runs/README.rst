@@ -125,8 +125,14 @@ routing with the closure stage, finish and ``make signoff`` of commit
 ``runs/34_signoff.rst``). Run 35 is ``make signoff THREADS=6`` from a
 clean checkout, its closure stage continued by hand at the commits named
 in ``runs/34_signoff.rst``, section 5, with the code of bd7801a for every
-step; its row gives the sign-off command's figures. It is revision 2's
-latest database.
+step; its row gives the sign-off command's figures (its third sign-off
+run gave SIGNOFF PASS). The throttle ECO on run 35's final database, by
+script, gave SIGNOFF PASS for ``osc_slice_eco`` and has no row of its own
+(``runs/34_signoff.rst``, sections 6 and 7). Run 36 is ``make signoff
+THREADS=6`` from a clean checkout: the base stages at f52f57b (its detailed
+route came out byte for byte as run 35's), then the release target of
+both revisions at the release commit in the same checkout
+(``runs/36_release.rst``).
 
 Run 01a had electrical repair only. Run 01c is the chosen synthesis recipe
 with setup and hold repair at placement. Runs 02 and 03 started from the

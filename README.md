@@ -10,58 +10,59 @@ macros, clocked at 83.33 MHz.
 
 ![Routed slice of revision 2 (run 35), met2 to met4](runs/layout.png)
 
-**Status: not signed off.** Revision 2 of the design reads each full block
-in the next block's free accumulator read slots into two readout queues,
-so a block takes 512 cycles (31.25 Msps per input): plan sections 4.3, 5,
-6 and 8, and design review findings R1 to R13. Its RTL passes the bench
-(twelve runs cycle-exact, `FIGURE block_cycles 512`), coverage and
-mutants, and so does the ECO revision's patched RTL. Run 35 (commit
-bd7801a, `runs/34_signoff.rst`, section 5) is revision 2's latest
-database. The sign-off command's runs on it failed only the run record: every
-timing, electrical, function and layout group passed (28 groups). The
-first run compared with the first revision's `runs/signoff.csv`; the
-second, with all 92 of run 35's figures in it, found every compared
-figure within 2% and failed on the 76 that the check does not measure.
-`runs/signoff.csv` now holds only the 16 compared figures of run 35; no
-run has been made with it. The project's own
-scripts miss three targets on it, all listed in `signoff/pending`: clock
-skew (0.724 ns against 0.6 ns) and insertion delay (4.131 ns against
-3.5 ns) at the slow corner, and idle power (15.89% against 15%). The
-throttle ECO was applied, routed and checked on run 34's database as a
-trial; on the final database it is not done, nor are the views of
-revision 2 and release 1.0. The last column of the table gives the first
-revision's signed-off figures (run 31, commit 78c0428, 576 cycles per
-block).
+**Status: both revisions signed off on run 35; three own-script targets
+missed and listed.** Revision 2 of the design reads each full block in the
+next block's free accumulator read slots into readout queues, so a block
+takes 512 cycles (31.25 Msps per input): plan sections 4.3, 5, 6 and 8,
+and design review findings R1 to R13.
+
+- Base revision, `osc_slice`: run 35's final database (commit bd7801a,
+  `runs/34_signoff.rst`, section 5) gave **SIGNOFF PASS** (`signoff run
+  signoff/osc_slice.toml`, version 1.6d, 30 groups, locked limits
+  compared, run record within 2%).
+- ECO revision, `osc_slice_eco`: the throttle ECO by script on run 35's
+  final database gave **SIGNOFF PASS** (30 groups; equivalence with the
+  patched RTL, frozen pins and outline, 26 cells changed of 200;
+  `runs/34_signoff.rst`, section 6).
+- The project's own scripts miss three targets on both, listed in
+  `signoff/pending`: clock skew (0.724 ns against 0.6 ns) and insertion
+  delay (4.131 ns against 3.5 ns) at the slow corner, and idle power
+  (15.89% against 15%). Three tree designs were tried for the clock
+  figures; idle power has had one gating design (see Open items).
+- Release 1.0 (`make signoff SIGNOFF_FLAGS=--release`, both revisions, from
+  a clean checkout) is run 36, under way: see `runs/README.rst`.
 
 **RTL freeze:** commit 95e1447, revision 2. After it, an RTL change needs
 a reason from a report, a review finding or a failing test. The first
-revision's freeze was af38524.
+revision's freeze was af38524. The ECO revision's RTL is
+`eco/throttle.patch` on a copy of the frozen RTL.
 
 ## Targets and results
 
-The table compares the requirements' targets with revision 2's latest
-figures and with the first revision's signed-off figures (run 31, commit
-78c0428). Revision 2's figures are run 35's sign-off run (`signoff run
-signoff/osc_slice.toml`, version 1.6d; `runs/34_signoff.rst`, section 5)
-and the project's own scripts on that database, unless the row says
-otherwise.
+The table compares the requirements' targets with revision 2's signed-off
+figures and with the first revision's (run 31, commit 78c0428, 576 cycles
+per block). The base column is run 35's third sign-off run and the
+project's own scripts on that database; the ECO column is the sign-off run
+of the ECO on run 35 (`eco/throttle_eco.py` of commit a45bed7, run
+`runs/34_signoff.rst`, sections 6 and 7), unless the row says otherwise.
 
-| Target | Requirement | Revision 2 (run 35, bd7801a) | First revision (run 31) |
-|---|---|---|---|
-| Cycle behaviour | equal to the reference model at every port | 12 of 12 bench runs cycle-exact on RTL and on the synthesized and final netlists (gate-level, 24 items), equivalence passes, coverage and mutants pass (29 of 30 mutants caught, one listed survivor); ECO revision's RTL likewise (`make ci`) | 12 of 12 on RTL, synthesized and final netlists; equivalence pass |
-| Throughput | 512 cycles per block (31.25 Msps) | 512 cycles per block, no overrun at 31.25 Msps (bench `workload`) | 576 cycles per block |
-| Core clock | 83.33 MHz at ss, 1.60 V, 100 C, OCV 5% | setup +0.100 ns at ss (func), +0.443 ns in shift mode | +0.041 ns |
-| Hold | 50 ps uncertainty, at ff too | +0.035 ns at ff after the 50 ps | +0.041 ns |
-| Clock tree | skew 0.6 ns, insertion 3.5 ns | own check at ss: skew 0.724 ns and insertion 4.131 ns, both missed; tt 0.406 and 2.334 ns, ff 0.272 and 1.584 ns, met (the sign-off command reports clock skew 0.690 ns and latency 3.447 ns and sets no limit on them) | skew 0.488 ns, insertion 3.447 ns |
-| Slew, load, fanout | constraints' 0.5 ns slew, Liberty loads | met at every corner (electrical, 19 of 19) | met, worst 0.485 ns |
-| Idle power | at most 15% of sustained | 15.89% (12.883 mW idle, 11.904 mW of it clock), missed | 8.29% |
-| Outline | rectangle 1.2:1, 46% starting utilization | core 2910.4 x 2426.2 um (1.200), 46.0% at the floorplan, 50.0% final | core 2728.3 x 2273.9 um |
-| Layers | signals met1 to met4, met5 power | routed on met1 to met4, antennas pass | routed, antennas 0 |
-| Static IR drop | 3% per rail, SRAM at 6 mW | 0.62% (9.86 mV) | 0.51% |
-| Layout checks | sign-off placement, macros, grid, routing, antenna, DRC, LVS | all pass | all pass |
-| Sign-off command | SIGNOFF PASS | FAIL on the run record only, twice (28 groups pass); the record now holds the 16 compared figures, not yet confirmed by a run | OPEN (throughput only) |
-| ECO | throttle, at most 200 cells | trial on run 34's database: 25 cells added and 1 removed by the script, 16 resized by its repair, 17 diodes; equiv, frozen, gate-level bench (24 items), DRC, LVS, routing and antenna pass; setup -0.167 ns and 12 clock pins over the slew limit, the base's five among them (`runs/34_signoff.rst`, section 4); not done on the final database | not started |
-| Size | about 36,000 cells | 66,646 synthesized cells, 0.592 mm2 (limit file 72,000) | 41,050 |
+| Target | Requirement | Base, run 35 (bd7801a) | ECO on run 35 | First revision (run 31) |
+|---|---|---|---|---|
+| Cycle behaviour | equal to the reference model at every port | 12 of 12 bench runs cycle-exact on RTL, synthesized and final netlists (gate-level, 24 items); equivalence, coverage and mutants pass (29 of 30 mutants caught, one listed survivor) | 12 of 12 with the throttle (held, toggled, at block boundaries, with `inv_ready` low, a clear meeting a new event); gate-level 24 items; equivalence with the patched RTL | 12 of 12; equivalence pass |
+| Throughput | 512 cycles per block (31.25 Msps) | 512, no overrun at 31.25 Msps (bench `workload`) | 512 with the throttle low | 576 |
+| Core clock | 83.33 MHz at ss, 1.60 V, 100 C, OCV 5% | setup +0.100 ns (func), +0.443 ns (shift) | see section 7 of the run record | +0.041 ns |
+| Hold | 50 ps uncertainty, at ff too | +0.035 ns after the 50 ps | see section 7 | +0.041 ns |
+| Clock tree | skew 0.6 ns, insertion 3.5 ns | own check at ss: 0.724 and 4.131 ns, missed; tt 0.406 and 2.334 ns, ff 0.272 and 1.584 ns, met | first attempt: 0.725 and 4.133 ns at ss, missed; tt and ff met | 0.488 and 3.447 ns |
+| Slew, load, fanout | constraints' 0.5 ns slew, Liberty loads | met at every corner | met at every corner | met |
+| Idle power | at most 15% of sustained | 15.89% (12.883 mW idle, 11.904 mW of it clock), missed | see section 7 | 8.29% |
+| Outline | rectangle 1.2:1, 46% starting utilization | core 2910.4 x 2426.2 um (1.200), 46.0% at the floorplan, 50.0% final | the base's | 2728.3 x 2273.9 um |
+| Layers | signals met1 to met4, met5 power | met1 to met4, antennas pass | the same; 1 diode | met1 to met4 |
+| Static IR drop | 3% per rail, SRAM at 6 mW | 0.62% (9.86 mV) | 0.62% | 0.51% |
+| Layout checks | placement, macros, grid, routing, antenna, DRC, LVS | all pass | all pass | all pass |
+| Sign-off command | SIGNOFF PASS | **PASS** (third run, record compared) | **PASS** | OPEN (throughput) |
+| ECO | throttle, at most 200 cells added or moved | n/a | 26 cells added and 1 removed by the script, 1 resized by its repair | n/a |
+| Size | about 36,000 cells | 66,646 synthesized cells, 0.592 mm2 (limit file 72,000) | 66,890 synthesized | 41,050 |
+| Hand-off views | GDS, LEF, Liberty and SPEF at three corners, netlist, SDC by mode | built and read back (`make views-check`: model at three corners, netlist slack equal to sign-off's) | see section 7 | built |
 
 ## Using the repository
 
@@ -137,17 +138,15 @@ Other targets:
   parasitics and came out later than planned. Run 34, without them, met
   the skew and missed setup by 0.038 ns.
 - Idle power: 15.89% of sustained against 15% in run 35 (15.59% in run
-  34), 11.904 of its 12.883 mW in the clock tree. The 417 entry gates of
+  34), 11.904 of its 12.883 mW in the clock tree. Only one gating design
+  has been built on revision 2, so this miss does not yet meet the rule
+  of three attempts. The 417 entry gates of
   the readout queues (194 gates and their copies) hang directly on the
   running tree, chosen for the insertion delay (plan 6.8); a gate per
   queue above them would stop their clock in idle.
-- The throttle ECO has run on run 34's database only, as a trial
-  (`runs/34_signoff.rst`, section 4): 25 cells added and 1 removed by the
-  script, 16 resized by its repair and 17 diodes; the sign-off command's
-  equiv and frozen groups passed on it, and its setup missed by 0.167 ns
-  in the `inv_ready` cone, where run 34's base had no margin. The ECO on
-  the final database, its sign-off, the hand-off views of both revisions
-  and release 1.0 are not done.
+- The ECO's repeaters on `spare_in[0]` span about 480 um; until the last
+  one stood beside the throttle register's input, that wire needed 15
+  diodes in four rounds of the diode step (run 35's first ECO attempt).
 - The closure stage's tree edits (clock driver splits, balancing of early
   taps after a split, delay cells ahead of gates whose enable is short)
   were first run in run 35; run 35's closure stage was run by hand step by
@@ -169,8 +168,8 @@ Other targets:
 - The Liberty model of the hand-off views reads the input budgets 0.5 to
   0.65 ns more optimistic than the flat netlist (no on-chip variation
   derate in the model); the integration notes say to time the slice flat
-  or with its netlist and SPEF. The views were built and read back on the
-  first revision's database only.
+  or with its netlist and SPEF. Revision 2's views were built and read
+  back from run 35's databases.
 - Size: 66,646 synthesized cells (0.592 mm2) against the requirements'
   first estimate of 36,000 and the limit file's 72,000; the readout queues
   hold 12,416 of the 16,901 registers.
