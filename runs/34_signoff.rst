@@ -324,3 +324,44 @@ skew (0.725 ns) and insertion (4.133 ns) at the slow corner as the base
 does, and met tt and ff; idle power was stopped when the second attempt
 replaced the first. The second attempt's sign-off run and own scripts
 follow in section 7.
+
+7. ECO revision on run 35: sign-off, own scripts and views
+==========================================================
+
+The second attempt of section 6 is the ECO revision's database of run 35.
+Its sign-off run (``signoff run signoff/osc_slice_eco.toml --record``,
+version 1.6d, locked limits compared) gave **SIGNOFF PASS**: 30 groups
+passed, record not applicable (the run wrote the figures of
+``osc_slice_eco`` into ``runs/signoff.csv``, which the next run compares).
+
+=====================================  ==========================================
+Check                                  ECO revision, run 35
+=====================================  ==========================================
+Setup, ss_100C_1v60, func              +0.064748 ns (``u_accum.g_staging[1]``
+                                       gate enable)
+Hold, ff_n40C_1v95                     +0.035137 ns
+Goal ``eco_cells_changed``             27 (cells added 26, moved 1), at most 200
+Equivalence with the patched RTL       pass
+Frozen pins, order, ports, outline     pass (4 of 4)
+Gate-level bench                       24 of 24 items
+DRC, LVS, antenna, routing             pass
+IR drop                                0.62%
+Synthesized cells                      66,890
+Four-state reset check, patched RTL    pass
+Scan shift through every chain         pass, 21,728 bits, chains of 83 to 2,407
+                                       (the three new flops in their chains)
+Clock skew and insertion (ss)          fail: 0.725 and 4.133 ns, latest register
+                                       ``u_accum.g_map[0].map[56]``, as the base
+Clock skew and insertion (tt, ff)      pass: 0.407 and 2.335 ns, 0.272 and
+                                       1.584 ns
+Idle against sustained power           fail: 15.90% (idle 12.892 mW, 11.907 mW
+                                       of it clock; sustained 81.102 mW)
+=====================================  ==========================================
+
+Hand-off views of both revisions of run 35 (``make views-base``, ``make
+views-eco``, one OpenROAD session a corner) were read back by ``make
+views-check`` against the base's third sign-off run and this run: PASS on
+both revisions. Each corner's Liberty model met the port budgets with the
+abstract's pins on their edges, met1 to met4 obstructed and the supplies
+on met5, and the netlist with the slow SPEF in OpenSTA gave the sign-off
+setup slack to the written digit (0.099921 and 0.064748 ns).

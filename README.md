@@ -43,18 +43,19 @@ The table compares the requirements' targets with revision 2's signed-off
 figures and with the first revision's (run 31, commit 78c0428, 576 cycles
 per block). The base column is run 35's third sign-off run and the
 project's own scripts on that database; the ECO column is the sign-off run
-of the ECO on run 35 (`eco/throttle_eco.py` of commit a45bed7, run
-`runs/34_signoff.rst`, sections 6 and 7), unless the row says otherwise.
+of the ECO on run 35 and the own scripts on it (`eco/throttle_eco.py` of
+commit a45bed7; `runs/34_signoff.rst`, sections 6 and 7), unless the row
+says otherwise.
 
 | Target | Requirement | Base, run 35 (bd7801a) | ECO on run 35 | First revision (run 31) |
 |---|---|---|---|---|
 | Cycle behaviour | equal to the reference model at every port | 12 of 12 bench runs cycle-exact on RTL, synthesized and final netlists (gate-level, 24 items); equivalence, coverage and mutants pass (29 of 30 mutants caught, one listed survivor) | 12 of 12 with the throttle (held, toggled, at block boundaries, with `inv_ready` low, a clear meeting a new event); gate-level 24 items; equivalence with the patched RTL | 12 of 12; equivalence pass |
 | Throughput | 512 cycles per block (31.25 Msps) | 512, no overrun at 31.25 Msps (bench `workload`) | 512 with the throttle low | 576 |
-| Core clock | 83.33 MHz at ss, 1.60 V, 100 C, OCV 5% | setup +0.100 ns (func), +0.443 ns (shift) | see section 7 of the run record | +0.041 ns |
-| Hold | 50 ps uncertainty, at ff too | +0.035 ns after the 50 ps | see section 7 | +0.041 ns |
-| Clock tree | skew 0.6 ns, insertion 3.5 ns | own check at ss: 0.724 and 4.131 ns, missed; tt 0.406 and 2.334 ns, ff 0.272 and 1.584 ns, met | first attempt: 0.725 and 4.133 ns at ss, missed; tt and ff met | 0.488 and 3.447 ns |
+| Core clock | 83.33 MHz at ss, 1.60 V, 100 C, OCV 5% | setup +0.100 ns (func), +0.443 ns (shift) | setup +0.065 ns (func) | +0.041 ns |
+| Hold | 50 ps uncertainty, at ff too | +0.035 ns after the 50 ps | +0.035 ns | +0.041 ns |
+| Clock tree | skew 0.6 ns, insertion 3.5 ns | own check at ss: 0.724 and 4.131 ns, missed; tt 0.406 and 2.334 ns, ff 0.272 and 1.584 ns, met | 0.725 and 4.133 ns at ss, missed; tt 0.407 and 2.335 ns, ff 0.272 and 1.584 ns, met | 0.488 and 3.447 ns |
 | Slew, load, fanout | constraints' 0.5 ns slew, Liberty loads | met at every corner | met at every corner | met |
-| Idle power | at most 15% of sustained | 15.89% (12.883 mW idle, 11.904 mW of it clock), missed | see section 7 | 8.29% |
+| Idle power | at most 15% of sustained | 15.89% (12.883 mW idle, 11.904 mW of it clock), missed | 15.90%, missed | 8.29% |
 | Outline | rectangle 1.2:1, 46% starting utilization | core 2910.4 x 2426.2 um (1.200), 46.0% at the floorplan, 50.0% final | the base's | 2728.3 x 2273.9 um |
 | Layers | signals met1 to met4, met5 power | met1 to met4, antennas pass | the same; 1 diode | met1 to met4 |
 | Static IR drop | 3% per rail, SRAM at 6 mW | 0.62% (9.86 mV) | 0.62% | 0.51% |
@@ -62,7 +63,7 @@ of the ECO on run 35 (`eco/throttle_eco.py` of commit a45bed7, run
 | Sign-off command | SIGNOFF PASS | **PASS** (third run, record compared) | **PASS** | OPEN (throughput) |
 | ECO | throttle, at most 200 cells added or moved | n/a | 26 cells added and 1 removed by the script, 1 resized by its repair | n/a |
 | Size | about 36,000 cells | 66,646 synthesized cells, 0.592 mm2 (limit file 72,000) | 66,890 synthesized | 41,050 |
-| Hand-off views | GDS, LEF, Liberty and SPEF at three corners, netlist, SDC by mode | built and read back (`make views-check`: model at three corners, netlist slack equal to sign-off's) | see section 7 | built |
+| Hand-off views | GDS, LEF, Liberty and SPEF at three corners, netlist, SDC by mode | built and read back (`make views-check`: model at three corners against the port budgets, netlist slack equal to sign-off's) | the same, PASS | built |
 
 ## Using the repository
 
