@@ -179,19 +179,18 @@ eco-own: eco-rtl
 	echo "own scripts of osc_slice_eco: $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; \
 	exit $$status
 
-# The base revision to GDS; then, side by side, the base's sign-off run and
-# the ECO script on the base's final database with the ECO revision's
-# sign-off run; then both revisions' own scripts side by side. The verdicts
-# are read last, so that own scripts run and report even when a run fails;
-# the target fails when any own script fails or a verdict is neither PASS
-# nor OPEN.
-.PHONY: signoff-runs signoff-base-run signoff-eco-run
+# The base revision to GDS; then, side by side, the base's sign-off run
+# followed by its own scripts, and the ECO script on the base's final
+# database with the ECO revision's sign-off run followed by its own scripts.
+# The verdicts are read last, so that own scripts run and report even when
+# a run fails; the target fails when any own script fails or a verdict is
+# neither PASS nor OPEN.
+.PHONY: signoff-base-run signoff-eco-run
 
 signoff:
 	$(MAKE) finish
-	$(MAKE) -j2 signoff-runs
 	status=0; \
-	$(MAKE) -k -j2 base-own eco-own || status=1; \
+	$(MAKE) -k -j2 signoff-base-run signoff-eco-run || status=1; \
 	for report in build/signoff/osc_slice/report.json build/signoff_eco/report.json; do \
 	    $(PYTHON) -c "import json, sys; verdict = json.load(open(sys.argv[1]))['verdict']; \
 	        print(sys.argv[1], 'verdict', verdict); sys.exit(verdict not in ('PASS', 'OPEN'))" $$report || status=1; \
@@ -199,15 +198,15 @@ signoff:
 	echo "own scripts and verdicts: $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; \
 	exit $$status
 
-signoff-runs: signoff-base-run signoff-eco-run
-
 signoff-base-run:
 	-$(SIGNOFF) run signoff/osc_slice.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/osc_slice
+	$(MAKE) base-own
 
 signoff-eco-run:
 	$(MAKE) eco-synth
 	$(MAKE) eco-route
 	-$(SIGNOFF) run signoff/osc_slice_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff_eco
+	$(MAKE) eco-own
 
 # ------------------------------------------------------------------------------
 # Run record
