@@ -54,6 +54,7 @@ Run    Commit   Stage         WNS ns    TNS ns    Hold ns   Overflow  DRC    Cel
 33     0e72146  closure 1     -0.047    -0.191    +0.036    0         0      66,656, 0.592 mm2, 50.0%
 34     03a17c5  final         -0.038    -0.131    +0.036    0         0      66,646, 0.592 mm2, 50.0%
 35     bd7801a  final         +0.100    0.000     +0.035    0         0      66,646, 0.592 mm2, 50.0%
+36     add2fb4  final         +0.100    0.000     +0.035    0         0      66,646, 0.592 mm2, 50.0%
 =====  =======  ============  ========  ========  ========  ========  =====  ======================
 
 Runs 07 and 08 were trials of the clock stage and of repair after routing
@@ -129,10 +130,11 @@ step; its row gives the sign-off command's figures (its third sign-off
 run gave SIGNOFF PASS). The throttle ECO on run 35's final database, by
 script, gave SIGNOFF PASS for ``osc_slice_eco`` and has no row of its own
 (``runs/34_signoff.rst``, sections 6 and 7). Run 36 is ``make signoff
-THREADS=6`` from a clean checkout: the base stages at f52f57b (its detailed
-route came out byte for byte as run 35's), then the release target of
-both revisions at the release commit in the same checkout
-(``runs/36_release.rst``).
+THREADS=6`` from a clean checkout: the base stages at f52f57b (every
+database byte for byte as run 35's), then the release target of both
+revisions at the release commit add2fb4 in the same checkout; its row
+gives the base's ``--release`` sign-off figures, and both revisions gave
+SIGNOFF PASS (``runs/36_release.rst``). It is release 1.0.
 
 Run 01a had electrical repair only. Run 01c is the chosen synthesis recipe
 with setup and hold repair at placement. Runs 02 and 03 started from the
@@ -199,7 +201,9 @@ Record                      Subject
 ``34_signoff``              first sign-off runs of revision 2 (runs 34 and
                             35), closure edits for clock slew and gate
                             enables, tree copies on the global routes, the
-                            throttle ECO on run 34
+                            throttle ECO on runs 34 and 35, views
+``36_release``              release 1.0: both revisions from a clean
+                            checkout, signed off with ``--release``
 ==========================  ===================================================
 
 ``layout.png`` is the GDS of run 35 with met2 to met4 shown.

@@ -8,29 +8,36 @@ the four inputs per beam and streams both combined spectra to the inverse
 transform. It is one flat block, `osc_slice`, in sky130hd with ten kit SRAM
 macros, clocked at 83.33 MHz.
 
-![Routed slice of revision 2 (run 35), met2 to met4](runs/layout.png)
+![Routed slice of revision 2 (run 35, equal to the release run 36), met2 to met4](runs/layout.png)
 
-**Status: both revisions signed off on run 35; three own-script targets
-missed and listed.** Revision 2 of the design reads each full block in the
-next block's free accumulator read slots into readout queues, so a block
-takes 512 cycles (31.25 Msps per input): plan sections 4.3, 5, 6 and 8,
-and design review findings R1 to R13.
+**Status: release 1.0 at commit add2fb4, both revisions signed off
+(SIGNOFF PASS with `--release`); three own-script targets missed and
+listed.** Revision 2 of the design reads each full block in the next
+block's free accumulator read slots into readout queues, so a block takes
+512 cycles (31.25 Msps per input): plan sections 4.3, 5, 6 and 8, and
+design review findings R1 to R13.
 
-- Base revision, `osc_slice`: run 35's final database (commit bd7801a,
-  `runs/34_signoff.rst`, section 5) gave **SIGNOFF PASS** (`signoff run
-  signoff/osc_slice.toml`, version 1.6d, 30 groups, locked limits
-  compared, run record within 2%).
-- ECO revision, `osc_slice_eco`: the throttle ECO by script on run 35's
-  final database gave **SIGNOFF PASS** (30 groups; equivalence with the
-  patched RTL, frozen pins and outline, 26 cells changed of 200;
-  `runs/34_signoff.rst`, section 6).
-- The project's own scripts miss three targets on both, listed in
-  `signoff/pending`: clock skew (0.724 ns against 0.6 ns) and insertion
+Release run: run 36, `make signoff THREADS=6 SIGNOFF_CORES=6
+SIGNOFF_FLAGS=--release` (`runs/36_release.rst`). Its base stages were
+built from a clean checkout of f52f57b, and the checkout was then brought
+to add2fb4, which changed no input of a base stage; the databases are
+byte for byte run 35's.
+
+- Base revision, `osc_slice`: **SIGNOFF PASS** (`signoff run
+  signoff/osc_slice.toml --release`, version 1.6d, 30 groups, locked
+  limits and run record compared).
+- ECO revision, `osc_slice_eco`: the throttle ECO by script on the base's
+  final database, **SIGNOFF PASS** (`signoff run
+  signoff/osc_slice_eco.toml --release`, 31 groups: equivalence with the
+  patched RTL, frozen pins and outline, 27 cells added or moved of 200,
+  run record compared).
+- The project's own scripts miss three targets on both revisions, listed
+  in `signoff/pending`: clock skew (0.724 ns against 0.6 ns) and insertion
   delay (4.131 ns against 3.5 ns) at the slow corner, and idle power
   (15.89% against 15%). Three tree designs were tried for the clock
-  figures; idle power has had one gating design (see Open items).
-- Release 1.0 (`make signoff SIGNOFF_FLAGS=--release`, both revisions, from
-  a clean checkout) is run 36, under way: see `runs/README.rst`.
+  figures; idle power has had one gating design (see Open items). Since
+  own scripts fail, `make signoff` ends with a failure status although
+  both sign-off runs pass.
 
 **RTL freeze:** commit 95e1447, revision 2. After it, an RTL change needs
 a reason from a report, a review finding or a failing test. The first
@@ -41,13 +48,13 @@ revision's freeze was af38524. The ECO revision's RTL is
 
 The table compares the requirements' targets with revision 2's signed-off
 figures and with the first revision's (run 31, commit 78c0428, 576 cycles
-per block). The base column is run 35's third sign-off run and the
-project's own scripts on that database; the ECO column is the sign-off run
-of the ECO on run 35 and the own scripts on it (`eco/throttle_eco.py` of
-commit a45bed7; `runs/34_signoff.rst`, sections 6 and 7), unless the row
-says otherwise.
+per block). The base and ECO columns are the release run (run 36, commit
+add2fb4): the sign-off command's `--release` run of each configuration and
+the project's own scripts on each database (`runs/36_release.rst`). Run 36's
+databases equal run 35's, whose records hold the same figures
+(`runs/34_signoff.rst`, sections 5 to 7).
 
-| Target | Requirement | Base, run 35 (bd7801a) | ECO on run 35 | First revision (run 31) |
+| Target | Requirement | Base, run 36 (add2fb4) | ECO, run 36 (add2fb4) | First revision (run 31) |
 |---|---|---|---|---|
 | Cycle behaviour | equal to the reference model at every port | 12 of 12 bench runs cycle-exact on RTL, synthesized and final netlists (gate-level, 24 items); equivalence, coverage and mutants pass (29 of 30 mutants caught, one listed survivor) | 12 of 12 with the throttle (held, toggled, at block boundaries, with `inv_ready` low, a clear meeting a new event); gate-level 24 items; equivalence with the patched RTL | 12 of 12; equivalence pass |
 | Throughput | 512 cycles per block (31.25 Msps) | 512, no overrun at 31.25 Msps (bench `workload`) | 512 with the throttle low | 576 |
@@ -60,8 +67,8 @@ says otherwise.
 | Layers | signals met1 to met4, met5 power | met1 to met4, antennas pass | the same; 1 diode | met1 to met4 |
 | Static IR drop | 3% per rail, SRAM at 6 mW | 0.62% (9.86 mV) | 0.62% | 0.51% |
 | Layout checks | placement, macros, grid, routing, antenna, DRC, LVS | all pass | all pass | all pass |
-| Sign-off command | SIGNOFF PASS | **PASS** (third run, record compared) | **PASS** | OPEN (throughput) |
-| ECO | throttle, at most 200 cells added or moved | n/a | 26 cells added and 1 removed by the script, 1 resized by its repair | n/a |
+| Sign-off command | SIGNOFF PASS | **PASS** with `--release` (record compared) | **PASS** with `--release` (record compared) | OPEN (throughput) |
+| ECO | throttle, at most 200 cells added or moved | n/a | 26 cells added and 1 removed by the script, 1 resized by its repair; the command's `eco_cells_changed` 27 (added plus moved) of 200 | n/a |
 | Size | about 36,000 cells | 66,646 synthesized cells, 0.592 mm2 (limit file 72,000) | 66,890 synthesized | 41,050 |
 | Hand-off views | GDS, LEF, Liberty and SPEF at three corners, netlist, SDC by mode | built and read back (`make views-check`: model at three corners against the port budgets, netlist slack equal to sign-off's) | the same, PASS | built |
 
@@ -150,9 +157,9 @@ Other targets:
   diodes in four rounds of the diode step (run 35's first ECO attempt).
 - The closure stage's tree edits (clock driver splits, balancing of early
   taps after a split, delay cells ahead of gates whose enable is short)
-  were first run in run 35; run 35's closure stage was run by hand step by
-  step with the settings of the commits named in `runs/34_signoff.rst`,
-  since the settings changed between its passes.
+  were first run in run 35, whose closure was run by hand step by step;
+  run 36 built the same databases byte for byte with `make` from a clean
+  checkout.
 - OpenROAD's `repair_antennas` stops with a segmentation fault
   (`grt::RepairAntennas::setDiodeLoc`) on some routed databases (runs 23
   and 26, and the throttle ECO on run 34), so only the first closure pass
@@ -169,8 +176,10 @@ Other targets:
 - The Liberty model of the hand-off views reads the input budgets 0.5 to
   0.65 ns more optimistic than the flat netlist (no on-chip variation
   derate in the model); the integration notes say to time the slice flat
-  or with its netlist and SPEF. Revision 2's views were built and read
-  back from run 35's databases.
+  or with its netlist and SPEF. Revision 2's views of both revisions were
+  built and read back from run 35's databases and again from run 36's
+  (`make views`, `make views-check`); they are build results and are not
+  committed.
 - Size: 66,646 synthesized cells (0.592 mm2) against the requirements'
   first estimate of 36,000 and the limit file's 72,000; the readout queues
   hold 12,416 of the 16,901 registers.
