@@ -102,15 +102,16 @@ run:
 Script                                 Base                    ECO
 =====================================  ======================  ======================
 Four-state reset check                 pass                    pass (patched RTL)
-Scan shift through every chain         pass, 21,683 bits       ECO_SCAN
-Clock skew, insertion at ss            fail: 0.724, 4.131 ns   ECO_CLOCK
-Clock at tt and ff                     pass                    ECO_CLOCKTF
-Idle against sustained power           fail: 15.89%            ECO_IDLE
+Scan shift through every chain         pass, 21,683 bits       pass, 21,728 bits
+Clock skew, insertion at ss            fail: 0.724, 4.131 ns   fail: 0.725, 4.133 ns
+Clock at tt and ff                     pass                    pass
+Idle against sustained power           fail: 15.89%            fail: 15.90%
 =====================================  ======================  ======================
 
 The three misses are listed in ``signoff/pending`` and the README; so
-``make signoff`` ends with a failure status although both sign-off runs
-passed.
+``make signoff`` ended with a failure status (make exit 2, 05:30, after
+1 h 38 min at the release commit) although both sign-off runs printed
+PASS. The whole run took 5 h 36 min from the empty build folder.
 
 6. Hand-off views
 =================
