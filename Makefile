@@ -7,6 +7,7 @@ include flow/config.mk
 include flow/flow.mk
 include flow/backend.mk
 include flow/closure.mk
+include flow/recover.mk
 include flow/views.mk
 include verify.mk
 include flow/eco.mk

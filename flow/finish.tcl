@@ -3,7 +3,13 @@
 # Filler, final database, DEF and netlist
 # ==============================================================================
 
-set database $::env(BUILD_DIR)/closure.odb
+# The base finishes the recovered database (recover.mk), the ECO its own
+# closure.odb
+set from closure
+if {[info exists ::env(FINISH_FROM)]} {
+    set from $::env(FINISH_FROM)
+}
+set database $::env(BUILD_DIR)/$from.odb
 source $::env(FLOW_DIR)/open.tcl
 source $::env(FLOW_DIR)/backend_report.tcl
 set ::clock_tree_built 1
