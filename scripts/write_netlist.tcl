@@ -18,6 +18,8 @@ proc tree_sinks {net inversions} {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
+        # An antenna diode on a tree net is no sink
+        if {[string match *__diode_* $master]} continue
         if {[regexp {__(clkbuf|buf|dlygate|dlymetal|clkdlybuf|sdlclkp|clkinv)_} $master -> kind]} {
             set below [expr {$kind eq "clkinv" ? $inversions + 1 : $inversions}]
             foreach output [$inst getITerms] {
