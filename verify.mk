@@ -221,7 +221,8 @@ signoff-eco-run:
 RECORD_CONFIG ?= signoff/osc_slice.toml
 
 signoff-record:
-	$(SIGNOFF) run $(RECORD_CONFIG) --record -j $(SIGNOFF_CORES) --out build/signoff_record
+	$(SIGNOFF) run $(RECORD_CONFIG) --record -j $(SIGNOFF_CORES) \
+	    --out build/signoff_record_$(basename $(notdir $(RECORD_CONFIG)))
 
 # ------------------------------------------------------------------------------
 # ECO revision: patched RTL copy, vectors and function groups
