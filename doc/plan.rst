@@ -735,8 +735,9 @@ formed at the gate from ``advance`` and the stage's valid bit, or from the
 group's own write enable outside the lanes, and whose test enable is
 ``test_mode``. Each gate drives at most one buffer level.
 
-Each clock's tree is built by script in four parts
-(``flow/clock_leaves.py``, ``flow/cts.tcl``, ``flow/balance.tcl``):
+Each clock's tree is built and refined by script
+(``flow/clock_leaves.py``, ``flow/cts.tcl``, ``flow/balance.tcl``,
+``flow/closure.tcl``, ``flow/recover.tcl``):
 
 - A port cell at the clock pin on the south edge drives the root of the
   top tree: a clock inverter (``clkinv_16``) for ``clk`` and a buffer
@@ -799,6 +800,16 @@ Each clock's tree is built by script in four parts
   margin. The enables formed from ``inv_ready`` end at such gates, and the
   slack is kept for the throttle ECO (section 8.2), which adds a gate to
   the decision.
+- Power recovery. The top trees are built of ``clkinv_16`` at every level,
+  and most lower cells drive a few taps over short wires. After the
+  closure stage each top-tree inverter other than the port cells takes the
+  smallest of ``clkinv_4`` and ``clkinv_8`` under which every pin that it
+  drives stays within 0.22 ns at the slow corner (about 0.13 ns at the
+  typical corner, under the closure stage's 0.14 ns), the lowest level
+  first, so that each level is judged on the loads that the level below
+  leaves (``flow/recover.tcl``). The resized cells stay where they stood,
+  their nets are routed again, and a fourth closure pass with the third
+  pass's settings mends hold and setup on the new routes.
 
 The clock nets are routed on met3 and met4. The incremental routes of the
 global-route stage (tap balancing, repair and, above all, antenna repair)
@@ -826,6 +837,14 @@ again (run 29).
 With every input idle the pipeline empties and every gated branch stops.
 Idle power must stay at or below 15% of the sustained-workload power,
 counting standard cells and the clock tree and excluding the macros.
+What remains in idle is mostly the running part of the tree. With every
+top-tree cell a ``clkinv_16``, idle power was 15.89% of the sustained
+figure (run 36), and 7.2 of its 12.9 mW were in the 274 top-tree
+inverters, 3.2 mW in the balancing delay cells and 1.1 mW in the clock
+gates' own clock pins. The power recovery above takes the inverters where
+their loads allow. In run 37 it sized 161 of the 271 top-tree inverters
+down to ``clkinv_4`` and 49 to ``clkinv_8``, and idle power came to
+14.04%.
 
 11.2 The advance trunk
 ----------------------

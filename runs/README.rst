@@ -55,6 +55,7 @@ Run    Commit   Stage         WNS ns    TNS ns    Hold ns   Overflow  DRC    Cel
 34     03a17c5  final         -0.038    -0.131    +0.036    0         0      66,646, 0.592 mm2, 50.0%
 35     bd7801a  final         +0.100    0.000     +0.035    0         0      66,646, 0.592 mm2, 50.0%
 36     add2fb4  final         +0.100    0.000     +0.035    0         0      66,646, 0.592 mm2, 50.0%
+37     083621a  final         +0.142    0.000     +0.032    0         0      66,646, 0.592 mm2, 50.0%
 =====  =======  ============  ========  ========  ========  ========  =====  ======================
 
 Runs 07 and 08 were trials of the clock stage and of repair after routing
@@ -134,7 +135,11 @@ THREADS=6`` from a clean checkout: the base stages at f52f57b (every
 database byte for byte as run 35's), then the release target of both
 revisions at the release commit add2fb4 in the same checkout; its row
 gives the base's ``--release`` sign-off figures, and both revisions gave
-SIGNOFF PASS (``runs/36_release.rst``). It is release 1.0.
+SIGNOFF PASS (``runs/36_release.rst``). It is release 1.0. Run 37 is
+``make signoff THREADS=6`` at 083621a on run 36's base stages, which make
+found up to date, with the new clock power recovery stage after the
+closure stage; both revisions gave SIGNOFF PASS once the ECO's run record
+was renewed, and idle power passed (``runs/37_power_recovery.rst``).
 
 Run 01a had electrical repair only. Run 01c is the chosen synthesis recipe
 with setup and hold repair at placement. Runs 02 and 03 started from the
@@ -204,9 +209,12 @@ Record                      Subject
                             throttle ECO on runs 34 and 35, views
 ``36_release``              release 1.0: both revisions from a clean
                             checkout, signed off with ``--release``
+``37_power_recovery``       idle power by cell type, top-tree inverters
+                            sized down after the closure stage, both
+                            revisions signed off again
 ==========================  ===================================================
 
-``layout.png`` is the GDS of run 35 with met2 to met4 shown.
+``layout.png`` is the GDS of run 37 with met2 to met4 shown.
 ``place_units.png`` shows the placed design of run 01c: macros, pins, and
 registers coloured by unit (framer blue, return link teal, lanes red, swap
 orange, accumulator green, readout purple, control yellow, register file and

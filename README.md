@@ -8,36 +8,40 @@ the four inputs per beam and streams both combined spectra to the inverse
 transform. It is one flat block, `osc_slice`, in sky130hd with ten kit SRAM
 macros, clocked at 83.33 MHz.
 
-![Routed slice of revision 2 (run 35, equal to the release run 36), met2 to met4](runs/layout.png)
+![Routed slice of revision 2 (run 37, commit 083621a), met2 to met4](runs/layout.png)
 
-**Status: release 1.0 at commit add2fb4, both revisions signed off
-(SIGNOFF PASS with `--release`); three own-script targets missed and
-listed.** Revision 2 of the design reads each full block in the next
-block's free accumulator read slots into readout queues, so a block takes
-512 cycles (31.25 Msps per input): plan sections 4.3, 5, 6 and 8, and
-design review findings R1 to R13.
+**Status: both revisions signed off (SIGNOFF PASS) with the clock power
+recovery stage of run 37; one own-script target missed and listed (clock
+tree at the slow corner).** Release 1.0 was commit add2fb4 (run 36), whose
+idle power missed 15%. Revision 2 of the design reads each full block in
+the next block's free accumulator read slots into readout queues, so a
+block takes 512 cycles (31.25 Msps per input): plan sections 4.3, 5, 6 and
+8, and design review findings R1 to R13.
 
-Release run: run 36, `make signoff THREADS=6 SIGNOFF_CORES=6
-SIGNOFF_FLAGS=--release` (`runs/36_release.rst`). Its base stages were
-built from a clean checkout of f52f57b, and the checkout was then brought
-to add2fb4, which changed no input of a base stage; the databases are
-byte for byte run 35's.
+Run 37 is `make signoff THREADS=6 SIGNOFF_CORES=6` at commit 083621a in a
+build folder that held run 36's base stages, which make found up to date;
+it ran the new recovery stage, finish, both revisions' sign-off runs and
+the own scripts (`runs/37_power_recovery.rst`). Both configurations were
+then run with `--record` to renew `runs/signoff.csv`.
 
 - Base revision, `osc_slice`: **SIGNOFF PASS** (`signoff run
-  signoff/osc_slice.toml --release`, version 1.6d, 30 groups, locked
-  limits and run record compared).
+  signoff/osc_slice.toml`, version 1.6d, 29 groups, run record compared
+  with run 36's figures).
 - ECO revision, `osc_slice_eco`: the throttle ECO by script on the base's
-  final database, **SIGNOFF PASS** (`signoff run
-  signoff/osc_slice_eco.toml --release`, 31 groups: equivalence with the
-  patched RTL, frozen pins and outline, 27 cells added or moved of 200,
-  run record compared).
-- The project's own scripts miss three targets on both revisions, listed
-  in `signoff/pending`: clock skew (0.724 ns against 0.6 ns) and insertion
-  delay (4.131 ns against 3.5 ns) at the slow corner, and idle power
-  (15.89% against 15%). Three tree designs were tried for the clock
-  figures; idle power has had one gating design (see Open items). Since
-  own scripts fail, `make signoff` ends with a failure status although
-  both sign-off runs pass.
+  final database, **SIGNOFF PASS** with the renewed record (`signoff run
+  signoff/osc_slice_eco.toml --record`, 29 groups: equivalence with the
+  patched RTL, frozen pins and outline, 26 cells added or moved of 200).
+  Its first run failed only the record, on `eco_cells_changed` (26 against
+  the 27 of run 36).
+- The project's own scripts miss one target on both revisions, listed in
+  `signoff/pending`: clock skew (0.779 ns against 0.6 ns) and insertion
+  delay (4.125 ns against 3.5 ns) at the slow corner, after three tree
+  designs. Idle power now passes (14.04% against 15%). Since an own
+  script fails, `make signoff` ends with a failure status although both
+  sign-off runs pass.
+- A `make signoff` of commit 083621a or later from an empty build folder
+  has not been run yet; the stages before the recovery stage have the same
+  keys as in run 36, which built them from a clean checkout.
 
 **RTL freeze:** commit 95e1447, revision 2. After it, an RTL change needs
 a reason from a report, a review finding or a failing test. The first
@@ -48,27 +52,27 @@ revision's freeze was af38524. The ECO revision's RTL is
 
 The table compares the requirements' targets with revision 2's signed-off
 figures and with the first revision's (run 31, commit 78c0428, 576 cycles
-per block). The base and ECO columns are the release run (run 36, commit
-add2fb4): the sign-off command's `--release` run of each configuration and
-the project's own scripts on each database (`runs/36_release.rst`). Run 36's
-databases equal run 35's, whose records hold the same figures
-(`runs/34_signoff.rst`, sections 5 to 7).
+per block). The base and ECO columns are run 37 (commit 083621a, the scan
+shift with 4c4458b): the sign-off command's run of each configuration and
+the project's own scripts on each database (`runs/37_power_recovery.rst`).
+Release 1.0 (run 36, add2fb4) had the same figures except where
+`runs/37_power_recovery.rst` compares them.
 
-| Target | Requirement | Base, run 36 (add2fb4) | ECO, run 36 (add2fb4) | First revision (run 31) |
+| Target | Requirement | Base, run 37 (083621a) | ECO, run 37 (083621a) | First revision (run 31) |
 |---|---|---|---|---|
 | Cycle behaviour | equal to the reference model at every port | 12 of 12 bench runs cycle-exact on RTL, synthesized and final netlists (gate-level, 24 items); equivalence, coverage and mutants pass (29 of 30 mutants caught, one listed survivor) | 12 of 12 with the throttle (held, toggled, at block boundaries, with `inv_ready` low, a clear meeting a new event); gate-level 24 items; equivalence with the patched RTL | 12 of 12; equivalence pass |
 | Throughput | 512 cycles per block (31.25 Msps) | 512, no overrun at 31.25 Msps (bench `workload`) | 512 with the throttle low | 576 |
-| Core clock | 83.33 MHz at ss, 1.60 V, 100 C, OCV 5% | setup +0.100 ns (func), +0.443 ns (shift) | setup +0.065 ns (func) | +0.041 ns |
-| Hold | 50 ps uncertainty, at ff too | +0.035 ns after the 50 ps | +0.035 ns | +0.041 ns |
-| Clock tree | skew 0.6 ns, insertion 3.5 ns | own check at ss: 0.724 and 4.131 ns, missed; tt 0.406 and 2.334 ns, ff 0.272 and 1.584 ns, met | 0.725 and 4.133 ns at ss, missed; tt 0.407 and 2.335 ns, ff 0.272 and 1.584 ns, met | 0.488 and 3.447 ns |
+| Core clock | 83.33 MHz at ss, 1.60 V, 100 C, OCV 5% | setup +0.142 ns (func), +0.442 ns (shift) | setup +0.081 ns (func) | +0.041 ns |
+| Hold | 50 ps uncertainty, at ff too | +0.032 ns after the 50 ps | +0.032 ns | +0.041 ns |
+| Clock tree | skew 0.6 ns, insertion 3.5 ns | own check at ss: 0.779 and 4.125 ns, missed; tt 0.431 and 2.315 ns, ff 0.286 and 1.560 ns, met | 0.786 and 4.132 ns at ss, missed; tt 0.434 and 2.318 ns, ff 0.289 and 1.562 ns, met | 0.488 and 3.447 ns |
 | Slew, load, fanout | constraints' 0.5 ns slew, Liberty loads | met at every corner | met at every corner | met |
-| Idle power | at most 15% of sustained | 15.89% (12.883 mW idle, 11.904 mW of it clock), missed | 15.90%, missed | 8.29% |
+| Idle power | at most 15% of sustained | 14.04% (11.138 mW idle, 10.159 mW of it clock), met | 14.05%, met | 8.29% |
 | Outline | rectangle 1.2:1, 46% starting utilization | core 2910.4 x 2426.2 um (1.200), 46.0% at the floorplan, 50.0% final | the base's | 2728.3 x 2273.9 um |
 | Layers | signals met1 to met4, met5 power | met1 to met4, antennas pass | the same; 1 diode | met1 to met4 |
-| Static IR drop | 3% per rail, SRAM at 6 mW | 0.62% (9.86 mV) | 0.62% | 0.51% |
+| Static IR drop | 3% per rail, SRAM at 6 mW | 0.61% | 0.61% | 0.51% |
 | Layout checks | placement, macros, grid, routing, antenna, DRC, LVS | all pass | all pass | all pass |
-| Sign-off command | SIGNOFF PASS | **PASS** with `--release` (record compared) | **PASS** with `--release` (record compared) | OPEN (throughput) |
-| ECO | throttle, at most 200 cells added or moved | n/a | 26 cells added and 1 removed by the script, 1 resized by its repair; the command's `eco_cells_changed` 27 (added plus moved) of 200 | n/a |
+| Sign-off command | SIGNOFF PASS | **PASS** (record compared) | **PASS** (record renewed) | OPEN (throughput) |
+| ECO | throttle, at most 200 cells added or moved | n/a | 26 cells added and 1 removed by the script, none resized by its repair; the command's `eco_cells_changed` 26 (added plus moved) of 200 | n/a |
 | Size | about 36,000 cells | 66,646 synthesized cells, 0.592 mm2 (limit file 72,000) | 66,890 synthesized | 41,050 |
 | Hand-off views | GDS, LEF, Liberty and SPEF at three corners, netlist, SDC by mode | built and read back (`make views-check`: model at three corners against the port budgets, netlist slack equal to sign-off's) | the same, PASS | built |
 
@@ -101,7 +105,7 @@ Other targets:
 | `make bench` | runs the bench through the sign-off command |
 | `make synth scan floorplan global place` | flow stages to detailed placement, one database each under `build/osc_slice/` |
 | `make trunk`, `make ... ADVANCE_TRUNK=0` | the scripted advance trunk (`flow/advance_trunk.tcl`, plan 11.2) on the global placement, from which the placement stage starts; with `ADVANCE_TRUNK=0` it starts from global placement and leaves the fan-out to timing repair (run 28) |
-| `make stitch cts groute route closure finish` | scan chains, clock tree, global and detailed route, closure edits on the routed database, fill and GDS; `TREE_COPIES=1` adds the trial step that copies top-tree cells on the global routes (off) |
+| `make stitch cts groute route closure recover finish` | scan chains, clock tree, global and detailed route, closure edits on the routed database, clock power recovery (top-tree inverters sized down, a fourth closure pass), fill and GDS; `TREE_COPIES=1` adds the trial step that copies top-tree cells on the global routes (off) |
 | `make eco-synth`, `make eco-route`, `make eco-signoff` | the ECO revision's synthesis, the throttle script on the base's final database (`eco/throttle_eco.py`), its incremental route, diodes, fill and GDS (`eco/throttle_route.tcl`) in `build/osc_slice_eco/`, and its sign-off run (`signoff/osc_slice_eco.toml`) |
 | `make views`, `make views-check` | hand-off views of both revisions (GDS, LEF, Liberty and SPEF at three corners, netlist, SDC of both modes) from their final databases, and their read-back checks; `make views-check-case` shows each check failing |
 | `make signoff-record` | a whole sign-off run of `RECORD_CONFIG` (default `signoff/osc_slice.toml`) with the command's `--record`, which writes the figures that its record check compares into `runs/signoff.csv` |
@@ -126,32 +130,34 @@ Other targets:
 
 ## Open items
 
-- Clock insertion delay (own check, `make clock-check`): 4.131 ns at the
-  slow corner against 3.5 ns in run 35 (3.855 ns in run 34).
+- Clock insertion delay (own check, `make clock-check`): 4.125 ns at the
+  slow corner against 3.5 ns in run 37 (4.131 ns in runs 35 and 36).
   Three designs were tried on revision 2: the top tree at its taps'
-  centroids (run 32), at the middle of their extent (runs 33 to 35), and
+  centroids (run 32), at the middle of their extent (runs 33 to 36), and
   copies of top-tree cells judged on the global routes (`TREE_COPIES=1`,
   3.513 ns against 3.558 ns at global route, left off). The latest
-  register's clock passes six `clkinv_16` stages (the port inverter and
-  five tree levels) of 0.25 to 0.63 ns each at the slow corner, driving 0.24 to 0.49 pF of wire
-  across a die 14% larger than the first revision's with 619 taps against
-  about 280 (`runs/34_signoff.rst`, section 3). A tree with fewer levels,
-  or fewer taps with the readout queues' entry gates below one gate per
-  queue, is the next design; the second also serves the idle power.
-- Clock skew (own check): 0.724 ns at the slow corner against 0.6 ns in
-  run 35 (0.505 ns in run 34, met). The latest registers sit behind the
-  accumulator's clock gates that the closure stage delayed by one or two
-  cells, so that their enables, formed from `inv_ready`, meet setup with
-  room for the throttle ECO; the cells were judged on nets without
-  parasitics and came out later than planned. Run 34, without them, met
-  the skew and missed setup by 0.038 ns.
-- Idle power: 15.89% of sustained against 15% in run 35 (15.59% in run
-  34), 11.904 of its 12.883 mW in the clock tree. Only one gating design
-  has been built on revision 2, so this miss does not yet meet the rule
-  of three attempts. The 417 entry gates of
-  the readout queues (194 gates and their copies) hang directly on the
-  running tree, chosen for the insertion delay (plan 6.8); a gate per
-  queue above them would stop their clock in idle.
+  register's clock passes six inverter stages (the port inverter and
+  five tree levels) of 0.25 to 0.63 ns each at the slow corner, driving
+  0.24 to 0.49 pF of wire across a die 14% larger than the first
+  revision's with 619 taps against about 280 (`runs/34_signoff.rst`,
+  section 3). A tree with fewer levels, or fewer taps with the readout
+  queues' entry gates below one gate per queue, is the next design.
+- Clock skew (own check): 0.779 ns at the slow corner against 0.6 ns in
+  run 37 (0.724 ns in run 36, 0.505 ns in run 34). The latest registers
+  sit behind the accumulator's clock gates that the closure stage delayed
+  by one or two cells, so that their enables, formed from `inv_ready`,
+  meet setup with room for the throttle ECO; the cells were judged on nets
+  without parasitics and came out later than planned. Run 34, without
+  them, met the skew and missed setup by 0.038 ns. The clock power
+  recovery of run 37 lightened the lower levels' loads, so most registers
+  see the clock up to 0.12 ns earlier while the latest stay, and the skew
+  rose by 55 ps.
+- Idle power passes at 14.04% (run 37) since the clock power recovery
+  stage sizes down 210 of the 271 top-tree inverters. It was 15.89% in
+  runs 35 and 36 with every top-tree cell a `clkinv_16`. The readout
+  queues' 417 entry gates still hang directly on the running tree (plan
+  6.8). In run 36, 3.4 mW of the idle clock power was in tree branches
+  that lead only to them, which a gate per queue above them would stop.
 - The ECO's repeaters on `spare_in[0]` span about 480 um; until the last
   one stood beside the throttle register's input, that wire needed 15
   diodes in four rounds of the diode step (run 35's first ECO attempt).
@@ -177,7 +183,7 @@ Other targets:
   0.65 ns more optimistic than the flat netlist (no on-chip variation
   derate in the model); the integration notes say to time the slice flat
   or with its netlist and SPEF. Revision 2's views of both revisions were
-  built and read back from run 35's databases and again from run 36's
+  built and read back from the databases of runs 35, 36 and 37
   (`make views`, `make views-check`); they are build results and are not
   committed.
 - Size: 66,646 synthesized cells (0.592 mm2) against the requirements'
