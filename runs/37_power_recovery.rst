@@ -173,3 +173,28 @@ and the netlist with the slow SPEF gave the sign-off setup slack to the
 written digit (0.142021 ns base, 0.080908 ns ECO): PASS on both
 revisions. ``.ci/run`` on a clean clone of ae2d8f6, with an empty home
 folder, passed in 25 min 42 s.
+
+8. Release run
+==============
+
+``make signoff THREADS=6 SIGNOFF_CORES=6 SIGNOFF_FLAGS=--release`` in a
+fresh clone of commit c36376e under the project's folder, with the build
+folder of run 37. Make found every base stage up to date, applied the ECO
+again (its script is newer in a fresh clone), and ran both sign-off runs
+with ``--release`` and the own scripts. The ECO's final database came out
+byte for byte as run 37's (``cmp``), and so did the base's, which was not
+rebuilt.
+
+``signoff run signoff/osc_slice.toml --release``: **SIGNOFF PASS**, 30
+groups passed (lock and the renewed record compared), with the figures of
+section 4.
+
+``signoff run signoff/osc_slice_eco.toml --release``: **SIGNOFF PASS**, 31
+groups passed (lock, frozen and the renewed record compared).
+
+The own scripts gave the results of sections 4 and 5 on both revisions:
+four-state check and scan shift pass (21,683 and 21,728 bits), idle power
+14.04% and 14.05% pass, and the clock check at the slow corner fails
+(0.779 and 0.786 ns of skew, 4.125 and 4.132 ns of insertion delay). Make
+ended with exit status 2 at 11:24, after 1 h 42 min, from the clock check
+alone. This release run is release 1.1.

@@ -140,6 +140,9 @@ SIGNOFF PASS (``runs/36_release.rst``). It is release 1.0. Run 37 is
 found up to date, with the new clock power recovery stage after the
 closure stage; both revisions gave SIGNOFF PASS once the ECO's run record
 was renewed, and idle power passed (``runs/37_power_recovery.rst``).
+Its release run, ``make signoff`` with ``--release`` in a fresh clone of
+c36376e on run 37's build folder, gave SIGNOFF PASS for both revisions on
+the same databases. It is release 1.1.
 
 Run 01a had electrical repair only. Run 01c is the chosen synthesis recipe
 with setup and hold repair at placement. Runs 02 and 03 started from the

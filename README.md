@@ -10,38 +10,43 @@ macros, clocked at 83.33 MHz.
 
 ![Routed slice of revision 2 (run 37, commit 083621a), met2 to met4](runs/layout.png)
 
-**Status: both revisions signed off (SIGNOFF PASS) with the clock power
-recovery stage of run 37; one own-script target missed and listed (clock
-tree at the slow corner).** Release 1.0 was commit add2fb4 (run 36), whose
-idle power missed 15%. Revision 2 of the design reads each full block in
-the next block's free accumulator read slots into readout queues, so a
-block takes 512 cycles (31.25 Msps per input): plan sections 4.3, 5, 6 and
-8, and design review findings R1 to R13.
+**Status: release 1.1 at commit c36376e, both revisions signed off
+(SIGNOFF PASS with `--release`); one own-script target missed and listed
+(clock tree at the slow corner).** Release 1.1 adds a clock power recovery
+stage after the closure stage, which brings idle power under its limit;
+release 1.0 (commit add2fb4, run 36) missed it. Revision 2 of the design
+reads each full block in the next block's free accumulator read slots into
+readout queues, so a block takes 512 cycles (31.25 Msps per input): plan
+sections 4.3, 5, 6 and 8, and design review findings R1 to R13.
 
-Run 37 is `make signoff THREADS=6 SIGNOFF_CORES=6` at commit 083621a in a
-build folder that held run 36's base stages, which make found up to date;
-it ran the new recovery stage, finish, both revisions' sign-off runs and
-the own scripts (`runs/37_power_recovery.rst`). Both configurations were
-then run with `--record` to renew `runs/signoff.csv`.
+Run 37 (`runs/37_power_recovery.rst`) is `make signoff THREADS=6
+SIGNOFF_CORES=6` at commit 083621a in a build folder that held run 36's
+base stages, which make found up to date; it ran the new recovery stage,
+finish, both revisions' sign-off runs and the own scripts. Both
+configurations were then run with `--record` to renew `runs/signoff.csv`.
+The release run is `make signoff THREADS=6 SIGNOFF_CORES=6
+SIGNOFF_FLAGS=--release` in a fresh clone of c36376e with run 37's build
+folder: make rebuilt no base stage, applied the ECO again (byte for byte
+run 37's database) and ran both sign-off runs and the own scripts.
 
 - Base revision, `osc_slice`: **SIGNOFF PASS** (`signoff run
-  signoff/osc_slice.toml`, version 1.6d, 29 groups, run record compared
-  with run 36's figures).
+  signoff/osc_slice.toml --release`, version 1.6d, 30 groups, locked
+  limits and run record compared).
 - ECO revision, `osc_slice_eco`: the throttle ECO by script on the base's
-  final database, **SIGNOFF PASS** with the renewed record (`signoff run
-  signoff/osc_slice_eco.toml --record`, 29 groups: equivalence with the
-  patched RTL, frozen pins and outline, 26 cells added or moved of 200).
-  Its first run failed only the record, on `eco_cells_changed` (26 against
-  the 27 of run 36).
+  final database, **SIGNOFF PASS** (`signoff run
+  signoff/osc_slice_eco.toml --release`, 31 groups: equivalence with the
+  patched RTL, frozen pins and outline, 26 cells added or moved of 200,
+  locked limits and run record compared).
 - The project's own scripts miss one target on both revisions, listed in
   `signoff/pending`: clock skew (0.779 ns against 0.6 ns) and insertion
   delay (4.125 ns against 3.5 ns) at the slow corner, after three tree
-  designs. Idle power now passes (14.04% against 15%). Since an own
-  script fails, `make signoff` ends with a failure status although both
-  sign-off runs pass.
-- A `make signoff` of commit 083621a or later from an empty build folder
-  has not been run yet; the stages before the recovery stage have the same
-  keys as in run 36, which built them from a clean checkout.
+  designs. Idle power passes (14.04% against 15%). Since an own script
+  fails, `make signoff` ends with a failure status although both sign-off
+  runs pass.
+- No `make signoff` of the release commit has started from an empty build
+  folder. The stages before the recovery stage have the same keys as in
+  run 36, which built them from an empty folder, and the recovery stage
+  and everything after it were built by `make` from committed files.
 
 **RTL freeze:** commit 95e1447, revision 2. After it, an RTL change needs
 a reason from a report, a review finding or a failing test. The first
@@ -55,6 +60,7 @@ figures and with the first revision's (run 31, commit 78c0428, 576 cycles
 per block). The base and ECO columns are run 37 (commit 083621a, the scan
 shift with 4c4458b): the sign-off command's run of each configuration and
 the project's own scripts on each database (`runs/37_power_recovery.rst`).
+The release run at c36376e gave the same figures on the same databases.
 Release 1.0 (run 36, add2fb4) had the same figures except where
 `runs/37_power_recovery.rst` compares them.
 
@@ -71,7 +77,7 @@ Release 1.0 (run 36, add2fb4) had the same figures except where
 | Layers | signals met1 to met4, met5 power | met1 to met4, antennas pass | the same; 1 diode | met1 to met4 |
 | Static IR drop | 3% per rail, SRAM at 6 mW | 0.61% | 0.61% | 0.51% |
 | Layout checks | placement, macros, grid, routing, antenna, DRC, LVS | all pass | all pass | all pass |
-| Sign-off command | SIGNOFF PASS | **PASS** (record compared) | **PASS** (record renewed) | OPEN (throughput) |
+| Sign-off command | SIGNOFF PASS | **PASS** with `--release` (record compared) | **PASS** with `--release` (record compared) | OPEN (throughput) |
 | ECO | throttle, at most 200 cells added or moved | n/a | 26 cells added and 1 removed by the script, none resized by its repair; the command's `eco_cells_changed` 26 (added plus moved) of 200 | n/a |
 | Size | about 36,000 cells | 66,646 synthesized cells, 0.592 mm2 (limit file 72,000) | 66,890 synthesized | 41,050 |
 | Hand-off views | GDS, LEF, Liberty and SPEF at three corners, netlist, SDC by mode | built and read back (`make views-check`: model at three corners against the port budgets, netlist slack equal to sign-off's) | the same, PASS | built |
