@@ -104,10 +104,12 @@ named as in ``design.json``, where each is a ``+test=`` plusarg.
    * - 10
      - Idle power fails when only lane stages are gated.
      - medium
-     - Every register group has a clock gate on its own enable
+     - Every register group has a clock gate on its own enable, and the
+       top-tree inverters are sized down where their loads allow
        (plan 11.1).
      - Idle power run (``idle``) against the sustained workload on the
-       routed design: 8.29% in run 31 (``make idle-power``)
+       routed design: 8.29% in run 31, 14.04% in run 37 for revision 2
+       (``make idle-power``)
    * - 11
      - The advance path was budgeted at the SRAM select and misses the
        clock-gate enable, whose clock arrives early.
