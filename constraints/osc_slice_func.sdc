@@ -67,13 +67,15 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAMs have a typical view only, so they take twice the cell derate, and
-# their setup checks grow by the same 10%. Their hold checks are negative, so
-# any early derate there would only shrink them.
+# The SRAMs have a typical view only, so they take twice the cell derate, on
+# their delays and on their timing checks: setup checks grow by 10%, and the
+# early derate scales the hold checks by 0.90. Every SRAM input's hold check
+# is negative (-0.056 ns), so 0.90 makes it -0.0504 ns, 5.6 ps stricter.
 foreach sram {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8} {
     set sram_cells [get_lib_cells */$sram]
     set_timing_derate -early 0.90 -cell_delay $sram_cells
     set_timing_derate -late  1.10 -cell_delay $sram_cells
+    set_timing_derate -early 0.90 -cell_check $sram_cells
     set_timing_derate -late  1.10 -cell_check $sram_cells
 }
 

@@ -769,7 +769,10 @@ class OscModel:
 
         # Write slots
         overrun = False
-        limits = [base + 2 * self.pairs_issued[n] if self.reading else base for n in range(4)]
+        # Oldest unread sample: block k's issued pairs, up to 96, since samples
+        # from 192(k+1) on stay unread until block k+1 issues them
+        limits = [base + 2 * min(self.pairs_issued[n], 96) if self.reading else base
+                  for n in range(4)]
         for buffer, source in ((0, self.slot), (1, (self.slot + 2) & 3)):
             queue = self.input_queues[source]
             if not queue:

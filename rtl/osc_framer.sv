@@ -79,12 +79,18 @@ module osc_framer (
                     && (((slot == 2'(n)) && (!written_count[n][0] || flushing))
                      || ((slot == 2'(n ^ 2)) && (written_count[n][0] || flushing)));
 
-    // Oldest unread pair
+    // Oldest unread pair: the pairs that block k has issued, up to 96, since
+    // pairs 96 and up are the first pairs of block k+1 and stay unread until
+    // block k+1 issues them
+    logic [7:0] issued_pairs;
+
+    assign issued_pairs = {1'b0, beat[8:2]} + {7'd0, (2'(n) < beat[1:0])};
+
     always_comb begin
       if (base_behind) begin
         read_pairs[n] = 8'd96;
       end else if (reading) begin
-        read_pairs[n] = {1'b0, beat[8:2]} + {7'd0, (2'(n) < beat[1:0])};
+        read_pairs[n] = (issued_pairs > 8'd96) ? 8'd96 : issued_pairs;
       end else begin
         read_pairs[n] = 8'd0;
       end
