@@ -80,6 +80,9 @@ delay at the slow corner, with the SRAM clock pins counted as sinks
 (specification, section 11.1). The constraints add 0.36 ns of setup and
 50 ps of hold uncertainty to both clocks.
 
+``clk_reg`` may stop while ``rst_n`` is high, and a transfer in progress
+completes when it runs again. It must run while ``rst_n`` is low.
+
 In functional operation ``scan_en`` and ``test_mode`` are held low and
 ``scan_out`` is left unread. In shift mode both are 1, ``test_mode`` opens
 every clock gate, and the tester runs both clocks at 25 MHz, because chains
@@ -146,6 +149,9 @@ Reset          Domain   Minimum  Synchronization
 ``rst_reg_n``  clk_reg  100 ns   asserts at once, released through a two-stage
                                  reset synchronizer
 =============  =======  =======  =================================================
+
+With ``clk_reg`` slower than 20 MHz, ``rst_n`` is held low for at least
+four and ``rst_reg_n`` for at least two ``clk_reg`` periods.
 
 If ``rst_n`` is sampled low at the end of clk cycle *c*, the core is in
 reset from cycle *c* + 2, and it runs normally in the two cycles between.

@@ -161,7 +161,8 @@ Bit        Set when
 OVERRUN    a served uplink sample would overwrite a sample not yet read
 TAG        a return beat's tags differ from its block position *t*: input
            tag not *t* mod 4, or bin tag not 2 (*t* div 4)
-LOST       an uplink sample arrives while its skid queue is full
+LOST       an uplink sample arrives while its skid queue holds two samples
+           after that cycle's write slot
 THROTTLE   ECO revision only: the registered throttle input is high (plan
            8.2); reads as zero in the base revision
 =========  =================================================================
@@ -170,7 +171,8 @@ The weight address is {lane, beam, input, pair} in bits 10, 9, 8..7 and
 6..0. The weight at that address multiplies bin 2 *pair* + *lane* of that
 input for that beam. Writing WADDR sets VALID. A write to WDATA with VALID
 set writes the weight and increments the address modulo 2048. With VALID
-clear it writes nothing. WDATA reads as zero.
+clear it writes nothing and the address does not change. WDATA reads as
+zero.
 
 3. Ordering and collisions
 ==========================
@@ -212,7 +214,8 @@ is fixed as follows.
      - The sample is discarded, OVERRUN is set, the block being read is
        completed with zeros for unwritten pairs, and all four streams
        restart together at their next samples.
-   * - Uplink sample while its skid queue is full
+   * - Uplink sample that arrives while its skid queue holds two samples
+       after that cycle's write slot
      - The sample is lost and LOST is set.
    * - Return beat with a wrong input or bin tag
      - The beat is used at its block position, and TAG is set.

@@ -84,7 +84,8 @@ The register port front end keeps running (section 9.4).
 The minimum ``rst_n`` low time is 200 ns. It covers the two clk
 synchronizer stages, and lets the register front end see the reset and the
 core's acknowledge fall on at least one clk_reg edge each, which section 9.4
-relies on.
+relies on. With clk_reg slower than 20 MHz, ``rst_n`` is held low for at
+least four clk_reg periods.
 
 2.3 Register port reset
 -----------------------
@@ -98,7 +99,9 @@ abandoned. The core completes its half of the handshake by itself, and the
 front end starts no new transfer until the core's acknowledge has fallen.
 A request still held high after the reset is performed as a new request.
 
-The minimum ``rst_reg_n`` low time is 100 ns (two clk_reg periods).
+The minimum ``rst_reg_n`` low time is 100 ns (two clk_reg periods). With
+clk_reg slower than 20 MHz, ``rst_reg_n`` is held low for at least two
+clk_reg periods.
 
 2.4 Modes
 ---------
@@ -217,9 +220,12 @@ enters the forward queue at the end of cycle *c* + 1. After beat 511 is issued
 cycle or is idle otherwise.
 
 The sample count of the oldest unread sample of input *n* is
-*R* = 192 *k* + 2 *p*\ :sub:`n` while block *k* is being read, where
-*p*\ :sub:`n` is the number of the block's pairs of input *n* issued before
-the cycle, and *R* = 192 *k* while the framer is idle.
+*R* = min(192 *k* + 2 *p*\ :sub:`n`, 192 (*k* + 1)) while block *k* is
+being read, where *p*\ :sub:`n` is the number of the block's pairs of
+input *n* issued before the cycle, and *R* = 192 *k* while the framer is
+idle. *R* stops at 192 (*k* + 1) because samples 192 (*k* + 1) onward are
+the first 64 samples of block *k* + 1 and stay unread until block *k* + 1
+issues them.
 
 4.4 Overrun and flush
 ---------------------
@@ -265,11 +271,13 @@ After a core reset the return capture is not synchronized. A transferred
 beat is discarded until one arrives with input 0 and bin 0. That beat and
 every later one is pushed into the skid with a block position: 0 for a beat
 tagged input 0 and bin 0, otherwise the previous position plus one, modulo
-512. A pushed beat whose input tag differs from its position mod 4 sets
-status bit ``TAG``, and so does one whose bin tag differs from
-2 (position div 4). A beat at position 0 starts a block, and a beat at
-position 511 ends one. The lanes address weights and accumulators from the
-position, never from the tags (section 6.3).
+512. A beat transferred in cycle *c* is in the skid from cycle *c+1*, so the
+earliest lane advance that takes it is that of cycle *c+1*. A pushed beat
+whose input tag differs from its position mod 4 sets status bit ``TAG``,
+and so does one whose bin tag differs from 2 (position div 4). A beat at
+position 0 starts a block, and a beat at position 511 ends one. The lanes
+address weights and accumulators from the position, never from the tags
+(section 6.3).
 
 6. Pipeline and ``advance``
 ===========================
@@ -618,7 +626,9 @@ IDLE.
 The synchronized core acknowledge and the synchronized core reset are two
 flip-flop stages in clk_reg. The core reset is taken from the ``rst_n``
 pin, and its synchronizer shows a reset while the clk_reg domain is in
-reset.
+reset. The clk_reg reset clears both synchronizers, so after a register
+port reset a request is captured at the end of cycle *e+4* at the
+earliest.
 
 9.3 Core side
 -------------
@@ -631,6 +641,8 @@ returned-word register, and the acknowledge rises at the end of the cycle.
 When the synchronized request is low and the acknowledge is high, the
 acknowledge falls at the end of the cycle. The returned-word register is
 not cleared by any reset, so it is stable while the front end copies it.
+The core reset clears the request synchronizer, so a request held through
+a core reset is executed in cycle *d+4* at the earliest.
 
 A WDATA write with the weight address valid writes the addressed bank
 through port 0 in the cycle in which it executes, and the address then
