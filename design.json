@@ -38,7 +38,7 @@
       "+test=idle",
       "+test=inv_stall",
       "+test=fwd_stall",
-      "+test=overrun",
+      "+test=overrun,overwrite",
       "+test=offsets_a",
       "+test=offsets_b",
       "+test=weights",

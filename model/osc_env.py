@@ -36,6 +36,7 @@ class Uplinks:
         self.last = [-10] * 4
         self.full_scale_rate = full_scale_rate
         self.presented = 0
+        self.used = None
 
     def start(self, cycle, inputs=range(4)):
         for source in inputs:
@@ -81,10 +82,19 @@ class Uplinks:
                 present = False
             if present:
                 valid |= 1 << source
-                data[source] = random_word(self.rng, self.full_scale_rate)
+                data[source] = self.draw()
                 self.last[source] = cycle
                 self.presented += 1
         return valid, data
+
+    # With a set in `used`, no sample value repeats on any input
+    def draw(self):
+        word = random_word(self.rng, self.full_scale_rate)
+        while self.used is not None and word in self.used:
+            word = random_word(self.rng, self.full_scale_rate)
+        if self.used is not None:
+            self.used.add(word)
+        return word
 
 
 # Forward-transform engine

@@ -35,6 +35,18 @@ WORKLOAD_BLOCKS = 40
 # a throttle held high leaves
 THROTTLED_RATE = (1, 0, 0, 0, 0, 0)
 
+# Overwrite of block k+1's first samples, in cycles from the first normal
+# cycle F after a core reset: each input at 31.25 Msps from F+6 in its own
+# slots of eight cycles, and fwd_tx_ready low for 243 and 97 cycles. The
+# 340 hold cycles exceed the buffers' allowance, and the sample that input 1
+# serves in cycle F+5297 would overwrite sample 1728, the first of block 9.
+OVERWRITE_SLOTS = ({0, 2, 5}, {0, 4, 6}, {1, 4, 6}, {3, 5, 7})
+OVERWRITE_PATTERNS = [tuple(int(slot in slots) for slot in range(8)) for slots in OVERWRITE_SLOTS]
+OVERWRITE_START = 6
+OVERWRITE_HOLDS = ((3658, 243), (5178, 97))
+OVERWRITE_CYCLE = 5297
+OVERWRITE_AFTER = 8000
+
 STATUS = 0
 OFFSET = 1
 WADDR = 2
@@ -146,9 +158,8 @@ class Run:
         self.observed = -1
         self.waited = False
         self.streams = [[] for _ in range(4)]
-        self.epoch_start = 0
-        self.epoch_blocks = 0
-        self.epoch_faults = 0
+        self.epochs = []
+        self.epoch_restarts = 0
         self.forced_ready = set()
         self.block_ends = []
         self.stats = Counter()
@@ -244,14 +255,14 @@ class Run:
         self.waited = self.engine.observe(cycle, outputs)
         if model.previous_in_reset:
             self.streams = [[] for _ in range(4)]
-            self.epoch_start = cycle + 1
-            self.epoch_blocks = 0
-            self.epoch_faults = model.counts["overruns"] + model.counts["lost_samples"]
+            self.start_epoch(cycle, [0, 0, 0, 0], True)
             self.words = []
         else:
             for source in range(4):
                 if pins.up_valid >> source & 1:
                     self.streams[source].append(pins.up_data[source])
+            if model.counts["restarts"] != self.epoch_restarts:
+                self.restart_epoch(cycle)
             if outputs.inv_valid and pins.inv_ready:
                 self.words.append(outputs.inv_data)
                 if outputs.inv_last:
@@ -260,20 +271,61 @@ class Run:
             self.check_framing(first_cycle, data)
         self.engine.completed.clear()
 
+    # A stream epoch runs from a core reset or a restart to the next one
+    def start_epoch(self, cycle, origins, after_reset):
+        counts = self.model.counts
+        if after_reset:
+            self.epochs = []
+        elif self.epochs:
+            self.epochs[-1]["lost_end"] = counts["lost_samples"]
+        self.epochs.append({"start": cycle + 1, "blocks": 0, "origins": origins, "lost": counts["lost_samples"],
+                            "lost_end": None, "overruns": counts["overruns"]})
+        self.epoch_restarts = counts["restarts"]
+
+    # The samples left in the skid queues at a restart are the first of the
+    # new streams. A sample lost in the same cycle would break that, and
+    # leaves the streams unchecked.
+    def restart_epoch(self, cycle):
+        origins = []
+        for source, stream in enumerate(self.streams):
+            queued = list(self.model.input_queues[source])
+            origin = len(stream) - len(queued)
+            if stream[origin:] != queued:
+                origin = None
+            origins.append(origin)
+        self.start_epoch(cycle, origins, False)
+
+    # Block k of each input carries samples 192k to 192k + 255 of its stream.
+    # After an overrun, the pairs that were not written when issued are zero,
+    # from the first such pair of an input to its last.
     def check_framing(self, first_cycle, data):
-        if first_cycle < self.epoch_start:
+        epochs = [epoch for epoch in self.epochs if epoch["start"] <= first_cycle]
+        if not epochs:
             return
-        block = self.epoch_blocks
-        self.epoch_blocks += 1
-        faults = self.model.counts["overruns"] + self.model.counts["lost_samples"]
-        if faults != self.epoch_faults:
+        epoch = epochs[-1]
+        block = epoch["blocks"]
+        epoch["blocks"] += 1
+        counts = self.model.counts
+        lost = counts["lost_samples"] if epoch["lost_end"] is None else epoch["lost_end"]
+        if lost != epoch["lost"] or None in epoch["origins"]:
             self.stats["framing_unchecked"] += 1
             return
-        samples = osc_math.frame_block(self.streams, block)
-        if any(len(row) != 256 for row in samples):
+        streams = [stream[origin:] for stream, origin in zip(self.streams, epoch["origins"])]
+        samples = osc_math.frame_block(streams, block)
+        flushed = counts["overruns"] != epoch["overruns"]
+        if any(len(row) != 256 for row in samples) and not flushed:
             raise ModelError("%s: block %d sent before its samples arrived" % (self.name, block))
-        if osc_math.send_beats(samples) != data:
-            raise ModelError("%s: forward block %d differs from the framing reference" % (self.name, block))
+        samples = [row + [0] * (256 - len(row)) for row in samples]
+        expected = osc_math.send_beats(samples)
+        zeroed = [False] * 4
+        for beat, (seen, wanted) in enumerate(zip(data, expected)):
+            source = beat % 4
+            if seen == wanted and not zeroed[source]:
+                continue
+            if not flushed or seen != 0:
+                raise ModelError("%s: forward block %d beat %d is %016x, framing reference %016x"
+                                 % (self.name, block, beat, seen, wanted))
+            zeroed[source] = True
         self.stats["framing_checked"] += 1
 
     def check_block(self, cycle):
@@ -754,6 +806,50 @@ class Overrun(Run):
         return self.model.counts["overruns"] >= count
 
 
+class Overwrite(Run):
+    name = "overwrite"
+    seed = 13
+    required = {"overruns": 1, "restarts": 1}
+
+    # Weights are loaded first, and a core reset then starts the timeline,
+    # so that no register access falls inside it until the closing STATUS
+    # read. Every sample value is distinct, so that a sample in the wrong
+    # ring position shows in the data.
+    def configure(self):
+        self.engine.stall_on_wait = False
+        self.engine.capacity = 8
+        self.uplinks.used = set()
+        self.uplinks.patterns = list(OVERWRITE_PATTERNS)
+        self.first_cycle = None
+        self.steps = self.prologue() + [
+            ("timeline_reset",), ("check_first_cycle",),
+            ("delay_after_first", OVERWRITE_CYCLE + OVERWRITE_AFTER)] + self.epilogue()
+
+    def step_timeline_reset(self, cycle):
+        self.step_core_reset(cycle)
+        first = cycle + CORE_RESET_CYCLES + 2
+        self.first_cycle = first
+        for source in range(4):
+            self.uplinks.gaps[source].append((first, first + OVERWRITE_START))
+        self.uplinks.start(first)
+        for start, length in OVERWRITE_HOLDS:
+            self.engine.ready_windows.append((first + start, first + start + length))
+        return True
+
+    # F must be the first cycle out of reset, as the model sees it
+    def step_check_first_cycle(self, cycle):
+        if cycle < self.first_cycle - 1:
+            return False
+        in_reset = self.model.core_in_reset()
+        if (cycle == self.first_cycle - 1) != in_reset:
+            raise ModelError("%s: cycle %d: core reset ends elsewhere than F = %d"
+                             % (self.name, cycle, self.first_cycle))
+        return cycle == self.first_cycle
+
+    def step_delay_after_first(self, cycle, count):
+        return cycle >= self.first_cycle + count
+
+
 class OffsetsA(Run):
     name = "offsets_a"
     seed = 6
@@ -996,7 +1092,7 @@ class ResetBoth(Run):
         return cycle >= target
 
 
-RUNS = [Workload, Idle, InverseStall, ForwardStall, Overrun, OffsetsA, OffsetsB, Weights, Tags,
+RUNS = [Workload, Idle, InverseStall, ForwardStall, Overrun, Overwrite, OffsetsA, OffsetsB, Weights, Tags,
         ResetCore, ResetRegister, ResetBoth]
 
 
@@ -1082,6 +1178,11 @@ class ThrottleOverrun(Overrun):
             ("wait_overruns", 2), ("wait_blocks", 2), ("status_clear",), ("wait_registers",),
             ("throttle_off",), ("read_status",), ("status_clear",), ("wait_registers",),
             ("wait_blocks", 3)] + self.epilogue()
+
+
+# The throttle never rises, so the overwrite falls in the same cycle
+class ThrottleOverwrite(Overwrite):
+    throttle = True
 
 
 class ThrottleOffsetsA(Run):
@@ -1202,7 +1303,7 @@ class ThrottleResetBoth(ResetBoth):
 
 
 ECO_RUNS = [ThrottleWorkload, ThrottleIdle, ThrottleInverseStall, ThrottleForwardStall, ThrottleOverrun,
-            ThrottleOffsetsA, ThrottleOffsetsB, ThrottleWeights, ThrottleTags, ThrottleResetCore,
+            ThrottleOverwrite, ThrottleOffsetsA, ThrottleOffsetsB, ThrottleWeights, ThrottleTags, ThrottleResetCore,
             ThrottleResetRegister, ThrottleResetBoth]
 
 BANK_KEYS = ["weight_bypass_%s_bank%d%d" % (kind, lane, beam)

@@ -204,6 +204,99 @@ def test_hold_allowance_at_full_rate():
 
 
 # -----------------------------------------------------------------------------
+# Oldest unread sample: the overwrite case and the hold allowance
+# -----------------------------------------------------------------------------
+
+def run_held_uplinks(patterns, starts, holds, cycles):
+    """Uplinks with their own 8-cycle patterns from cycle F + start, where F
+    is the first cycle out of the power-up reset, and fwd_tx_ready low in
+    the (start, length) windows counted from F. Sample values name their
+    input and index. Returns F, the first overrun cycle relative to F (or
+    None) and each block sent on fwd_tx as (first cycle relative to F, beats)."""
+    model = OscModel(7)
+    inputs = ClockInputs()
+    inputs.inv_ready = 1
+    counts = [0, 0, 0, 0]
+    first = None
+    overrun = None
+    blocks = []
+    for cycle in range(cycles):
+        inputs.rst_n = 0 if cycle < 4 else 1
+        if first is None and not model.core_in_reset():
+            first = cycle
+        step = None if first is None else cycle - first
+        inputs.up_valid = 0
+        inputs.up_data = [0, 0, 0, 0]
+        for source in range(4):
+            if step is not None and step >= starts[source] and patterns[source][step % len(patterns[source])]:
+                inputs.up_valid |= 1 << source
+                inputs.up_data[source] = source << 24 | counts[source]
+                counts[source] += 1
+        inputs.tx_ready = 0 if step is not None and any(start <= step < start + length for start, length in holds) else 1
+        outputs = model.clock_outputs()
+        if outputs.tx_valid and inputs.tx_ready:
+            if outputs.tx_first:
+                blocks.append((step, []))
+            blocks[-1][1].append(outputs.tx_data)
+        overruns = model.counts["overruns"]
+        model.clock_cycle(inputs)
+        if overrun is None and model.counts["overruns"] != overruns:
+            overrun = step
+    return first, overrun, blocks
+
+
+def wrong_blocks(blocks, before):
+    """Blocks of the first streams, sent from before `before`, that do not
+    carry samples 192k to 192k + 255 of each input."""
+    wrong = []
+    for index, (start, beats) in enumerate(blocks):
+        if before is not None and start >= before:
+            break
+        for beat, data in enumerate(beats):
+            source = beat % 4
+            sample = 192 * index + 2 * (beat // 4)
+            if data != (source << 24 | sample) | (source << 24 | sample + 1) << 32:
+                wrong.append((index, beat))
+                break
+    return wrong
+
+
+def test_overwrite_case_sets_overrun():
+    """The sample that input 1 serves in cycle F + 5297 would overwrite
+    sample 1728, the first of block 9, which block 8 does not read: it is
+    discarded with OVERRUN, and every block before carries its samples."""
+    patterns = osc_scenarios.OVERWRITE_PATTERNS
+    starts = [osc_scenarios.OVERWRITE_START] * 4
+    first, overrun, blocks = run_held_uplinks(patterns, starts, osc_scenarios.OVERWRITE_HOLDS, 12000)
+    assert first == 6, first
+    assert overrun == osc_scenarios.OVERWRITE_CYCLE, overrun
+    old_blocks = [block for block in blocks if block[0] < overrun]
+    assert len(old_blocks) == 9 and len(old_blocks[-1][1]) == 512, [start for start, _ in blocks]
+    assert not wrong_blocks(blocks[:9], None), wrong_blocks(blocks[:9], None)
+
+    # Without the holds the same uplinks never overrun
+    first, overrun, blocks = run_held_uplinks(patterns, starts, (), 60000)
+    assert overrun is None and len(blocks) >= 100, (overrun, len(blocks))
+    assert not wrong_blocks(blocks, None)
+
+
+def test_hold_allowance_of_the_buffers():
+    """At exactly 31.25 Msps with ready engines, 300 cycles of fwd_tx_ready
+    low, in one stretch or two, pass without OVERRUN, and 400 set it, with
+    every block before the overrun carrying its own samples. The stretch
+    starts at several points of a block."""
+    patterns = [FULL_RATE] * 4
+    starts = [24 + phase for phase in FULL_RATE_PHASES]
+    for start in range(3000, 3512, 128):
+        for holds, overruns in ((((start, 300),), False), (((start, 200), (start + 1500, 100)), False),
+                                (((start, 400),), True), (((start, 250), (start + 1500, 150)), True)):
+            first, overrun, blocks = run_held_uplinks(patterns, starts, holds, 16000)
+            assert (overrun is not None) == overruns, (holds, overrun)
+            assert not wrong_blocks(blocks, overrun), (holds, wrong_blocks(blocks, overrun))
+            assert len(blocks) >= 20, (holds, len(blocks))
+
+
+# -----------------------------------------------------------------------------
 # Readout distance and queue depth, derived from the slot rules alone
 # -----------------------------------------------------------------------------
 
