@@ -787,6 +787,9 @@ class OscModel:
             if self.written[source] >= limits[source] + 256:
                 overrun = True
                 self.counts["overruns"] += 1
+                # Counted apart when the oldest unread sample is one of block k's own
+                if limits[source] < base + 192:
+                    self.counts["overruns_within_block"] += 1
                 continue
             address = source * 128 + (self.written[source] >> 1) % 128
             if address == read_address:

@@ -1167,16 +1167,18 @@ class ThrottleForwardStall(ForwardStall):
 
 class ThrottleOverrun(Overrun):
     throttle = True
-    required = {"overruns": 2, "throttle_clear_with_event": 1}
+    required = {"overruns": 3, "overruns_within_block": 1, "throttle_clear_with_event": 1}
 
-    # A throttle held high at the full uplink rate overruns, and the
-    # streams run again at the full rate once it falls
+    # Three inputs start 1000 cycles ahead of the fourth and overrun before
+    # the first block starts, where the oldest unread sample is still 0. A
+    # throttle held high at the full uplink rate then overruns, and the
+    # streams run again at the full rate once it falls.
     def configure(self):
         self.uplinks.patterns = [FULL_RATE] * 4
         self.steps = self.prologue() + [
-            ("start_uplinks_phased", FULL_RATE_PHASES), ("wait_blocks", 2), ("throttle_on",),
-            ("wait_overruns", 2), ("wait_blocks", 2), ("status_clear",), ("wait_registers",),
-            ("throttle_off",), ("read_status",), ("status_clear",), ("wait_registers",),
+            ("start_uplinks", 0, 1, 2), ("delay", 1000), ("start_uplinks_phased", FULL_RATE_PHASES),
+            ("wait_blocks", 2), ("throttle_on",), ("wait_overruns", 3), ("wait_blocks", 2), ("status_clear",),
+            ("wait_registers",), ("throttle_off",), ("read_status",), ("status_clear",), ("wait_registers",),
             ("wait_blocks", 3)] + self.epilogue()
 
 
