@@ -76,8 +76,13 @@ named as in ``design.json``, where each is a ``+test=`` plusarg.
      - high
      - Start, readiness, overrun and flush rules (plan 4.3, 4.4), sticky
        ``OVERRUN``, uplink rate limited to 192 samples per block period.
+       The oldest unread sample stops at 192 (*k* + 1), so samples that
+       block *k* + 1 repeats are never overwritten.
      - ``overrun`` (a late input, gaps, bursts and a long hold at
-       31.25 Msps)
+       31.25 Msps) and ``overwrite`` (one input ahead of the others after
+       340 hold cycles, OVERRUN at F+5297), in the same bench run; the
+       bench checks every forward beat against the uplink samples it
+       drove, apart from the model
    * - 7
      - A core reset during a register transfer returns a cleared or
        changing word, or repeats the request with a cleared address.
