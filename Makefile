@@ -19,8 +19,8 @@ include flow/eco.mk
 # ------------------------------------------------------------------------------
 
 # Sign-off function groups of both revisions, the four-state check, the flow
-# through global placement with its own checks, and the early sign-off run on
-# that database
+# through global placement with its own checks, the SRAM hold derate check
+# with its failing cases, and the early sign-off run on that database
 ci:
 	$(MAKE) model-test
 	$(MAKE) function
@@ -29,4 +29,6 @@ ci:
 	$(MAKE) xcheck-fault
 	$(MAKE) ci-flow
 	$(MAKE) ci-flow-cases
+	$(MAKE) sram-hold-derate
+	$(MAKE) sram-hold-derate-case
 	$(MAKE) ci-early

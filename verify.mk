@@ -147,6 +147,30 @@ clock-check-case:
 	    openroad -no_init -no_splash -exit scripts/check_clock_tree.tcl
 
 # ------------------------------------------------------------------------------
+# SRAM hold derate: the constraints' early cell_check derate of 0.90 on the
+# SRAMs is stricter only where every hold check is negative. The sign-off
+# command's sdc check takes any early factor below 1 as one that helps, so
+# this check stands in for it (signoff/pending).
+# ------------------------------------------------------------------------------
+
+.PHONY: sram-hold-derate sram-hold-derate-case
+
+SRAM_KIT_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+                $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+
+# The kit's views, which sign-off times, and the flow's run-time copies
+sram-hold-derate:
+	$(PYTHON) scripts/check_sram_hold_derate.py $(SRAM_KIT_LIBS) $(SRAM_VIEWS)
+
+# A view with a hold check of zero and a positive one, one with no hold
+# check and a missing file must each fail
+sram-hold-derate-case:
+	! $(PYTHON) scripts/check_sram_hold_derate.py tests/cases/sram_hold/positive_hold.lib
+	! $(PYTHON) scripts/check_sram_hold_derate.py tests/cases/sram_hold/no_hold.lib
+	! $(PYTHON) scripts/check_sram_hold_derate.py tests/cases/sram_hold/missing.lib
+	@echo "every case failed as expected"
+
+# ------------------------------------------------------------------------------
 # Whole sign-off of both revisions: the flows to GDS, the sign-off command and
 # own scripts
 # ------------------------------------------------------------------------------
@@ -163,6 +187,7 @@ base-own:
 	$(MAKE) scan-shift SCAN_DB=build/osc_slice/final.odb SCAN_IDEAL=1 || status=1; \
 	$(MAKE) clock-check || status=1; \
 	$(MAKE) idle-power || status=1; \
+	$(MAKE) sram-hold-derate || status=1; \
 	echo "own scripts of osc_slice: $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; \
 	exit $$status
 
@@ -176,6 +201,7 @@ eco-own: eco-rtl
 	$(MAKE) clock-check CLOCK_DB=$(ECO_BUILD)/final.odb CLOCK_SPEF_DIR=build/signoff_eco/parasitics \
 	    CLOCK_DIR=build/clock_check_eco || status=1; \
 	$(MAKE) idle-power POWER_CONFIG=signoff/osc_slice_eco.toml POWER_DIR=build/power_eco || status=1; \
+	$(MAKE) sram-hold-derate || status=1; \
 	echo "own scripts of osc_slice_eco: $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; \
 	exit $$status
 

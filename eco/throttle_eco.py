@@ -324,8 +324,18 @@ for bit, flop in enumerate(status_flops):
             continue
         cone += [root(iterm.getNet()) for iterm in inputs_of(driver)]
     reader = one(readers, f"reader of captured_wdata[{bit}] in STATUS bit {bit}")
-    others = [root(iterm.getNet()) for iterm in inputs_of(reader)
+    beside = [iterm for iterm in inputs_of(reader)
               if name_of(source(iterm.getNet())[0]) != name_of(wdata_nets[bit])]
+    # In an AND-OR cell (a21oi, a211oi and the like) the strobe is the data
+    # bit's partner in its AND term: the input of the same letter (A1 with A2)
+    if len(beside) > 1:
+        beside_pins = {iterm.getMTerm().getName() for iterm in beside}
+        data_pin = one([iterm for iterm in inputs_of(reader) if iterm.getMTerm().getName() not in beside_pins],
+                       f"captured_wdata[{bit}] pin of {reader.getName()}").getMTerm().getName()
+        term = re.fullmatch(r"([A-Z])\d", data_pin)
+        beside = [iterm for iterm in beside
+                  if term and re.fullmatch(rf"{term.group(1)}\d", iterm.getMTerm().getName())]
+    others = [root(iterm.getNet()) for iterm in beside]
     strobes.add(one(others, f"strobe beside captured_wdata[{bit}]").getName())
 strobe_net = block.findNet(one(sorted(strobes), "STATUS write strobe"))
 
