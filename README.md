@@ -8,76 +8,84 @@ the four inputs per beam and streams both combined spectra to the inverse
 transform. It is one flat block, `osc_slice`, in sky130hd with ten kit SRAM
 macros, clocked at 83.33 MHz.
 
-![Routed slice of revision 2 (run 37, commit 083621a), met2 to met4](runs/layout.png)
+![Routed slice of revision 2 (run 37, commit 083621a, RTL before the framer bound), met2 to met4](runs/layout.png)
 
-**Status: release 1.1 at commit c36376e, both revisions signed off
-(SIGNOFF PASS with `--release`); one own-script target missed and listed
-(clock tree at the slow corner).** Release 1.1 adds a clock power recovery
-stage after the closure stage, which brings idle power under its limit;
-release 1.0 (commit add2fb4, run 36) missed it. Revision 2 of the design
-reads each full block in the next block's free accumulator read slots into
-readout queues, so a block takes 512 cycles (31.25 Msps per input): plan
-sections 4.3, 5, 6 and 8, and design review findings R1 to R13.
+**Status: not signed off.** The RTL and constraints at the head of this
+branch have no signed-off layout:
 
-Run 37 (`runs/37_power_recovery.rst`) is `make signoff THREADS=6
-SIGNOFF_CORES=6` at commit 083621a in a build folder that held run 36's
-base stages, which make found up to date; it ran the new recovery stage,
-finish, both revisions' sign-off runs and the own scripts. Both
-configurations were then run with `--record` to renew `runs/signoff.csv`.
-The release run is `make signoff THREADS=6 SIGNOFF_CORES=6
-SIGNOFF_FLAGS=--release` in a fresh clone of c36376e with run 37's build
-folder: make rebuilt no base stage, applied the ECO again (byte for byte
-run 37's database) and ran both sign-off runs and the own scripts.
+- The framer bound of commit 3fb894a (plan 4.3: the oldest unread sample
+  stops at 192 (*k* + 1), so a sample that would overwrite one of the next
+  block's first 64 is discarded with OVERRUN) and the SRAM hold derate of
+  the same commit are not yet laid out. Run 38 (`make finish THREADS=10`
+  in a clean checkout of 3fb894a, from an empty build folder) had reached
+  the first closure pass when this commit was made
+  (`runs/38_framer_bound.rst`); the throttle ECO, both sign-off runs and
+  the own scripts of both revisions are still to run on its database.
+- The last layouts that were signed off, release 1.1 (commit c36376e, run
+  37), carry the framer without that bound, which lets an input that runs
+  ahead overwrite samples that the next block repeats, with no OVERRUN
+  (bench case `overwrite`), and SRAM hold checks without their derate.
+  They are superseded and are no hand-off. Their figures below stand only
+  as the latest layout figures of this design.
+- Even on those layouts an own script failed: the clock tree check missed
+  skew (0.779 ns against 0.6 ns) and insertion delay (4.125 ns against
+  3.5 ns) at the slow corner, listed in `signoff/pending`, so `make
+  signoff` ended with a failure status.
+- The constraints give the SRAMs, which have a typical view only, an early
+  cell_check derate of 0.90, which makes each of their hold checks
+  (-0.056 ns in the view) 5.6 ps stricter. The sign-off command's `sdc`
+  check takes any early factor below 1 as one that helps and fails it;
+  `signoff/pending` lists that with a `tool:` reason, and `make
+  sram-hold-derate` (every hold check of the SRAM views negative) stands
+  in. With that row a sign-off run can end at SIGNOFF OPEN, not PASS.
+- The ECO revision's `[frozen]` table now keeps placement, the clock tree
+  and the grid's met5 and via4 (plan 8.3); no sign-off run has judged it
+  yet. A trial of the ECO script on run 38's routed database (before
+  closure) found the advance decision `_47353_` that the except list
+  names, and needed the write strobe found as the data bit's AND partner
+  in an `a211oi` (`runs/38_framer_bound.rst`).
 
-- Base revision, `osc_slice`: **SIGNOFF PASS** (`signoff run
-  signoff/osc_slice.toml --release`, version 1.6d, 30 groups, locked
-  limits and run record compared).
-- ECO revision, `osc_slice_eco`: the throttle ECO by script on the base's
-  final database, **SIGNOFF PASS** (`signoff run
-  signoff/osc_slice_eco.toml --release`, 31 groups: equivalence with the
-  patched RTL, frozen pins and outline, 26 cells added or moved of 200,
-  locked limits and run record compared).
-- The project's own scripts miss one target on both revisions, listed in
-  `signoff/pending`: clock skew (0.779 ns against 0.6 ns) and insertion
-  delay (4.125 ns against 3.5 ns) at the slow corner, after three tree
-  designs. Idle power passes (14.04% against 15%). Since an own script
-  fails, `make signoff` ends with a failure status although both sign-off
-  runs pass.
-- No `make signoff` of the release commit has started from an empty build
-  folder. The stages before the recovery stage have the same keys as in
-  run 36, which built them from an empty folder, and the recovery stage
-  and everything after it were built by `make` from committed files.
+Revision 2 of the design reads each full block in the next block's free
+accumulator read slots into readout queues, so a block takes 512 cycles
+(31.25 Msps per input): plan sections 4.3, 5, 6 and 8, and design review
+findings R1 to R13.
 
 **RTL freeze:** commit 95e1447, revision 2. After it, an RTL change needs
 a reason from a report, a review finding or a failing test. The first
 revision's freeze was af38524. The ECO revision's RTL is
-`eco/throttle.patch` on a copy of the frozen RTL.
+`eco/throttle.patch` on a copy of the frozen RTL. Commit 3fb894a changes
+the framer's oldest-unread bound after the freeze, for the failing bench
+case `overwrite`.
 
 ## Targets and results
 
-The table compares the requirements' targets with revision 2's signed-off
-figures and with the first revision's (run 31, commit 78c0428, 576 cycles
-per block). The base and ECO columns are run 37 (commit 083621a, the scan
-shift with 4c4458b): the sign-off command's run of each configuration and
-the project's own scripts on each database (`runs/37_power_recovery.rst`).
-The release run at c36376e gave the same figures on the same databases.
-Release 1.0 (run 36, add2fb4) had the same figures except where
-`runs/37_power_recovery.rst` compares them.
+The table compares the requirements' targets with the latest layout
+figures of revision 2 and with the first revision's (run 31, commit
+78c0428, 576 cycles per block). The base and ECO columns are run 37
+(commit 083621a, the scan shift with 4c4458b): the sign-off command's run
+of each configuration and the project's own scripts on each database
+(`runs/37_power_recovery.rst`). Run 37 predates the framer bound and the
+SRAM hold derate of 3fb894a, so its layout is superseded (see the status
+above); run 38 will replace these figures. The SRAMs have a typical view
+only, so every figure marked *estimate* rests on it in part: setup and
+hold slack include paths through SRAM arcs timed from that view at the
+slow and fast corners, and power includes the SRAMs' internal power from
+it.
 
 | Target | Requirement | Base, run 37 (083621a) | ECO, run 37 (083621a) | First revision (run 31) |
 |---|---|---|---|---|
 | Cycle behaviour | equal to the reference model at every port | 12 of 12 bench runs cycle-exact on RTL, synthesized and final netlists (gate-level, 24 items); equivalence, coverage and mutants pass (29 of 30 mutants caught, one listed survivor) | 12 of 12 with the throttle (held, toggled, at block boundaries, with `inv_ready` low, a clear meeting a new event); gate-level 24 items; equivalence with the patched RTL | 12 of 12; equivalence pass |
 | Throughput | 512 cycles per block (31.25 Msps) | 512, no overrun at 31.25 Msps (bench `workload`) | 512 with the throttle low | 576 |
-| Core clock | 83.33 MHz at ss, 1.60 V, 100 C, OCV 5% | setup +0.142 ns (func), +0.442 ns (shift) | setup +0.081 ns (func) | +0.041 ns |
-| Hold | 50 ps uncertainty, at ff too | +0.032 ns after the 50 ps | +0.032 ns | +0.041 ns |
+| Core clock | 83.33 MHz at ss, 1.60 V, 100 C, OCV 5% | setup +0.142 ns (func), +0.442 ns (shift), estimate | setup +0.081 ns (func), estimate | +0.041 ns, estimate |
+| Hold | 50 ps uncertainty, at ff too | +0.032 ns after the 50 ps, estimate; SRAM hold checks without their early derate | +0.032 ns, estimate, the same | +0.041 ns, estimate |
 | Clock tree | skew 0.6 ns, insertion 3.5 ns | own check at ss: 0.779 and 4.125 ns, missed; tt 0.431 and 2.315 ns, ff 0.286 and 1.560 ns, met | 0.786 and 4.132 ns at ss, missed; tt 0.434 and 2.318 ns, ff 0.289 and 1.562 ns, met | 0.488 and 3.447 ns |
 | Slew, load, fanout | constraints' 0.5 ns slew, Liberty loads | met at every corner | met at every corner | met |
-| Idle power | at most 15% of sustained | 14.04% (11.138 mW idle, 10.159 mW of it clock), met | 14.05%, met | 8.29% |
+| Idle power | at most 15% of sustained | 14.04% (11.138 mW idle, 10.159 mW of it clock), met, estimate | 14.05%, met, estimate | 8.29%, estimate |
 | Outline | rectangle 1.2:1, 46% starting utilization | core 2910.4 x 2426.2 um (1.200), 46.0% at the floorplan, 50.0% final | the base's | 2728.3 x 2273.9 um |
 | Layers | signals met1 to met4, met5 power | met1 to met4, antennas pass | the same; 1 diode | met1 to met4 |
 | Static IR drop | 3% per rail, SRAM at 6 mW | 0.61% | 0.61% | 0.51% |
 | Layout checks | placement, macros, grid, routing, antenna, DRC, LVS | all pass | all pass | all pass |
-| Sign-off command | SIGNOFF PASS | **PASS** with `--release` (record compared) | **PASS** with `--release` (record compared) | OPEN (throughput) |
+| Sign-off command | SIGNOFF PASS | PASS with `--release` (record compared), on the superseded RTL and constraints; the constraints of 3fb894a can give OPEN at best (`sdc`, `tool:` row) | PASS with `--release`, the same; `[frozen]` then kept ports, pins and outline only | OPEN (throughput) |
 | ECO | throttle, at most 200 cells added or moved | n/a | 26 cells added and 1 removed by the script, none resized by its repair; the command's `eco_cells_changed` 26 (added plus moved) of 200 | n/a |
 | Size | about 36,000 cells | 66,646 synthesized cells, 0.592 mm2 (limit file 72,000) | 66,890 synthesized | 41,050 |
 | Hand-off views | GDS, LEF, Liberty and SPEF at three corners, netlist, SDC by mode | built and read back (`make views-check`: model at three corners against the port budgets, netlist slack equal to sign-off's) | the same, PASS | built |
@@ -94,8 +102,9 @@ lock,design,bench,coverage,mutants`, and the same on
 `signoff/osc_slice_eco.toml` after `make eco-rtl` has patched a copy of the
 RTL),
 the four-state reset check, the flow through global placement with its own
-checks and their failing cases, and `signoff run --early` on the placed
-database.
+checks and their failing cases, the SRAM hold derate check and its failing
+cases, and `signoff run --early` on the placed database (SIGNOFF PARTIAL,
+with the `sdc` derate items open under their `tool:` row).
 
 The tools needed are the machine's `signoff` command, OpenROAD, Yosys (with
 its built-in `read_slang`), Verilator, Icarus Verilog, KLayout and Python 3,
@@ -119,6 +128,7 @@ Other targets:
 | `make signoff` | both revisions: the base flow to GDS, then the base's sign-off run beside the throttle ECO (synthesis of the patched RTL, `eco/throttle_eco.py` on the base's final database, route, diodes, fill, GDS) and the ECO revision's sign-off run, then each revision's own scripts (`make base-own`, `make eco-own`); `SIGNOFF_FLAGS=--release` for a release run |
 | `make scan-shift`, `make scan-shift-case` | shifts a stream through every scan chain (`SCAN_DB`, `SCAN_IDEAL=1` for a netlist with a clock tree), and shows it failing on a wrong chain length and on a chain longer than its history |
 | `make idle-power` | idle against sustained power on the final layout (`POWER_CONFIG` for the ECO revision) |
+| `make sram-hold-derate`, `make sram-hold-derate-case` | every hold check in the SRAMs' Liberty views (the kit's and the flow's copies) is negative, so the constraints' early 0.90 cell_check derate makes each stricter; stands in for the sign-off command's `sdc` derate items; the case target shows it failing on a zero and a positive hold check, a view with none and a missing file |
 
 ## Layout of the repository
 
@@ -126,7 +136,7 @@ Other targets:
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, listed in `rtl/files.f` |
 | `model/` | cycle-exact reference model, link models and bench scenarios |
-| `tb/` | bench that plays the model's vectors and compares every output every cycle |
+| `tb/` | bench that plays the model's vectors and compares every output every cycle, and checks every forward block against the uplink samples it drove |
 | `tests/cases/` | generated vectors (by `model/osc_scenarios.py`) and check cases |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | OpenROAD and Yosys stages, floorplan, pin and clock tree scripts |
@@ -135,6 +145,37 @@ Other targets:
 | `runs/` | run table, run records and the layout picture |
 
 ## Open items
+
+- Layout of the current RTL and constraints: run 38 (`make finish` at
+  3fb894a) is not complete, and nothing after it has run: the throttle ECO
+  on its final database, both sign-off runs, the own scripts of both
+  revisions, the hand-off views and a renewed `runs/signoff.csv`. Until
+  then the design is not signed off.
+- The sign-off command's `sdc` check fails the SRAMs' early cell_check
+  derate (items `derate/func`, `derate/shift`), which makes their negative
+  hold checks stricter; listed with a `tool:` reason in `signoff/pending`,
+  with `make sram-hold-derate` standing in. A sign-off run can then end at
+  SIGNOFF OPEN, not PASS.
+- The ECO revision's `[frozen]` placement, clock tree and met5/via4 keeps
+  have not been judged by a sign-off run. Its except list names the base
+  netlist's advance decision `_47353_`, found by the ECO script's query on
+  run 38's routed database before closure; a closure pass that renamed it
+  would show as a frozen failure. In run 37 the ECO database's clock
+  figures differed from the base's (0.786 against 0.779 ns of skew, 4.132
+  against 4.125 ns of insertion delay at ss); the three new registers join
+  existing leaf nets, whose wires the ECO routes again, and the kept
+  clock tree is to show that nothing else in it changed.
+- The bench's framing check (every forward beat against the uplink samples
+  the bench drove) takes a sticky OVERRUN read after a restart as its
+  confirmation, so an older uncleared OVERRUN can confirm a later restart;
+  an overrun that no later block follows is not checked (`inv_stall`); and
+  its messages count presented samples, which differ from stream positions
+  after lost samples.
+- The twelve bench runs took 38 to 46 s together on a loaded machine (load
+  average about 10, during run 38) against the command's 40 s guideline,
+  which it notes; they took 30.5 s before the `overwrite` case joined the
+  overrun run, on a machine without that load. Not measured on a quiet
+  machine since.
 
 - Clock insertion delay (own check, `make clock-check`): 4.125 ns at the
   slow corner against 3.5 ns in run 37 (4.131 ns in runs 35 and 36).
