@@ -600,9 +600,8 @@ final database under ``[frozen]`` and keeps from it the ports, the pins and
 their order, the outline, every base cell in its place, the clock tree's
 cells, places and sinks, and the power grid's met5 straps and via4 cuts.
 Its exceptions are only what the ECO changes by design: the replaced
-decision cell, the filler taken out and put back, and the three new
-registers, which join existing clock gate leaves as new sinks. It bounds
-cells added plus cells moved at 200.
+decision cell and the three new registers, which join existing clock gate
+leaves as new sinks. It bounds cells added plus cells moved at 200.
 
 9. Register port
 ================

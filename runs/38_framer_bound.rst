@@ -85,6 +85,30 @@ other input. The script then passed every query: the advance decision is
 ``_47353_`` (``nor2_8``), 25 cells added, 1 removed, 0 moved, 42 nets
 touched.
 
+As a trial of the new ``[frozen]`` keeps, run 38's ``route.odb``, taken
+through the finish step alone, stood in for the base's final database in
+a scratch folder; the ECO steps (``make eco-route`` at four threads) ran
+on it, and ``signoff run --only frozen`` on a copy of
+``signoff/osc_slice_eco.toml`` that names the ECO's routed database before
+its diode and finish steps::
+
+    FAIL  frozen       7 of 9 items passed, 241 s
+      fail placement: 21 changes: _50834_ (was 2162.92 674.56 R0, is
+        2163.38 671.84 MX), _72366_ (was 1433.36 1354.56 R0, is 1433.36
+        1349.12 R0), ... and 16 more
+      fail listed: 1 frozen.except names that match no change: FILLER_*
+      note: placement: frozen.except allows 1 changes
+      note: clock_tree: frozen.except allows 3 changes
+
+The clock tree keep and the met5 and via4 layers passed, with the three
+new registers as the only tree changes. The trial base was not closed,
+so the route step's timing repair ran (31 cells changed by sizing) and its
+legalization moved 21 start cells, which the placement keep rejects; on a
+closed base the repair runs only where a throttle path misses its margin
+(run 37: none). The filler that the script takes out is not judged by the
+placement keep, so ``FILLER_*`` left the except list. These figures are of
+a trial on an unclosed database and stand for no revision.
+
 5. SRAM hold derate and the sign-off command
 ============================================
 
@@ -111,8 +135,10 @@ ended SIGNOFF PARTIAL with ``sdc`` open, exit 0.
 6. Not run
 ==========
 
-At the time of this record the base flow was in its reroute step after the
-first closure pass. Not yet run on run 38: the later closure passes, the
+At the time of this record the base flow had finished the reroute step
+after the first closure pass (3862 s: 19 top-tree nets routed again, 2
+repeaters and 46 diodes, no antenna violation left) and was in the second
+closure pass. Not yet run on run 38: the later closure passes, the
 recovery stage and finish; the throttle ECO on the final database; both
 sign-off runs; the own scripts of both revisions; the hand-off views; the
 record check's figures in ``runs/signoff.csv``.

@@ -28,15 +28,16 @@ gds   = "build/osc_slice_eco/final.gds"
 # (clock_tree); and the power grid's met5 straps and via4 cuts. The except
 # list names only what the ECO changes by design: the advance decision that
 # the script replaces (_47353_, found by query; the name is the base
-# netlist's), the filler that it takes out and the finish stage puts back,
-# and the three new registers (u_ctrl.throttle_in, u_ctrl.throttle_phase,
-# u_regs.status_throttle) that join the existing clock gate leaves as sinks.
+# netlist's) and the three new registers (u_ctrl.throttle_in,
+# u_ctrl.throttle_phase, u_regs.status_throttle) that join the existing
+# clock gate leaves as sinks. The filler that the script takes out and the
+# finish stage puts back is not judged by the placement keep.
 [frozen]
 start  = "build/osc_slice/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["met5", "via4"]
-except = ["_47353_", "FILLER_*", "u_ctrl.throttle_*", "u_regs.status_throttle*"]
-reason = "the ECO revision changes the routed base database by script: it replaces the advance decision, adds the throttle's cells and registers on existing clock gate leaves, and refills the filler it took out; placement, the clock tree and the grid's top layers stay the base's"
+except = ["_47353_", "u_ctrl.throttle_*", "u_regs.status_throttle*"]
+reason = "the ECO revision changes the routed base database by script: it replaces the advance decision and adds the throttle's cells and registers on existing clock gate leaves; placement, the clock tree and the grid's top layers stay the base's"
 
 [[goal]]
 figure = "eco_cells_changed"

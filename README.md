@@ -17,8 +17,8 @@ branch have no signed-off layout:
   stops at 192 (*k* + 1), so a sample that would overwrite one of the next
   block's first 64 is discarded with OVERRUN) and the SRAM hold derate of
   the same commit are not yet laid out. Run 38 (`make finish THREADS=10`
-  in a clean checkout of 3fb894a, from an empty build folder) had reached
-  the first closure pass when this commit was made
+  in a clean checkout of 3fb894a, from an empty build folder) was in
+  its second closure pass when this commit was made
   (`runs/38_framer_bound.rst`); the throttle ECO, both sign-off runs and
   the own scripts of both revisions are still to run on its database.
 - The last layouts that were signed off, release 1.1 (commit c36376e, run
@@ -157,10 +157,15 @@ Other targets:
   with `make sram-hold-derate` standing in. A sign-off run can then end at
   SIGNOFF OPEN, not PASS.
 - The ECO revision's `[frozen]` placement, clock tree and met5/via4 keeps
-  have not been judged by a sign-off run. Its except list names the base
-  netlist's advance decision `_47353_`, found by the ECO script's query on
-  run 38's routed database before closure; a closure pass that renamed it
-  would show as a frozen failure. In run 37 the ECO database's clock
+  have not been judged by a sign-off run of a revision. Its except list
+  names the base netlist's advance decision `_47353_`, found by the ECO
+  script's query on run 38's routed database before closure; a closure
+  pass that renamed it would show as a frozen failure. A trial on that
+  unclosed database passed the clock tree and layer keeps and failed the
+  placement keep on 21 cells that the ECO's timing repair moved
+  (`runs/38_framer_bound.rst`, section 4); the repair by sizing
+  legalizes the cells that it resizes, so an ECO on a base whose throttle
+  paths miss their margin would fail the keep. In run 37 the ECO database's clock
   figures differed from the base's (0.786 against 0.779 ns of skew, 4.132
   against 4.125 ns of insertion delay at ss); the three new registers join
   existing leaf nets, whose wires the ECO routes again, and the kept
