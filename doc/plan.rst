@@ -904,9 +904,13 @@ the placement stage's repairs (``ADVANCE_TRUNK=1``, the default). It:
   placement put inside it;
 * takes as the decision the cone net that reaches the most endpoints among
   the nets whose driver also reads state, and moves its cell, and the cone
-  cells that feed only it, to the median of the decision's endpoint pins in
-  x and in y (the point of least Manhattan wire to them), or to the nearest
-  free site outside a macro and its halo;
+  cells that feed only it, to the ``inv_ready`` pin's position brought into
+  the box of the decision's endpoint pins, or to the nearest free site
+  outside a macro and its halo. That point lies inside the box spanned by
+  the pin and any one endpoint, so every path from the pin through the
+  decision to an endpoint is as short, in Manhattan distance, as the
+  direct one; at the endpoints' median the endpoints near the pin would
+  reach it the long way round, through the middle of the die;
 * gives each cone net with a sink group more than ``TRUNK_DRIVE`` (400 um)
   from its driver a ``TRUNK_BUFFER`` (buf_16) beside the driving cell, and
   a chain of them at equal steps of at most ``TRUNK_SEGMENT`` (1.2 mm) along

@@ -1,7 +1,7 @@
 # ==============================================================================
 # advance_trunk.tcl
-# The advance decision at the centre of its loads, and its fan-out as a
-# placed, buffered trunk
+# The advance decision on the shortest paths from its port to its loads,
+# and its fan-out as a placed, buffered trunk
 # ==============================================================================
 #
 # The decision cone is every combinational cell that inv_ready reaches before
@@ -12,8 +12,9 @@
 #   1. The buffers that timing-driven global placement put inside the cone
 #      are removed, so that the cone is the synthesized logic.
 #   2. The decision cell, and the cone cells that feed only it, move to the
-#      centre of the decision's endpoints (the median of their pins in x and
-#      in y, which gives the least Manhattan wire to them).
+#      port's position brought into the box of the decision's endpoint pins,
+#      where every path from the port through the decision to an endpoint
+#      is as short, in Manhattan distance, as the direct one.
 #   3. Each cone net with a sink more than TRUNK_DRIVE from its driver is
 #      buffered: its far sinks are grouped, and each group is reached by a
 #      chain of TRUNK_BUFFER cells, the first beside the driving cell and
@@ -302,7 +303,7 @@ say "cone: [llength $cone] nets, $all_ends endpoints"
 say "decision: net [$decision getName], driven by [$decision_cell getName],\
      reaches $best endpoints"
 
-# The centre: median of the endpoint pins in x and in y
+# The endpoint pins in x and in y
 set xs {}
 set ys {}
 foreach pin [dict get $reach [$decision getName]] {
@@ -316,13 +317,24 @@ foreach pin [dict get $reach [$decision getName]] {
 }
 set xs     [lsort -integer $xs]
 set ys     [lsort -integer $ys]
-set middle [expr {[llength $xs] / 2}]
-set centre [list [lindex $xs $middle] [lindex $ys $middle]]
-say "centre of the decision's endpoints: ([um [lindex $centre 0]], [um [lindex $centre 1]]) um"
+# The decision's place: the port's position brought into the box of the
+# endpoints. That point lies inside the box spanned by the port and any one
+# endpoint, so each path from the port through the decision to an endpoint
+# is no longer than the direct one. (The endpoints' median gives the least
+# wire from the decision, but the port's wire to it comes on top, and the
+# endpoints nearest the port then reach it the long way round.)
+set pbox   [[$block findBTerm $port_name] getBBox]
+set px     [expr {([$pbox xMin] + [$pbox xMax]) / 2}]
+set py     [expr {([$pbox yMin] + [$pbox yMax]) / 2}]
+set centre [list [expr {min(max($px, [lindex $xs 0]), [lindex $xs end])}] \
+                 [expr {min(max($py, [lindex $ys 0]), [lindex $ys end])}]]
+say "port $port_name at ([um $px], [um $py]) um; endpoints from\
+     ([um [lindex $xs 0]], [um [lindex $ys 0]]) to ([um [lindex $xs end]], [um [lindex $ys end]]) um"
+say "decision place, the port in the endpoints' box: ([um [lindex $centre 0]], [um [lindex $centre 1]]) um"
 set centre [nearest_free $centre]
 say "nearest free site: ([um [lindex $centre 0]], [um [lindex $centre 1]]) um"
 
-# The decision cell and the cone cells that feed only it go to the centre
+# The decision cell and the cone cells that feed only it go to that place
 proc move_to {inst xy} {
     global block
     set master [$inst getMaster]
@@ -357,7 +369,7 @@ foreach inst $moved {
     set from [inst_xy $inst]
     move_to $inst $centre
     say "moved [$inst getName] ([[$inst getMaster] getName]) from\
-         ([um [lindex $from 0]], [um [lindex $from 1]]) to the centre"
+         ([um [lindex $from 0]], [um [lindex $from 1]]) to the decision's place"
 }
 
 # ------------------------------------------------------------------------------
