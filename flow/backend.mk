@@ -101,8 +101,6 @@ CTS_IN         = $(BACKEND_COMMON) $(B)/stitch.key $(FLOW_DIR)/clock_leaves.py $
 GROUTE_IN      = $(BACKEND_COMMON) $(B)/cts.key $(FLOW_DIR)/tree_copies.tcl $(FLOW_DIR)/groute.tcl \
                  $(FLOW_DIR)/balance.tcl $(FLOW_DIR)/reroute.py
 ROUTE_IN       = $(BACKEND_COMMON) $(B)/groute.key $(FLOW_DIR)/route.tcl
-CLOSURE_IN     = $(BACKEND_COMMON) $(FLOW_DIR)/closure.mk $(B)/route.key $(FLOW_DIR)/closure.tcl \
-                 $(FLOW_DIR)/reroute.py
 FINISH_IN      = $(BACKEND_COMMON) $(B)/closure.key $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/stream.py
 
 # ------------------------------------------------------------------------------
@@ -121,9 +119,6 @@ $(B)/groute.key: $(B)/cts.odb FORCE
 
 $(B)/route.key: $(B)/groute.odb FORCE
 	@$(KEY) $@ -- $(ROUTE_IN)
-
-$(B)/closure.key: $(B)/route.odb FORCE
-	@$(KEY) $@ -- $(CLOSURE_IN)
 
 $(B)/finish.key: $(B)/closure.odb FORCE
 	@$(KEY) $@ -- $(FINISH_IN)
@@ -161,42 +156,8 @@ $(B)/route.odb: $(B)/route.key
 	$(RUN) route      $(OPENROAD) $(FLOW_DIR)/route.tcl
 	@head -14 $(B)/reports/route.txt
 
-# Between the second and the third closure pass, slow nets and top-tree nets
-# that the incremental routes took down to met1 and met2 are routed again
-# on met3 and met4 (reroute.py). repair_antennas of this OpenROAD version
-# stops with a segmentation fault (in setDiodeLoc) on some databases: in
-# the third pass, on nets that the reroute step had routed again (run 23),
-# and in the second pass (run 26). The second and
-# third passes therefore leave antennas alone, and reroute.py mends them
-# with diodes after each (a diode beside each pin over the ratio, the net
-# routed again on its own guides).
-#
-# The first pass's own incremental route can take a net a long way round
-# (runs 28 and 29: nets of 0.86 and 0.58 pF behind a buf_16), and the
-# second pass then placed a repeater on it that stayed on the path once the
-# net was short again (run 29: scan_out[5] 0.18 ns short). The reroute step
-# therefore runs after the first pass too, so that the second pass judges
-# such nets on met3 and met4 routes.
-$(B)/closure.odb: $(B)/closure.key
-	$(RUN) closure_1  env CLOSURE_FROM=route CLOSURE_TO=closure_1 CLOSURE_SIZE_DRIVERS=1 \
-	    $(OPENROAD) $(FLOW_DIR)/closure.tcl
-	@head -9 $(B)/reports/closure_1.txt
-	$(RUN) reroute_1  env REROUTE_FROM=closure_1 REROUTE_TO=reroute_1 $(OPENROAD_PY) $(FLOW_DIR)/reroute.py
-	@head -4 $(B)/reports/reroute_1.txt
-	$(RUN) closure_2  env CLOSURE_FROM=reroute_1 CLOSURE_TO=closure_2 CLOSURE_SIZE_DRIVERS=0 \
-	    CLOSURE_REPEATER_SLACK=$(CLOSURE_LATE_REPEATER_SLACK) CLOSURE_ANTENNA_ROUNDS=0 \
-	    $(OPENROAD) $(FLOW_DIR)/closure.tcl
-	@head -9 $(B)/reports/closure_2.txt
-	$(RUN) reroute    env REROUTE_FROM=closure_2 REROUTE_TO=reroute $(OPENROAD_PY) $(FLOW_DIR)/reroute.py
-	@head -4 $(B)/reports/reroute.txt
-	$(RUN) closure_3  env CLOSURE_FROM=reroute CLOSURE_TO=closure_3 CLOSURE_SIZE_DRIVERS=1 \
-	    CLOSURE_REPEATER_SLACK=$(CLOSURE_NO_REPEATER_SLACK) CLOSURE_ANTENNA_ROUNDS=0 \
-	    $(OPENROAD) $(FLOW_DIR)/closure.tcl
-	@head -14 $(B)/reports/closure_3.txt
-	$(RUN) closure    env REROUTE_FROM=closure_3 REROUTE_TO=closure REROUTE_SELECT=0 \
-	    REROUTE_REPORT=$(B)/reports/closure_diodes.txt $(OPENROAD_PY) $(FLOW_DIR)/reroute.py
-	@head -1 $(B)/reports/closure_diodes.txt
-
+# The closure passes on the routed database have their own keys and
+# databases (closure.mk)
 $(B)/final.gds: $(B)/finish.key
 	$(RUN) finish     $(OPENROAD) $(FLOW_DIR)/finish.tcl
 	$(RUN) stream     klayout -b -r $(FLOW_DIR)/stream.py

@@ -1,10 +1,11 @@
 # ==============================================================================
 # closure.mk
-# Settings of the closure stage on the routed database
+# Settings and passes of the closure stage on the routed database
 # ==============================================================================
 
-# Only the closure stage's key reads this file, so that a change here runs
-# the closure stage again and leaves the stages before it as they are.
+# Only the keys of the closure passes and of the recovery stage read this
+# file, so that a change here runs the closure stage again and leaves the
+# stages before it as they are.
 
 # Closure on the routed database: the buffer for SRAM outputs whose load
 # passes 24 fF (their limit is 27.56 fF), the clock slew limit at the
@@ -86,3 +87,72 @@ export REROUTE_ANTENNA_ROUNDS = 4
 
 # Antenna rounds after the incremental route (one diode and one route each)
 export CLOSURE_ANTENNA_ROUNDS = 6
+
+# ------------------------------------------------------------------------------
+# Passes
+# ------------------------------------------------------------------------------
+
+# Between the second and the third closure pass, slow nets and top-tree nets
+# that the incremental routes took down to met1 and met2 are routed again
+# on met3 and met4 (reroute.py). repair_antennas of this OpenROAD version
+# stops with a segmentation fault (in setDiodeLoc) on some databases: in
+# the third pass, on nets that the reroute step had routed again (run 23),
+# and in the second pass (run 26). The second and
+# third passes therefore leave antennas alone, and reroute.py mends them
+# with diodes after each (a diode beside each pin over the ratio, the net
+# routed again on its own guides).
+#
+# The first pass's own incremental route can take a net a long way round
+# (runs 28 and 29: nets of 0.86 and 0.58 pF behind a buf_16), and the
+# second pass then placed a repeater on it that stayed on the path once the
+# net was short again (run 29: scan_out[5] 0.18 ns short). The reroute step
+# therefore runs after the first pass too, so that the second pass judges
+# such nets on met3 and met4 routes.
+#
+# Each step writes its own database and has its own key, made of the step
+# before it and of the closure settings and scripts, so that a stopped run
+# starts again at the step that it had not finished. The last step's key is
+# closure.key, which the stages after it read.
+CLOSURE_STEP_IN = $(BACKEND_COMMON) $(FLOW_DIR)/closure.mk $(FLOW_DIR)/closure.tcl $(FLOW_DIR)/reroute.py
+
+$(B)/closure_1.key: $(B)/route.odb FORCE
+	@$(KEY) $@ -- $(CLOSURE_STEP_IN) $(B)/route.key
+$(B)/closure_1.odb: $(B)/closure_1.key
+	$(RUN) closure_1  env CLOSURE_FROM=route CLOSURE_TO=closure_1 CLOSURE_SIZE_DRIVERS=1 \
+	    $(OPENROAD) $(FLOW_DIR)/closure.tcl
+	@head -9 $(B)/reports/closure_1.txt
+
+$(B)/reroute_1.key: $(B)/closure_1.odb FORCE
+	@$(KEY) $@ -- $(CLOSURE_STEP_IN) $(B)/closure_1.key
+$(B)/reroute_1.odb: $(B)/reroute_1.key
+	$(RUN) reroute_1  env REROUTE_FROM=closure_1 REROUTE_TO=reroute_1 $(OPENROAD_PY) $(FLOW_DIR)/reroute.py
+	@head -4 $(B)/reports/reroute_1.txt
+
+$(B)/closure_2.key: $(B)/reroute_1.odb FORCE
+	@$(KEY) $@ -- $(CLOSURE_STEP_IN) $(B)/reroute_1.key
+$(B)/closure_2.odb: $(B)/closure_2.key
+	$(RUN) closure_2  env CLOSURE_FROM=reroute_1 CLOSURE_TO=closure_2 CLOSURE_SIZE_DRIVERS=0 \
+	    CLOSURE_REPEATER_SLACK=$(CLOSURE_LATE_REPEATER_SLACK) CLOSURE_ANTENNA_ROUNDS=0 \
+	    $(OPENROAD) $(FLOW_DIR)/closure.tcl
+	@head -9 $(B)/reports/closure_2.txt
+
+$(B)/reroute.key: $(B)/closure_2.odb FORCE
+	@$(KEY) $@ -- $(CLOSURE_STEP_IN) $(B)/closure_2.key
+$(B)/reroute.odb: $(B)/reroute.key
+	$(RUN) reroute    env REROUTE_FROM=closure_2 REROUTE_TO=reroute $(OPENROAD_PY) $(FLOW_DIR)/reroute.py
+	@head -4 $(B)/reports/reroute.txt
+
+$(B)/closure_3.key: $(B)/reroute.odb FORCE
+	@$(KEY) $@ -- $(CLOSURE_STEP_IN) $(B)/reroute.key
+$(B)/closure_3.odb: $(B)/closure_3.key
+	$(RUN) closure_3  env CLOSURE_FROM=reroute CLOSURE_TO=closure_3 CLOSURE_SIZE_DRIVERS=1 \
+	    CLOSURE_REPEATER_SLACK=$(CLOSURE_NO_REPEATER_SLACK) CLOSURE_ANTENNA_ROUNDS=0 \
+	    $(OPENROAD) $(FLOW_DIR)/closure.tcl
+	@head -14 $(B)/reports/closure_3.txt
+
+$(B)/closure.key: $(B)/closure_3.odb FORCE
+	@$(KEY) $@ -- $(CLOSURE_STEP_IN) $(B)/closure_3.key
+$(B)/closure.odb: $(B)/closure.key
+	$(RUN) closure    env REROUTE_FROM=closure_3 REROUTE_TO=closure REROUTE_SELECT=0 \
+	    REROUTE_REPORT=$(B)/reports/closure_diodes.txt $(OPENROAD_PY) $(FLOW_DIR)/reroute.py
+	@head -1 $(B)/reports/closure_diodes.txt
