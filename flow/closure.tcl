@@ -903,7 +903,9 @@ set limit [expr {max($::env(CLOSURE_INSERTION_LIMIT), $floor)}]
 note [format "insertion: latest tap without a delay cell %s at %.3f ns, limit %.3f ns" \
           $floor_tap $floor $limit]
 set trimmed 0
+set tap_after {}
 foreach tap $balance_taps_list sinks $balance_sinks latest $tap_latest cell $tap_cell {
+    lappend tap_after $latest
     if {!$judge_taps || $latest <= $limit} continue
     set input [get_pins -of_objects $tap -filter "lib_pin_name == CLK || lib_pin_name == A"]
     set driver [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]
@@ -913,22 +915,27 @@ foreach tap $balance_taps_list sinks $balance_sinks latest $tap_latest cell $tap
     }
     set cell_input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
     set delay [expr {[get_property $driver arrival_max_rise] - [get_property $cell_input arrival_max_rise]}]
+    # The cell delays the tap's own enable check as much as its registers:
+    # a clock gate's GATE pin counts with the sinks' inputs
     set slack 1e30
+    set pins [get_pins -quiet -of_objects $tap -filter "lib_pin_name == GATE"]
     foreach sink $sinks {
-        foreach pin [get_pins -of_objects [get_cells -of_objects $sink] -filter "direction == input"] {
-            set pin_slack [get_property $pin slack_max]
-            if {[string is double -strict $pin_slack]} {
-                set slack [expr {min($slack, $pin_slack)}]
-            }
+        lappend pins {*}[get_pins -of_objects [get_cells -of_objects $sink] -filter "direction == input"]
+    }
+    foreach pin $pins {
+        set pin_slack [get_property $pin slack_max]
+        if {[string is double -strict $pin_slack]} {
+            set slack [expr {min($slack, $pin_slack)}]
         }
     }
     if {$slack < $delay + $::env(CLOSURE_SETUP_MARGIN)} {
-        note [format "insertion: %s at %.3f ns kept, setup slack %.3f ns at its sinks" [get_full_name $tap] $latest $slack]
+        note [format "insertion: %s at %.3f ns kept, setup slack %.3f ns at the tap and its sinks" [get_full_name $tap] $latest $slack]
         continue
     }
-    note [format "insertion: %s at %.3f ns loses %s (%.3f ns), setup slack %.3f ns at its sinks" \
+    note [format "insertion: %s at %.3f ns loses %s (%.3f ns), setup slack %.3f ns at the tap and its sinks" \
               [get_full_name $tap] $latest [$cell getName] $delay $slack]
     bypass_buffer $cell
+    lset tap_after end [expr {$latest - $delay}]
     incr trimmed
 }
 note "insertion: $trimmed delay cells removed"
@@ -996,8 +1003,9 @@ if {$judge_taps && $to in $::env(CLOSURE_BALANCE_PASSES)} {
 # so only the passes in CLOSURE_GATE_SKEW_PASSES take this step.
 set skewed 0
 if {$judge_taps && $to in $::env(CLOSURE_GATE_SKEW_PASSES)} {
+    # A tap that lost its delay cell above counts with its new arrival
     set tap_index [dict create]
-    foreach tap $balance_taps_list sinks $balance_sinks latest $tap_latest {
+    foreach tap $balance_taps_list sinks $balance_sinks latest $tap_after {
         dict set tap_index [get_full_name $tap] [list $sinks $latest]
     }
     # The path ends are read out before the first edit: an edit leaves
