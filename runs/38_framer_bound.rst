@@ -52,7 +52,9 @@ place          137
 cts            590       +0.078    0.000     +0.039
 groute         1566      -0.307    -0.355    +0.039    0
 route          7169      -0.058    -0.058    -0.046    0         0
-closure_1      3188      -0.316    -0.761    -0.021              0    
+closure_1      3188      -0.316    -0.761    -0.021              0
+reroute_1      3862                                                0
+closure_2      1907      -0.365    -0.652    +0.042              0
 =============  ========  ========  ========  ========  ========  =====  =======
 
 Setup at ss_100C_1v60, hold at ff_n40C_1v95, from each stage's report
@@ -132,13 +134,68 @@ in ``signoff/pending`` with a ``tool:`` reason (an ``early/`` row for the
 early run), and ``make sram-hold-derate`` stands in; the early run then
 ended SIGNOFF PARTIAL with ``sdc`` open, exit 0.
 
-6. Not run
+6. Second closure pass and stop
+===============================
+
+The second pass ended at -0.365 ns, on the same path. Its insertion step
+took the delay cell ``clock_balance56098`` (0.186 ns) from ahead of
+``u_accum.g_raw[1].u_raw_gate``'s clock pin, since the gate's registers
+arrived at 3.720 ns, over the 3.643 ns of the latest tap without a delay
+cell, and had 3.441 ns of setup slack (``reports/closure_2_edits.txt``)::
+
+    insertion: u_accum.g_raw[1].u_raw_gate.u_cell at 3.720 ns loses
+      clock_balance56098 (0.186 ns), setup slack 3.441 ns at its sinks
+    gate skew: u_accum.g_raw[1].u_raw_gate.u_cell (enable slack -0.474 ns)
+      gets 0 cells, 0.000 ns (registers latest 3.720 ns, launch slack
+      3.618 ns; limit 3.643 ns)
+
+The cell also delayed the gate's own enable check, so taking it out cost
+the enable its delay. The gate skew step then read the registers' arrival
+from before the trim and put nothing back. The path itself (second pass,
+slow corner)::
+
+    inv_ready (2929.0, 766.6) um      9.008   input, after 5.400 ns external delay
+    4 wire buffers west               10.326
+    _47353_ nor2_8 (1642.2, 1409.0)   10.700  the advance decision
+    trunk and wire buffers to
+      (1349.6, 807.8) and back east   12.404
+    _96265_, _96266_ (1812 to 2122,   13.270
+      631) um
+    raw gate enable (near 2165, 520)  14.235  required 13.870, slack -0.365
+
+The advance trunk had moved the decision from where global placement put
+it, (2169.2, 679.3) um beside the accumulator, to the median of its 202
+endpoints in the middle of the die, so the accumulator's gates, whose
+clock comes about 0.9 ns ahead of their registers', reached the pin 760 um
+away through a 1.3 mm detour. The third pass sizes drivers only and
+places no delay cells ahead of gates, and the cone had 0.37 ns to find, so
+the run was stopped at 01:37 on the 28th in the reroute step after the
+second pass. Its databases stay in its build folder for trials; it has no
+final database, and nothing of it is signed off.
+
+Two changes come from it, both in run 39: the trunk places the decision at
+the ``inv_ready`` pin's position brought into the box of its endpoints
+(commit 0720eed; on run 38's global placement the worst ``inv_ready``
+slack at placement, with ideal clocks, went from +0.524 to +2.013 ns at a
+gate's enable and from +0.342 to +1.703 ns at a register), and the
+insertion step keeps a delay cell ahead of a gate whose enable lacks the
+slack for it (commit c216bfa; run again on run 38's first reroute at four
+threads, the step kept the cell: ``u_accum.g_raw[1].u_raw_gate.u_cell at
+3.720 ns kept, setup slack -0.315 ns at the tap and its sinks``).
+
+A restart of ``make finish`` in this checkout ran the first closure pass
+again, since the closure stage was one make target; it was stopped at
+once, and its log replaced ``logs/closure_1.log`` (the pass's report and
+edits list are intact). Since commit 8d881e6 each closure pass and reroute
+step is a target with its own key.
+
+7. Not run
 ==========
 
-At the time of this record the base flow had finished the reroute step
-after the first closure pass (3862 s: 19 top-tree nets routed again, 2
-repeaters and 46 diodes, no antenna violation left) and was in the second
-closure pass. Not yet run on run 38: the later closure passes, the
-recovery stage and finish; the throttle ECO on the final database; both
-sign-off runs; the own scripts of both revisions; the hand-off views; the
-record check's figures in ``runs/signoff.csv``.
+On run 38: the later closure passes, the recovery stage and finish; the
+throttle ECO on a final database; both sign-off runs; the own scripts of
+both revisions; the hand-off views; the record check's figures in
+``runs/signoff.csv``. The sign-off command's early run was made again
+with version 1.6d on run 38's global placement (28th): ``sdc`` failed
+the two SRAM derate items in the same words, open under their ``tool:``
+rows, and the run ended SIGNOFF PARTIAL.

@@ -56,7 +56,7 @@ Run    Commit   Stage         WNS ns    TNS ns    Hold ns   Overflow  DRC    Cel
 35     bd7801a  final         +0.100    0.000     +0.035    0         0      66,646, 0.592 mm2, 50.0%
 36     add2fb4  final         +0.100    0.000     +0.035    0         0      66,646, 0.592 mm2, 50.0%
 37     083621a  final         +0.142    0.000     +0.032    0         0      66,646, 0.592 mm2, 50.0%
-38     3fb894a  closure 1     -0.316    -0.761    -0.021    0         0      66,703, 0.592 mm2, 50.0%
+38     3fb894a  closure 2     -0.365    -0.652    +0.042    0         0      66,703, 0.592 mm2, 50.0%
 =====  =======  ============  ========  ========  ========  ========  =====  ======================
 
 Runs 07 and 08 were trials of the clock stage and of repair after routing
@@ -145,9 +145,10 @@ Its release run, ``make signoff`` with ``--release`` in a fresh clone of
 c36376e on run 37's build folder, gave SIGNOFF PASS for both revisions on
 the same databases. It is release 1.1. Run 38 is ``make finish
 THREADS=10`` from an empty build folder at 3fb894a, the framer's bound on
-the oldest unread sample and the SRAM hold derate; its row is the first
-closure pass, the last stage it had finished when its record was written
-(``runs/38_framer_bound.rst``).
+the oldest unread sample and the SRAM hold derate. It was stopped after
+its second closure pass, whose row it gives: the advance decision stood
+in the middle of the die, and the accumulator's gate enables beside the
+``inv_ready`` pin missed setup by 0.37 ns (``runs/38_framer_bound.rst``).
 
 Run 01a had electrical repair only. Run 01c is the chosen synthesis recipe
 with setup and hold repair at placement. Runs 02 and 03 started from the
