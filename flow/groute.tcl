@@ -70,14 +70,15 @@ stage_report groute_balanced
 
 global_route -start_incremental
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
-# Removing a buffer joins the routes of its two nets, and with some trees
-# that stopped the run (GRT-0703, no route segment at the buffer's pin).
-# A new buffer can also stop it (RSZ-0074, a rebuffer's pin without a route
-# in the incremental global route, run 32). The repair then ends where it
-# stopped, the buffers already placed stay and are routed below, and the
-# closure stage repairs the rest on the detailed routes.
+# Setup is repaired by sizing and pin swaps only. A new buffer's nets have
+# no route in the incremental global route (GRT-0304, EST-0026), so the
+# repair judges a rebuffered path without its new wires and can keep
+# buffers that make it slower once routed. Removing a buffer joins the
+# routes of its two nets, which stopped the run on some trees (GRT-0703).
+# The closure stage buffers on the detailed routes.
 if {[catch {repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 \
-                -max_passes $::env(REPAIR_PASSES) -skip_buffer_removal} message]} {
+                -max_passes $::env(REPAIR_PASSES) -skip_buffer_removal -skip_buffering \
+                -skip_gate_cloning} message]} {
     puts "groute: setup repair stopped: $message"
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0 \
