@@ -804,7 +804,8 @@ Each clock's tree is built and refined by script
   On the routed database, each closure pass takes out the delay cell
   ahead of a tap whose registers see the clock after both 3.45 ns
   (derated) and the latest tap without a delay cell, where the setup
-  slack at those registers covers the cell's delay.
+  slack at those registers, and at the tap's own enable when the tap is a
+  clock gate, covers the cell's delay.
 - Closure edits on the tree. A clock driver over the slow corner's slew
   limit with no larger master gets a copy beside it on its own input net
   that takes half its loads, and a pass that makes such a copy judges no
