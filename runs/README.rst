@@ -57,6 +57,7 @@ Run    Commit   Stage         WNS ns    TNS ns    Hold ns   Overflow  DRC    Cel
 36     add2fb4  final         +0.100    0.000     +0.035    0         0      66,646, 0.592 mm2, 50.0%
 37     083621a  final         +0.142    0.000     +0.032    0         0      66,646, 0.592 mm2, 50.0%
 38     3fb894a  closure 2     -0.365    -0.652    +0.042    0         0      66,703, 0.592 mm2, 50.0%
+39     6e6e080  global route  -0.029    -0.029    +0.037    0         n/a    66,703, 0.592 mm2, 50.0%
 =====  =======  ============  ========  ========  ========  ========  =====  ======================
 
 Runs 07 and 08 were trials of the clock stage and of repair after routing
@@ -148,7 +149,12 @@ THREADS=10`` from an empty build folder at 3fb894a, the framer's bound on
 the oldest unread sample and the SRAM hold derate. It was stopped after
 its second closure pass, whose row it gives: the advance decision stood
 in the middle of the die, and the accumulator's gate enables beside the
-``inv_ready`` pin missed setup by 0.37 ns (``runs/38_framer_bound.rst``).
+``inv_ready`` pin missed setup by 0.37 ns (``runs/38_framer_bound.rst``). Run 39
+is ``make finish THREADS=10`` on run 38's stages to global placement,
+with the advance decision beside its pin, the closure's delay cells kept
+ahead of gates with short enables, and setup repair at global route by
+sizing only; its row is the last stage it had finished when its record
+was written (``runs/39_advance_place.rst``).
 
 Run 01a had electrical repair only. Run 01c is the chosen synthesis recipe
 with setup and hold repair at placement. Runs 02 and 03 started from the
@@ -225,6 +231,8 @@ Record                      Subject
                             and the SRAM hold derate from an empty folder,
                             the ECO script's strobe query on the new
                             netlist, the sign-off command's sdc derate items
+``39_advance_place``        the advance decision beside its port, sizing-only
+                            setup repair at global route
 ==========================  ===================================================
 
 ``layout.png`` is the GDS of run 37 with met2 to met4 shown.

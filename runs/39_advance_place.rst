@@ -1,0 +1,98 @@
+.. ===========================================================================
+.. 39_advance_place.rst
+.. Run 39: the advance decision beside its port, sizing-only global repair
+.. ===========================================================================
+
+=====================================================
+Run 39: advance decision beside its port
+=====================================================
+
+1. Cause and changes
+====================
+
+Run 38 missed setup by 0.365 ns after its second closure pass, on the
+enables that ``inv_ready`` forms for the accumulator's clock gates
+(``runs/38_framer_bound.rst``, section 6). The advance trunk had moved
+the decision ``_47353_`` to the median of its 202 endpoints, (1644.1,
+1401.3) um, 1.3 mm from the pin on the east edge, and the accumulator's
+gates beside the pin were reached through it. Run 39 carries three
+changes to the flow on the same RTL and constraints (commit 3fb894a):
+
+* The trunk places the decision at the pin's position brought into the
+  box of its endpoints (commit 0720eed), which lies on a shortest path
+  from the pin to every endpoint: (2687.2, 766.7) um, 242 um from the pin.
+* The closure passes keep a delay cell ahead of a clock gate whose own
+  enable lacks the slack for it (commit c216bfa).
+* The global-route stage repairs setup by sizing and pin swaps only
+  (commit 6e6e080, section 3).
+
+Commit 8d881e6 gives each closure pass and reroute step its own make
+target and key, so that a stopped run resumes at the step it had not
+finished.
+
+The worst ``inv_ready`` slack on run 38's global placement, taken through
+the trunk and placement stages at ten threads and timed with placement
+parasitics and ideal clocks at ss_100C_1v60:
+
+===========================  ===============  ===============
+Endpoint                     Median (run 38)  Beside the pin
+===========================  ===============  ===============
+Clock gate enable            +0.524 ns        +2.013 ns
+Register or macro pin        +0.342 ns        +1.703 ns
+===========================  ===============  ===============
+
+2. How the run was made
+=======================
+
+Run 39 reuses run 38's synthesis, scan, floorplan and global placement
+(``make`` found their keys unchanged and copied databases up to date) and
+runs every later stage with ``make finish THREADS=10`` in a clean checkout
+of the commits named above.
+
+3. Global-route stage
+=====================
+
+The first global route of run 39 ended at -0.587 ns (TNS -21.317 ns, 67
+endpoints), from -0.437 ns (TNS -0.509 ns) before its timing repair. The
+repair had put four rebuffers (``rebuffer56747``, ``56750``, ``56751`` and
+``56754``) on the core reset's buffer tree between ``_47344_`` and the
+framer's output logic, so the path from ``u_core_reset.second_stage`` to
+``fwd_tx_data[63]`` passed ten buffers (2.96 ns) in that tree, where run
+38's had six. The incremental global route gives a new buffer's nets no route while
+the repair runs (GRT-0304, EST-0026 in the log), so the repair judged the
+rebuffered path without its new wires. The detailed route was stopped
+after 15 minutes, and the stage was run again with setup repair by sizing
+and pin swaps only:
+
+=====================  ====================  ====================  =========
+Figure                 Run 38                Run 39, first         Run 39
+=====================  ====================  ====================  =========
+Setup before repair    -0.446 ns             -0.437 ns             -0.437 ns
+Setup after repair     -0.307 ns             -0.587 ns             -0.029 ns
+TNS after repair       -0.355 ns             -21.317 ns            -0.029 ns
+Hold                   +0.039 ns             +0.007 ns             +0.037 ns
+Overflow               0                     0                     0
+=====================  ====================  ====================  =========
+
+The worst path is now ``fwd_rx_bin[7]`` to the enable of a forward
+receiver entry gate (-0.029 ns). The core reset to ``fwd_tx_data[63]``
+has +0.023 ns, and the worst ``inv_ready`` path +0.043 ns.
+
+4. Base stages
+==============
+
+=============  ========  ========  ========  ========  ========  =====  =======
+Stage          Time s    WNS ns    TNS ns    Hold ns   Overflow  DRC    Cells
+=============  ========  ========  ========  ========  ========  =====  =======
+trunk, place   145       +0.252    0.000     +0.056
+cts            534       +0.078    0.000     +0.039
+groute         1248      -0.029    -0.029    +0.037    0
+=============  ========  ========  ========  ========  ========  =====  =======
+
+5. Not run
+==========
+
+At the time of this record the detailed route was running. Not yet run:
+the closure passes, the recovery stage and finish; the throttle ECO on the
+final database; both sign-off runs; the own scripts of both revisions; the
+hand-off views; the record check's figures in ``runs/signoff.csv``.
