@@ -16,11 +16,14 @@ branch have no signed-off layout:
 - The framer bound of commit 3fb894a (plan 4.3: the oldest unread sample
   stops at 192 (*k* + 1), so a sample that would overwrite one of the next
   block's first 64 is discarded with OVERRUN) and the SRAM hold derate of
-  the same commit are not yet laid out. Run 38 (`make finish THREADS=10`
-  in a clean checkout of 3fb894a, from an empty build folder) was in
-  its second closure pass when this commit was made
-  (`runs/38_framer_bound.rst`); the throttle ECO, both sign-off runs and
-  the own scripts of both revisions are still to run on its database.
+  the same commit are not yet laid out to a final database. Run 38 missed
+  setup by 0.365 ns on the `inv_ready` cone after its second closure pass
+  and was stopped (`runs/38_framer_bound.rst`). Run 39, with the advance
+  decision placed beside its pin and the global-route repair by sizing
+  only, met the slow corner within 0.029 ns at global route and was in
+  detailed routing when this commit was made (`runs/39_advance_place.rst`);
+  the closure passes, the throttle ECO, both sign-off runs and the own
+  scripts of both revisions are still to run on it.
 - The last layouts that were signed off, release 1.1 (commit c36376e, run
   37), carry the framer without that bound, which lets an input that runs
   ahead overwrite samples that the next block repeats, with no OVERRUN
@@ -66,7 +69,7 @@ figures of revision 2 and with the first revision's (run 31, commit
 of each configuration and the project's own scripts on each database
 (`runs/37_power_recovery.rst`). Run 37 predates the framer bound and the
 SRAM hold derate of 3fb894a, so its layout is superseded (see the status
-above); run 38 will replace these figures. The SRAMs have a typical view
+above); run 39 is to replace these figures. The SRAMs have a typical view
 only, so every figure marked *estimate* rests on it in part: setup and
 hold slack include paths through SRAM arcs timed from that view at the
 slow and fast corners, and power includes the SRAMs' internal power from
@@ -146,11 +149,11 @@ Other targets:
 
 ## Open items
 
-- Layout of the current RTL and constraints: run 38 (`make finish` at
-  3fb894a) is not complete, and nothing after it has run: the throttle ECO
-  on its final database, both sign-off runs, the own scripts of both
-  revisions, the hand-off views and a renewed `runs/signoff.csv`. Until
-  then the design is not signed off.
+- Layout of the current RTL and constraints: run 39 (`make finish` with
+  the flow changes of commits 0720eed to 6e6e080) is not complete, and
+  nothing after it has run: the throttle ECO on its final database, both
+  sign-off runs, the own scripts of both revisions, the hand-off views and
+  a renewed `runs/signoff.csv`. Until then the design is not signed off.
 - The sign-off command's `sdc` check fails the SRAMs' early cell_check
   derate (items `derate/func`, `derate/shift`), which makes their negative
   hold checks stricter; listed with a `tool:` reason in `signoff/pending`,
@@ -159,8 +162,9 @@ Other targets:
 - The ECO revision's `[frozen]` placement, clock tree and met5/via4 keeps
   have not been judged by a sign-off run of a revision. Its except list
   names the base netlist's advance decision `_47353_`, found by the ECO
-  script's query on run 38's routed database before closure; a closure
-  pass that renamed it would show as a frozen failure. A trial on that
+  script's query on run 38's routed database before closure (run 39 has
+  the same synthesis); a closure pass that renamed it would show as a
+  frozen failure. A trial on that
   unclosed database passed the clock tree and layer keeps and failed the
   placement keep on 21 cells that the ECO's timing repair moved
   (`runs/38_framer_bound.rst`, section 4); the repair by sizing
