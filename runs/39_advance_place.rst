@@ -87,12 +87,20 @@ Stage          Time s    WNS ns    TNS ns    Hold ns   Overflow  DRC    Cells
 trunk, place   145       +0.252    0.000     +0.056
 cts            534       +0.078    0.000     +0.039
 groute         1248      -0.029    -0.029    +0.037    0
+route          5639      +0.220    0.000     -0.097              0
 =============  ========  ========  ========  ========  ========  =====  =======
+
+Setup at ss_100C_1v60 and hold at ff_n40C_1v95 from each stage's report.
+The detailed route left one antenna violation (``net47091``), which the
+first closure pass mends, and its hold misses (-0.097 ns) lie between
+readout queue registers, which the closure passes' hold step serves. Run
+38's detailed route ended at -0.058 ns setup.
 
 5. Not run
 ==========
 
-At the time of this record the detailed route was running. Not yet run:
-the closure passes, the recovery stage and finish; the throttle ECO on the
-final database; both sign-off runs; the own scripts of both revisions; the
-hand-off views; the record check's figures in ``runs/signoff.csv``.
+At the time of this record the first closure pass was running. Not yet
+run: the later closure passes, the recovery stage and finish; the throttle
+ECO on the final database; both sign-off runs; the own scripts of both
+revisions; the hand-off views; the record check's figures in
+``runs/signoff.csv``.
