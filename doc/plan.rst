@@ -912,6 +912,12 @@ the placement stage's repairs (``ADVANCE_TRUNK=1``, the default). It:
   decision to an endpoint is as short, in Manhattan distance, as the
   direct one; at the endpoints' median the endpoints near the pin would
   reach it the long way round, through the middle of the die;
+* moves every other cone cell that lies 200 um or more off the shortest
+  paths from its cone input to its endpoints to the nearest point on them,
+  in topological order from the pin. A cell that combines the decision
+  with other state and feeds endpoints on several sides is otherwise left
+  by global placement among most of its loads, and the paths to the others
+  run out to it and back;
 * gives each cone net with a sink group more than ``TRUNK_DRIVE`` (400 um)
   from its driver a ``TRUNK_BUFFER`` (buf_16) beside the driving cell, and
   a chain of them at equal steps of at most ``TRUNK_SEGMENT`` (1.2 mm) along

@@ -15,7 +15,10 @@
 #      port's position brought into the box of the decision's endpoint pins,
 #      where every path from the port through the decision to an endpoint
 #      is as short, in Manhattan distance, as the direct one.
-#   3. Each cone net with a sink more than TRUNK_DRIVE from its driver is
+#   3. Every other cone cell that lies off the shortest paths from its cone
+#      input to its endpoints by TRUNK_GROUP_RADIUS or more moves to the
+#      nearest point on them.
+#   4. Each cone net with a sink more than TRUNK_DRIVE from its driver is
 #      buffered: its far sinks are grouped, and each group is reached by a
 #      chain of TRUNK_BUFFER cells, the first beside the driving cell and
 #      the others at equal steps along an L-shaped path, west or east first,
@@ -373,7 +376,141 @@ foreach inst $moved {
 }
 
 # ------------------------------------------------------------------------------
-# 3. Buffered trunk
+# 3. Cone cells after the decision
+# ------------------------------------------------------------------------------
+
+# A cone cell that combines the decision with other state feeds endpoints on
+# several sides, and where global placement left it away from the way from
+# its cone input to them, every path through it takes a detour. The points
+# on a shortest path from the input to every endpoint form the box between
+# the input's position and that position brought into the endpoints' box;
+# a cell outside it moves to its nearest point. Cells are taken in
+# topological order from the port, so each input stands where it ends up.
+# Moves shorter than TRUNK_GROUP_RADIUS are left to the placer.
+# Where a cell has several cone inputs, the one with the longest path from
+# the port counts.
+set cone_cells [dict create]
+foreach net $cone {
+    foreach iterm [sinks $net] {
+        set inst [$iterm getInst]
+        if {![is_endpoint $inst] && [lsearch -exact $moved $inst] < 0} {
+            dict set cone_cells [$inst getName] $inst
+        }
+    }
+}
+
+# Longest path from the port, in cells, by relaxation over the cone's
+# nets in breadth-first order until nothing changes
+set level [dict create]
+foreach net $cone {
+    dict set level [$net getName] 0
+}
+set changed 1
+while {$changed} {
+    set changed 0
+    foreach net $cone {
+        set next [expr {[dict get $level [$net getName]] + 1}]
+        foreach iterm [sinks $net] {
+            set inst [$iterm getInst]
+            if {[is_endpoint $inst]} continue
+            foreach output_net [output_nets $inst] {
+                set name [$output_net getName]
+                if {[dict exists $level $name] && [dict get $level $name] < $next} {
+                    dict set level $name $next
+                    set changed 1
+                }
+            }
+        }
+    }
+}
+
+proc cone_input {inst} {
+    global level
+    set best ""
+    set best_level -1
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set name [[$iterm getNet] getName]
+        if {[dict exists $level $name] && [dict get $level $name] > $best_level} {
+            set best_level [dict get $level $name]
+            set best [$iterm getNet]
+        }
+    }
+    return $best
+}
+
+proc cell_level {inst} {
+    global level
+    set result 0
+    foreach output_net [output_nets $inst] {
+        if {[dict exists $level [$output_net getName]]} {
+            set result [expr {max($result, [dict get $level [$output_net getName]])}]
+        }
+    }
+    return $result
+}
+
+proc clamp {value low high} {
+    return [expr {min(max($value, $low), $high)}]
+}
+
+set order {}
+dict for {name inst} $cone_cells {
+    lappend order [list [cell_level $inst] $name $inst]
+}
+set order [lsort -integer -index 0 [lsort -index 1 $order]]
+
+set placed_cells 0
+set displacement 0
+foreach entry $order {
+    set inst [lindex $entry 2]
+    set input [cone_input $inst]
+    if {$input eq ""} continue
+    set drv [driver $input]
+    if {$drv ne ""} {
+        set from [inst_xy [$drv getInst]]
+    } else {
+        set box  [[lindex [$input getBTerms] 0] getBBox]
+        set from [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set ends {}
+    foreach output_net [output_nets $inst] {
+        if {[dict exists $reach [$output_net getName]]} {
+            lappend ends {*}[dict get $reach [$output_net getName]]
+        }
+    }
+    if {[llength $ends] == 0} continue
+    set xs {}
+    set ys {}
+    foreach pin [lsort -unique $ends] {
+        set cut [string last / $pin]
+        set iterm [[$block findInst [string range $pin 0 [expr {$cut - 1}]]] \
+                       findITerm [string range $pin [expr {$cut + 1}] end]]
+        lassign [pin_xy $iterm] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    lassign $from fx fy
+    set cx [clamp $fx [lindex $xs 0] [lindex $xs end]]
+    set cy [clamp $fy [lindex $ys 0] [lindex $ys end]]
+    lassign [inst_xy $inst] qx qy
+    set tx [clamp $qx [expr {min($fx, $cx)}] [expr {max($fx, $cx)}]]
+    set ty [clamp $qy [expr {min($fy, $cy)}] [expr {max($fy, $cy)}]]
+    set step [expr {abs($tx - $qx) + abs($ty - $qy)}]
+    if {$step < $group_r} continue
+    set target [nearest_free [list $tx $ty]]
+    move_to $inst $target
+    incr placed_cells
+    incr displacement $step
+    say "moved [$inst getName] ([[$inst getMaster] getName]) [um $step] um, from\
+         ([um $qx], [um $qy]) to ([um [lindex $target 0]], [um [lindex $target 1]])"
+}
+say "cone cells after the decision: $placed_cells moved onto the shortest paths, [um $displacement] um in all"
+
+# ------------------------------------------------------------------------------
+# 4. Buffered trunk
 # ------------------------------------------------------------------------------
 
 # The point at distance d along the L from a to b, x first
