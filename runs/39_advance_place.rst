@@ -88,6 +88,8 @@ trunk, place   145       +0.252    0.000     +0.056
 cts            534       +0.078    0.000     +0.039
 groute         1248      -0.029    -0.029    +0.037    0
 route          5639      +0.220    0.000     -0.097              0
+closure_1      2625      -0.305    -1.942    -0.007              0
+reroute_1      3018                                                0
 =============  ========  ========  ========  ========  ========  =====  =======
 
 Setup at ss_100C_1v60 and hold at ff_n40C_1v95 from each stage's report.
@@ -96,11 +98,51 @@ first closure pass mends, and its hold misses (-0.097 ns) lie between
 readout queue registers, which the closure passes' hold step serves. Run
 38's detailed route ended at -0.058 ns setup.
 
-5. Not run
+5. First closure pass
+=====================
+
+The detailed route's own report times the global-route estimate, and the
+first closure pass, on extracted parasitics, ended at -0.305 ns (TNS
+-1.942 ns), again on the ``inv_ready`` cone. The stage reports give the
+cone's worst slack by unit:
+
+==================  ==========  ============  =============
+Unit                Endpoints   Global route  Closure pass 1
+==================  ==========  ============  =============
+``g_lane[0]``       94          +0.097        -0.122
+``g_lane[1]``       95          +0.272        +0.238
+``u_accum``         53          +0.043        -0.305
+``u_framer``        4           +0.266        +0.086
+``u_readout``       5           +0.067        -0.250
+``u_swap``          7           +1.457        +1.333
+==================  ==========  ============  =============
+
+The worst path reaches ``u_accum.u_readout_gate`` at (1809.6, 603.8) um
+from the decision at (2679.5, 767.0) um through ``_72366_`` and
+``_96152_`` at (1433, 1352) um, where global placement had left them
+among the lanes' loads::
+
+    _47353_ nor2_8 (2679.5, 767.0)        9.651
+    trunk west to (1941.2, 764.3)         10.651
+    wire buffers north to (1627.0, 1273.0) 12.159
+    _72366_, _96152_ (1433, 1352)         12.610
+    trunk and wire buffers back south     13.933
+    u_readout_gate enable (1817.0, 601.1) 14.122  required 13.817
+
+The decision beside the pin serves only the first cell of the cone. The
+cells after it that combine the decision with other state still take
+every path to their far endpoints out and back. The first pass made no
+insertion or gate-skew edits, since it split two clock drivers and so
+judged no tap. This led to run 40 (``runs/40_cone_paths.rst``). Run 39
+went on into its second closure pass, at low priority beside run 40.
+
+6. Not run
 ==========
 
-At the time of this record the first closure pass was running. Not yet
-run: the later closure passes, the recovery stage and finish; the throttle
-ECO on the final database; both sign-off runs; the own scripts of both
-revisions; the hand-off views; the record check's figures in
-``runs/signoff.csv``.
+At the time of this record run 39 was in its second closure pass. Not
+yet run on it: the later closure passes, the recovery stage and finish;
+the throttle ECO; both sign-off runs; the own scripts; the views; the
+record check. A trial of the throttle ECO script on run 39's detailed
+route (``route.odb`` through the finish step in a scratch folder, four
+threads) added 23 cells and removed 1 (``_47353_``) and was stopped in its
+route step when run 40 started.

@@ -57,7 +57,8 @@ Run    Commit   Stage         WNS ns    TNS ns    Hold ns   Overflow  DRC    Cel
 36     add2fb4  final         +0.100    0.000     +0.035    0         0      66,646, 0.592 mm2, 50.0%
 37     083621a  final         +0.142    0.000     +0.032    0         0      66,646, 0.592 mm2, 50.0%
 38     3fb894a  closure 2     -0.365    -0.652    +0.042    0         0      66,703, 0.592 mm2, 50.0%
-39     6e6e080  route         +0.220    0.000     -0.097    0         0      66,703, 0.592 mm2, 50.0%
+39     6e6e080  closure 1     -0.305    -1.942    -0.007    0         0      66,703, 0.592 mm2, 50.0%
+40     d1d8f91  global route  -0.029    -0.029    +0.040    0         n/a    66,703, 0.592 mm2, 50.0%
 =====  =======  ============  ========  ========  ========  ========  =====  ======================
 
 Runs 07 and 08 were trials of the clock stage and of repair after routing
@@ -153,8 +154,11 @@ in the middle of the die, and the accumulator's gate enables beside the
 is ``make finish THREADS=10`` on run 38's stages to global placement,
 with the advance decision beside its pin, the closure's delay cells kept
 ahead of gates with short enables, and setup repair at global route by
-sizing only; its row is the last stage it had finished when its record
-was written (``runs/39_advance_place.rst``).
+sizing only. Its row is its first closure pass, which missed by 0.305 ns
+at cone cells left in the middle of the die (``runs/39_advance_place.rst``).
+Run 40 is run 39 with every advance cone cell moved onto the shortest
+paths from its cone input to its endpoints; its row is the last stage it
+had finished when its record was written (``runs/40_cone_paths.rst``).
 
 Run 01a had electrical repair only. Run 01c is the chosen synthesis recipe
 with setup and hold repair at placement. Runs 02 and 03 started from the
@@ -233,6 +237,8 @@ Record                      Subject
                             netlist, the sign-off command's sdc derate items
 ``39_advance_place``        the advance decision beside its port, sizing-only
                             setup repair at global route
+``40_cone_paths``           every advance cone cell on the shortest paths
+                            from its cone input to its endpoints
 ==========================  ===================================================
 
 ``layout.png`` is the GDS of run 37 with met2 to met4 shown.

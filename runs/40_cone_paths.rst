@@ -1,0 +1,86 @@
+.. ===========================================================================
+.. 40_cone_paths.rst
+.. Run 40: every advance cone cell on the shortest paths from the pin
+.. ===========================================================================
+
+=====================================================
+Run 40: advance cone cells on the shortest paths
+=====================================================
+
+1. Cause and change
+===================
+
+In run 39 the decision stood beside the ``inv_ready`` pin, but the cone
+cells after it that combine the decision with other state stayed where
+global placement had put them, among most of their loads. The paths to
+their other endpoints ran out to them and back, and the first closure
+pass missed by 0.305 ns at the accumulator's readout gate
+(``runs/39_advance_place.rst``, section 5).
+
+Commit d1d8f91 adds a step to the trunk script. Each cone cell other than
+the decision and its feeders is taken in topological order from the pin.
+Where it lies 200 um or more outside the box between its cone input's
+position and that position brought into the box of its endpoints, which
+holds every point on a shortest path from the input to each endpoint, it
+moves to the nearest point of that box. On run 38's global placement the
+step moves 16 cells by 10.4 mm in all, among them::
+
+    moved _72366_ (sky130_fd_sc_hd__inv_8) 1621.3 um, from (1437.4, 1356.2)
+      to (2484.2, 766.7)
+    moved _96152_ (sky130_fd_sc_hd__nor2_4) 1001.7 um, from (1448.4, 1358.3)
+      to (1858.6, 731.7)
+    moved _48260_ (sky130_fd_sc_hd__nor2_4) 857.2 um, from (1442.3, 1365.4)
+      to (2299.5, 1365.4)
+
+2. How the run was made
+=======================
+
+The trunk, placement, clock and global-route stages ran at ten threads in
+a scratch checkout on run 38's stages to global placement, as a trial of
+the step, and were judged at global route. ``make finish THREADS=10`` then
+went on from there in the same folder at commit d1d8f91, whose files are
+those of the trial.
+
+3. Global route against run 39
+==============================
+
+The worst slack from ``inv_ready`` by unit at the slow corner, from the
+stage reports:
+
+==================  ==========  ===========  ===========
+Unit                Endpoints   Run 39       Run 40
+==================  ==========  ===========  ===========
+``g_lane[0]``       94          +0.097       +0.412
+``g_lane[1]``       95          +0.272       +0.455
+``u_accum``         53          +0.043       +0.618
+``u_ctrl``          6           +1.176       +0.947
+``u_framer``        4           +0.266       +0.487
+``u_readout``       5           +0.067       +1.731
+``u_swap``          7           +1.457       +0.349
+Whole design        all         -0.029       -0.029
+==================  ==========  ===========  ===========
+
+Every unit gains except the control and swap stages, and the cone's worst
+slack rises from +0.043 to +0.349 ns. From global route to the first
+closure pass run 39 lost 0.2 to 0.35 ns on these paths, so run 40 is
+expected near zero there, where the closure passes' sizing serves. The
+whole design's worst path is the forward receiver's entry gate from
+``fwd_rx_bin[6]`` (-0.029 ns), as in run 39. Hold was +0.040 ns and
+global routing had no overflow.
+
+=============  ========  ========  ========  ========  ========  =====  =======
+Stage          Time s    WNS ns    TNS ns    Hold ns   Overflow  DRC    Cells
+=============  ========  ========  ========  ========  ========  =====  =======
+trunk, place   108       +0.252    0.000     +0.056
+cts            646       +0.078    0.000     +0.039
+groute         1239      -0.029    -0.029    +0.040    0
+=============  ========  ========  ========  ========  ========  =====  =======
+
+4. Not run
+==========
+
+At the time of this record the detailed route was running. Not yet run:
+the closure passes, the recovery stage and finish; the throttle ECO on
+the final database; both sign-off runs; the own scripts of both
+revisions; the hand-off views; the record check's figures in
+``runs/signoff.csv``.
