@@ -18,12 +18,16 @@ branch have no signed-off layout:
   block's first 64 is discarded with OVERRUN) and the SRAM hold derate of
   the same commit are not yet laid out to a final database. Run 38 missed
   setup by 0.365 ns on the `inv_ready` cone after its second closure pass
-  and was stopped (`runs/38_framer_bound.rst`). Run 39, with the advance
-  decision placed beside its pin and the global-route repair by sizing
-  only, met the slow corner within 0.029 ns at global route and was in
-  detailed routing when this commit was made (`runs/39_advance_place.rst`);
-  the closure passes, the throttle ECO, both sign-off runs and the own
-  scripts of both revisions are still to run on it.
+  and was stopped (`runs/38_framer_bound.rst`). Run 39 placed the advance
+  decision beside its pin and repaired setup at global route by sizing
+  only, and missed by 0.305 ns after its first closure pass, at cone cells
+  left in the middle of the die (`runs/39_advance_place.rst`). Run 40
+  moves every cone cell onto the shortest paths from its cone input to its
+  endpoints; at global route its worst `inv_ready` slack is +0.349 ns
+  against run 39's +0.043 ns, and it was in detailed routing when this
+  commit was made (`runs/40_cone_paths.rst`). The closure passes, the
+  throttle ECO, both sign-off runs and the own scripts of both revisions
+  are still to run on it.
 - The last layouts that were signed off, release 1.1 (commit c36376e, run
   37), carry the framer without that bound, which lets an input that runs
   ahead overwrite samples that the next block repeats, with no OVERRUN
@@ -69,7 +73,7 @@ figures of revision 2 and with the first revision's (run 31, commit
 of each configuration and the project's own scripts on each database
 (`runs/37_power_recovery.rst`). Run 37 predates the framer bound and the
 SRAM hold derate of 3fb894a, so its layout is superseded (see the status
-above); run 39 is to replace these figures. The SRAMs have a typical view
+above); run 40 is to replace these figures. The SRAMs have a typical view
 only, so every figure marked *estimate* rests on it in part: setup and
 hold slack include paths through SRAM arcs timed from that view at the
 slow and fast corners, and power includes the SRAMs' internal power from
@@ -123,7 +127,7 @@ Other targets:
 | `make bench` | runs the bench through the sign-off command |
 | `make synth scan floorplan global place` | flow stages to detailed placement, one database each under `build/osc_slice/` |
 | `make trunk`, `make ... ADVANCE_TRUNK=0` | the scripted advance trunk (`flow/advance_trunk.tcl`, plan 11.2) on the global placement, from which the placement stage starts; with `ADVANCE_TRUNK=0` it starts from global placement and leaves the fan-out to timing repair (run 28) |
-| `make stitch cts groute route closure recover finish` | scan chains, clock tree, global and detailed route, closure edits on the routed database, clock power recovery (top-tree inverters sized down, a fourth closure pass), fill and GDS; `TREE_COPIES=1` adds the trial step that copies top-tree cells on the global routes (off) |
+| `make stitch cts groute route closure recover finish` | scan chains, clock tree, global and detailed route, closure edits on the routed database (each closure pass and reroute step a target of its own, so a stopped run resumes at the step it had not finished), clock power recovery (top-tree inverters sized down, a fourth closure pass), fill and GDS; `TREE_COPIES=1` adds the trial step that copies top-tree cells on the global routes (off) |
 | `make eco-synth`, `make eco-route`, `make eco-signoff` | the ECO revision's synthesis, the throttle script on the base's final database (`eco/throttle_eco.py`), its incremental route, diodes, fill and GDS (`eco/throttle_route.tcl`) in `build/osc_slice_eco/`, and its sign-off run (`signoff/osc_slice_eco.toml`) |
 | `make views`, `make views-check` | hand-off views of both revisions (GDS, LEF, Liberty and SPEF at three corners, netlist, SDC of both modes) from their final databases, and their read-back checks; `make views-check-case` shows each check failing |
 | `make signoff-record` | a whole sign-off run of `RECORD_CONFIG` (default `signoff/osc_slice.toml`) with the command's `--record`, which writes the figures that its record check compares into `runs/signoff.csv` |
@@ -149,11 +153,11 @@ Other targets:
 
 ## Open items
 
-- Layout of the current RTL and constraints: run 39 (`make finish` with
-  the flow changes of commits 0720eed to 6e6e080) is not complete, and
-  nothing after it has run: the throttle ECO on its final database, both
-  sign-off runs, the own scripts of both revisions, the hand-off views and
-  a renewed `runs/signoff.csv`. Until then the design is not signed off.
+- Layout of the current RTL and constraints: run 40 (`make finish` at
+  d1d8f91) is not complete, and nothing after it has run: the throttle
+  ECO on its final database, both sign-off runs, the own scripts of both
+  revisions, the hand-off views and a renewed `runs/signoff.csv`. Until
+  then the design is not signed off.
 - The sign-off command's `sdc` check fails the SRAMs' early cell_check
   derate (items `derate/func`, `derate/shift`), which makes their negative
   hold checks stricter; listed with a `tool:` reason in `signoff/pending`,
@@ -162,9 +166,9 @@ Other targets:
 - The ECO revision's `[frozen]` placement, clock tree and met5/via4 keeps
   have not been judged by a sign-off run of a revision. Its except list
   names the base netlist's advance decision `_47353_`, found by the ECO
-  script's query on run 38's routed database before closure (run 39 has
-  the same synthesis); a closure pass that renamed it would show as a
-  frozen failure. A trial on that
+  script's query on run 38's routed database before closure (runs 39 and
+  40 have the same synthesis); a closure pass that renamed it would show
+  as a frozen failure. A trial on that
   unclosed database passed the clock tree and layer keeps and failed the
   placement keep on 21 cells that the ECO's timing repair moved
   (`runs/38_framer_bound.rst`, section 4); the repair by sizing
