@@ -136,13 +136,45 @@ insertion or gate-skew edits, since it split two clock drivers and so
 judged no tap. This led to run 40 (``runs/40_cone_paths.rst``). Run 39
 went on into its second closure pass, at low priority beside run 40.
 
-6. Not run
+6. Trial of the ECO revision's frozen keeps
+==========================================
+
+The throttle ECO ran in a scratch folder at four threads on run 39's
+detailed route (``route.odb`` through the finish step, not closed), with
+the ECO files of commit e429dbf, which equal those of d1d8f91. The script
+added 23 cells and removed 1 (``_47353_``, the advance decision that the
+except list names). The route step was stopped after its first route and
+extraction, before its timing report, when run 40 started; its first
+route's database (``eco_route.odb``) then stood in for ``eco_routed.odb``,
+so the step's timing repair, which runs only where a throttle path misses
+its margin, was not exercised. The diode step (1 diode, 0 antenna
+violations left, 1389 s) and the finish step (254 s) made the ECO's
+``final.odb``.
+
+``signoff run signoff/osc_slice_eco.toml --only frozen`` against the
+base's ``final.odb`` of the same folder (276 s)::
+
+    PASS  frozen       9 of 9 items passed, 276 s
+            pass placement: 0 changes
+            pass clock_tree: 0 changes
+            pass layer/met5: 0 changes
+            pass layer/via4: 0 changes
+            pass listed: 0 frozen.except names that match no change
+            note: placement: frozen.except allows 1 changes
+            note: clock_tree: frozen.except allows 3 changes
+    figures: cells_added=23 cells_removed=1 cells_resized=0 cells_moved=0 nets_rerouted=64
+
+Ports, pins, pin order and outline passed as well. The filler that the
+script takes out and the finish step puts back is not counted. On a base
+whose throttle paths miss their margin the repair would resize and
+legalize cells, which the placement keep would fail (run 38's trial,
+``runs/38_framer_bound.rst``, section 4).
+
+7. Not run
 ==========
 
-At the time of this record run 39 was in its second closure pass. Not
-yet run on it: the later closure passes, the recovery stage and finish;
-the throttle ECO; both sign-off runs; the own scripts; the views; the
-record check. A trial of the throttle ECO script on run 39's detailed
-route (``route.odb`` through the finish step in a scratch folder, four
-threads) added 23 cells and removed 1 (``_47353_``) and was stopped in its
-route step when run 40 started.
+At the time of this record run 39 was in its second closure pass; it was
+stopped there when run 40 started. Not run on it: the later closure
+passes, the recovery stage and finish; the throttle ECO on a closed
+database; both sign-off runs; the own scripts; the views; the record
+check.

@@ -164,20 +164,23 @@ Other targets:
   with `make sram-hold-derate` standing in. A sign-off run can then end at
   SIGNOFF OPEN, not PASS.
 - The ECO revision's `[frozen]` placement, clock tree and met5/via4 keeps
-  have not been judged by a sign-off run of a revision. Its except list
-  names the base netlist's advance decision `_47353_`, found by the ECO
-  script's query on run 38's routed database before closure (runs 39 and
-  40 have the same synthesis); a closure pass that renamed it would show
-  as a frozen failure. A trial on that
-  unclosed database passed the clock tree and layer keeps and failed the
-  placement keep on 21 cells that the ECO's timing repair moved
-  (`runs/38_framer_bound.rst`, section 4); the repair by sizing
-  legalizes the cells that it resizes, so an ECO on a base whose throttle
-  paths miss their margin would fail the keep. In run 37 the ECO database's clock
-  figures differed from the base's (0.786 against 0.779 ns of skew, 4.132
-  against 4.125 ns of insertion delay at ss); the three new registers join
-  existing leaf nets, whose wires the ECO routes again, and the kept
-  clock tree is to show that nothing else in it changed.
+  have not been judged by a full sign-off run of a revision. Its except
+  list names the base netlist's advance decision `_47353_`, which the ECO
+  script found by query on the routed databases of runs 38 and 39 (runs 39
+  and 40 have run 38's synthesis); a closure pass that renamed it would
+  show as a frozen failure. The command's `frozen` check alone, with this
+  configuration, passed 9 of 9 items on a trial ECO of run 39's unclosed
+  detailed route, through its diode and finish steps, with the route
+  step's timing repair not run (`runs/39_advance_place.rst`, section 6).
+  A trial on run 38's unclosed database had failed the placement keep on
+  21 cells that the ECO's timing repair moved (`runs/38_framer_bound.rst`,
+  section 4): the repair by sizing legalizes the cells that it resizes,
+  so an ECO on a base whose throttle paths miss their margin would fail
+  the keep. In run 37 the ECO database's clock figures differed from the
+  base's (0.786 against 0.779 ns of skew, 4.132 against 4.125 ns of
+  insertion delay at ss); the three new registers join existing leaf
+  nets, whose wires the ECO routes again, and the kept clock tree is to
+  show that nothing else in it changed.
 - The bench's framing check (every forward beat against the uplink samples
   the bench drove) takes a sticky OVERRUN read after a restart as its
   confirmation, so an older uncleared OVERRUN can confirm a later restart;
