@@ -237,6 +237,20 @@ proc on_clock {inst} {
     return 0
 }
 
+# A clock driver: a cell whose output drives a clock net. A register has
+# its clock pin on a clock net but drives signal nets, so on_clock alone
+# does not make it one.
+proc drives_clock {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc pin_centre {pin} {
     set box [[sta::sta_to_db_pin $pin] getBBox]
     return [list [expr {0.5 * ([$box xMin] + [$box xMax])}] [expr {0.5 * ([$box yMin] + [$box yMax])}]]
@@ -484,7 +498,7 @@ foreach name [lsort [dict keys $clock_drivers]] {
 set split_done [dict create]
 foreach pin_name [violating_pins {report_check_types -max_slew -violators -max_count 1000000 -no_line_splits}] {
     set driver [driver_inst $pin_name]
-    if {$driver eq "NULL" || ![resizable $driver] || ![on_clock $driver]} continue
+    if {$driver eq "NULL" || ![resizable $driver] || ![drives_clock $driver]} continue
     if {[dict exists $split_done [$driver getName]]} continue
     dict set split_done [$driver getName] 1
     set larger [larger_masters [[$driver getMaster] getName]]
