@@ -74,13 +74,47 @@ Stage          Time s    WNS ns    TNS ns    Hold ns   Overflow  DRC    Cells
 trunk, place   108       +0.252    0.000     +0.056
 cts            646       +0.078    0.000     +0.039
 groute         1239      -0.029    -0.029    +0.040    0
+route          6145      +0.148    0.000     -0.061              0
 =============  ========  ========  ========  ========  ========  =====  =======
 
-4. Not run
+4. Detailed route
+=================
+
+The detailed route was stopped once by the end of a session and ran again
+from the global-route database (6145 s at ten threads). It ended with 0
+DRC violations, setup +0.148 ns and hold -0.061 ns (TNS -0.473 ns) on the
+stage's own estimate, 161 slew violations at the slow corner (SRAM inputs
+up to 0.67 ns and diodes on long nets, which the closure passes mend) and
+one antenna net (``net56182``, ``u_frm1.u_macro/din0[29]``) left for the
+first closure pass. Run 39's detailed route had +0.220 ns, -0.097 ns and
+54 slew violations.
+
+The worst ``inv_ready`` slack by unit in the route stage's report::
+
+    unit               endpoints   slack_ns   run 39
+    g_lane[0].u_lane          94      1.322    0.742
+    g_lane[1].u_lane          95      0.920    1.017
+    u_accum                   53      1.044    0.865
+    u_readout                  5      2.262    0.854
+    u_swap                     7      1.035    1.853
+
+5. First closure pass
+=====================
+
+The first start of the pass stopped in its slow-corner clock slew step
+(``invalid command name "NULL"``, closure.tcl). The step took every cell
+with a pin on a clock net for a clock driver, so the register
+``u_accum.g_staging[1].staged[60]``, whose Q net was over the slew limit
+at a diode, went to the driver split, which looks for a Y or X output.
+Commit 1a5a7ae judges a clock driver by its output net (``drives_clock``);
+the step's other users, which leave every cell on a clock net alone, are
+unchanged. The pass then ran again from the detailed route.
+
+6. Not run
 ==========
 
-At the time of this record the detailed route was running. Not yet run:
-the closure passes, the recovery stage and finish; the throttle ECO on
+At the time of this record the first closure pass was running. Not yet
+run: the later closure passes, the recovery stage and finish; the throttle ECO on
 the final database; both sign-off runs; the own scripts of both
 revisions; the hand-off views; the record check's figures in
 ``runs/signoff.csv``.
