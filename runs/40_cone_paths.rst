@@ -108,12 +108,38 @@ with a pin on a clock net for a clock driver, so the register
 at a diode, went to the driver split, which looks for a Y or X output.
 Commit 1a5a7ae judges a clock driver by its output net (``drives_clock``);
 the step's other users, which leave every cell on a clock net alone, are
-unchanged. The pass then ran again from the detailed route.
+unchanged. The pass then ran again from the detailed route (2696 s):
+
+=============  ========  ========  ========  ========  ========  =====  =======
+Step           Time s    WNS ns    TNS ns    Hold ns   Slew      DRC    Cells
+=============  ========  ========  ========  ========  ========  =====  =======
+closure_1      2696      +0.014    0.000     +0.001    32        0      151730
+=============  ========  ========  ========  ========  ========  =====  =======
+
+The worst path is the register port's held address
+(``u_regport.captured_addr[2]``) to a forward lane's capture gate enable,
++0.014 ns. The pass split two clock drivers, so it judged no taps and
+put no delay cell ahead of a gate (the second pass takes that step, for
+the gate enables under 0.2 ns); it added two hold cells and 73 diodes and
+left no antenna violation. The worst ``inv_ready`` slack by
+unit after the pass, against run 39's first pass::
+
+    unit               endpoints   run 40    run 39
+    g_lane[0].u_lane          94      +0.088    -0.122
+    g_lane[1].u_lane          95      +0.531    +0.238
+    u_accum                   53      +0.555    -0.305
+    u_framer                   4      +0.419    +0.086
+    u_readout                  5      +1.650    -0.250
+    u_swap                     7      +0.143    +1.333
+
+From the detailed route to this pass the cone lost 0.4 to 1.2 ns by
+unit, as the route stage's estimate gave way to extracted parasitics, but
+its worst endpoint stays positive.
 
 6. Not run
 ==========
 
-At the time of this record the first closure pass was running. Not yet
+At the time of this record the first reroute step was running. Not yet
 run: the later closure passes, the recovery stage and finish; the throttle ECO on
 the final database; both sign-off runs; the own scripts of both
 revisions; the hand-off views; the record check's figures in
