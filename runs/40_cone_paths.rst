@@ -136,11 +136,41 @@ From the detailed route to this pass the cone lost 0.4 to 1.2 ns by
 unit, as the route stage's estimate gave way to extracted parasitics, but
 its worst endpoint stays positive.
 
-6. Not run
+6. Later closure steps, recovery and finish
+============================================
+
+``make finish THREADS=10`` went on from the first pass at commit 1a5a7ae
+without a stop:
+
+=============  ========  ========  ========  ========  ========  =======
+Step           Time s    WNS ns    TNS ns    Hold ns   Slew      Cells
+=============  ========  ========  ========  ========  ========  =======
+closure_1      2696      +0.014    0.000     +0.001    32        151730
+reroute_1      1187
+closure_2      1539      -0.057    -0.057    +0.040    2         151629
+reroute        1817
+closure_3      994       +0.115    0.000     +0.040    0         151638
+closure        22
+recover        619
+closure_4      1070      +0.043    0.000     +0.044    2         151642
+finish         195       +0.043    0.000     +0.044    2         151643
+=============  ========  ========  ========  ========  ========  =======
+
+The first reroute step routed 12 nets again on met3 and met4 and added a
+repeater and a diode; the second routed one net again and added 9
+diodes; no antenna violation was left. The final database's stage report
+gives the worst ``inv_ready`` slack by unit at +0.211 ns
+(``g_lane[0].u_lane.u_stage4_gate``), +0.280 ns in the swap stage and
++0.435 ns or more elsewhere, and the flow's clock figures at the slow
+corner (propagated, the flow's own extraction) as 3.128 to 3.673 ns of
+insertion delay over 16,846 sinks. These are the flow's figures, not
+sign-off's.
+
+7. Not run
 ==========
 
-At the time of this record the first reroute step was running. Not yet
-run: the later closure passes, the recovery stage and finish; the throttle ECO on
-the final database; both sign-off runs; the own scripts of both
-revisions; the hand-off views; the record check's figures in
-``runs/signoff.csv``.
+At the time of this record ``make signoff`` (the throttle ECO on the
+final database, both sign-off runs and the own scripts of both
+revisions) had just started. Not yet run: the hand-off views and the
+record check's figures in ``runs/signoff.csv``. No figure of run 40 is
+a sign-off figure.

@@ -58,7 +58,7 @@ Run    Commit   Stage         WNS ns    TNS ns    Hold ns   Overflow  DRC    Cel
 37     083621a  final         +0.142    0.000     +0.032    0         0      66,646, 0.592 mm2, 50.0%
 38     3fb894a  closure 2     -0.365    -0.652    +0.042    0         0      66,703, 0.592 mm2, 50.0%
 39     6e6e080  closure 1     -0.305    -1.942    -0.007    0         0      66,703, 0.592 mm2, 50.0%
-40     d1d8f91  global route  -0.029    -0.029    +0.040    0         n/a    66,703, 0.592 mm2, 50.0%
+40     1a5a7ae  finish        +0.043    0.000     +0.044    0         n/a    66,703, 0.592 mm2, 50.0%
 =====  =======  ============  ========  ========  ========  ========  =====  ======================
 
 Runs 07 and 08 were trials of the clock stage and of repair after routing

@@ -23,11 +23,13 @@ branch have no signed-off layout:
   only, and missed by 0.305 ns after its first closure pass, at cone cells
   left in the middle of the die (`runs/39_advance_place.rst`). Run 40
   moves every cone cell onto the shortest paths from its cone input to its
-  endpoints; at global route its worst `inv_ready` slack is +0.349 ns
-  against run 39's +0.043 ns, and it was in detailed routing when this
-  commit was made (`runs/40_cone_paths.rst`). The closure passes, the
-  throttle ECO, both sign-off runs and the own scripts of both revisions
-  are still to run on it.
+  endpoints. It completed `make finish` at commit 1a5a7ae with +0.043 ns
+  setup and +0.044 ns hold on the flow's own extraction, and its worst
+  `inv_ready` slack is +0.211 ns (`runs/40_cone_paths.rst`). These are
+  flow figures, not sign-off figures: the throttle ECO on its final
+  database, both sign-off runs and the own scripts of both revisions had
+  just started when this commit was made, and the views and
+  `runs/signoff.csv` are still to follow.
 - The last layouts that were signed off, release 1.1 (commit c36376e, run
   37), carry the framer without that bound, which lets an input that runs
   ahead overwrite samples that the next block repeats, with no OVERRUN
@@ -153,11 +155,11 @@ Other targets:
 
 ## Open items
 
-- Layout of the current RTL and constraints: run 40 (`make finish` at
-  d1d8f91) is not complete, and nothing after it has run: the throttle
-  ECO on its final database, both sign-off runs, the own scripts of both
-  revisions, the hand-off views and a renewed `runs/signoff.csv`. Until
-  then the design is not signed off.
+- Layout of the current RTL and constraints: run 40 completed `make
+  finish` (commit 1a5a7ae, flow figures +0.043 ns setup, +0.044 ns hold).
+  Not yet complete on it: the throttle ECO, both sign-off runs, the own
+  scripts of both revisions, the hand-off views and a renewed
+  `runs/signoff.csv`. Until then the design is not signed off.
 - The sign-off command's `sdc` check fails the SRAMs' early cell_check
   derate (items `derate/func`, `derate/shift`), which makes their negative
   hold checks stricter; listed with a `tool:` reason in `signoff/pending`,
