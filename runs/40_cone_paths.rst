@@ -166,6 +166,51 @@ corner (propagated, the flow's own extraction) as 3.128 to 3.673 ns of
 insertion delay over 16,846 sinks. These are the flow's figures, not
 sign-off's.
 
+7. Rebuild at commit 08fdc84
+============================
+
+The build folder of sections 2 to 6 was lost with its machine, so the run
+was made again from the committed files: ``make finish THREADS=10`` in a
+clean clone of commit 08fdc84, whose flow, constraints and RTL are those
+of commit 1a5a7ae (the commits between them change run records only),
+with an empty build folder. Every stage ran, from synthesis on, at ten
+threads on a machine of 15 cores, beside the landing checks' run at four.
+
+Every figure that sections 1 to 6 give came out the same: the trunk
+step's moves (``_72366_`` 1621.3 um, ``_96152_`` 1001.7 um, ``_48260_``
+857.2 um), global route (-0.029 ns setup, +0.040 ns hold, no overflow),
+detailed route (+0.148 ns, -0.061 ns, TNS -0.473 ns, 161 slew
+violations), each closure step's setup, hold, slew and cell count of the
+table in section 6, and the final database's +0.043 ns setup, +0.044 ns
+hold, 151,643 cells, 2 slew violations and clock spread of 3.128 to
+3.673 ns at the slow corner. The stage times were shorter on this
+machine:
+
+==============================  ========  ========
+Stage                           Run 40    Rebuild
+==============================  ========  ========
+synthesis to placement          n/a       417 s
+cts                             646 s     326 s
+groute                          1239 s    800 s
+route                           6145 s    2953 s
+closure_1                       2696 s    1600 s
+reroute_1                       1187 s    618 s
+closure_2                       1539 s    854 s
+reroute                         1817 s    803 s
+closure_3                       994 s     592 s
+closure                         22 s      11 s
+recover                         619 s     362 s
+closure_4                       1070 s    669 s
+recover_diodes, finish, stream  195 s     422 s
+==============================  ========  ========
+
+The first start of the detailed route in section 4 was stopped by the
+end of a session, so its time is that of the second start; section 6
+gives no row for the diode step after ``closure_4`` (``recover_diodes``,
+265 s in the rebuild). The rebuild's final GDS
+begins ``b79ac9aa5bdd27bf`` and its database ``9c8f462a835debe6``
+(SHA-256). The sign-off runs of section 8 judge this database.
+
 7. Not run
 ==========
 
