@@ -8,6 +8,7 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/closure.mk
 include flow/recover.mk
+include flow/settle.mk
 include flow/views.mk
 include verify.mk
 include flow/eco.mk
