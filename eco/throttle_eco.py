@@ -619,8 +619,14 @@ new_cell(kit + "or2_4", "u_readout.inv_valid_stop_logic",
 drive(throttle_stop, throttle_point, valid_point, "throttle_stop", first=0)
 
 # STATUS bit 3 in the status group: set by throttle_in, cleared by a write
-# of 1 in bit 3, on the status gate, whose enable now takes throttle_in too
+# of 1 in bit 3, on the status gate, whose enable now takes throttle_in too.
+# The status group's loads take throttle_in on a branch of their own, from a
+# repeater beside the throttle register, repeated to them: on run 40 the
+# register stood 840 um from the group, and its Q drove 1.16 ns of slew
+# into the group's gates at the slow corner.
 status_point = point_of(status_flops[0])
+status_in = new_net("u_regs.throttle_in_status")
+new_cell(repeater_cell, "throttle_status_repeater_0", {"A": throttle_in, "X": status_in}, throttle_point)
 status_throttle = new_net("u_regs.status_throttle")
 status_keep = new_net("u_regs.status_throttle_keep")
 status_hold = new_net("u_regs.status_throttle_hold")
@@ -635,7 +641,7 @@ else:
     new_cell(kit + "nand2b_1", "u_regs.status_throttle_clear",
              {"A_N": strobe, "B": wdata3, "Y": status_keep}, status_point)
 new_cell(kit + "a21oi_1", "u_regs.status_throttle_hold_logic",
-         {"A1": status_throttle, "A2": status_keep, "B1": throttle_in, "Y": status_hold}, status_point)
+         {"A1": status_throttle, "A2": status_keep, "B1": status_in, "Y": status_hold}, status_point)
 new_cell(kit + "nor2_1", "u_regs.status_throttle_logic",
          {"A": reset_near(status_point, "u_regs.status_throttle_reset"), "B": status_hold, "Y": status_next},
          status_point)
@@ -647,7 +653,8 @@ gate_enable = new_net("u_regs.status_enable_throttle")
 status_gate.findITerm("GATE").disconnect()
 status_gate.findITerm("GATE").connect(gate_enable)
 new_cell(kit + "or2_2", "u_regs.status_enable_logic",
-         {"A": status_enable, "B": throttle_in, "X": gate_enable}, enable_point)
+         {"A": status_enable, "B": status_in, "X": gate_enable}, enable_point)
+drive(status_in, throttle_point, status_point, "throttle_status", last=True)
 
 # Read: core_word[3] takes THROTTLE when STATUS is read
 read_point = point_of(word3_cell)
