@@ -36,8 +36,8 @@ gds   = "build/osc_slice_eco/final.gds"
 start  = "build/osc_slice/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["met5", "via4"]
-except = ["_47353_", "u_ctrl.throttle_*", "u_regs.status_throttle*"]
-reason = "the ECO revision changes the routed base database by script: it replaces the advance decision and adds the throttle's cells and registers on existing clock gate leaves; placement, the clock tree and the grid's top layers stay the base's"
+except = ["_47353_", "u_ctrl.throttle_*", "u_regs.status_throttle*", "_50834_", "place40977"]
+reason = "the ECO revision changes the routed base database by script: it replaces the advance decision and adds the throttle's cells and registers on existing clock gate leaves, and its route step's timing repair sizes up cells on the throttle paths to inv_valid and inv_data, which legalization moves (_50834_ and place40977 on run 40); these count toward the ECO's 200 cells. Placement, the clock tree and the grid's top layers stay the base's"
 
 [[goal]]
 figure = "eco_cells_changed"
