@@ -209,7 +209,95 @@ end of a session, so its time is that of the second start; section 6
 gives no row for the diode step after ``closure_4`` (``recover_diodes``,
 265 s in the rebuild). The rebuild's final GDS
 begins ``b79ac9aa5bdd27bf`` and its database ``9c8f462a835debe6``
-(SHA-256). The sign-off runs of section 8 judge this database.
+(SHA-256). Section 8 gives the sign-off run on this database, which
+failed on two slew misses and led to the slew ECO stage.
+
+8. First sign-off run and the slew ECO stage
+============================================
+
+``make signoff THREADS=8 SIGNOFF_CORES=7`` on the rebuilt database (commit
+08fdc84) ran the base revision's sign-off run to its end: ``SIGNOFF FAIL``,
+with ``electrical`` failed on two pins at ss_100C_1v60 in both modes::
+
+    fail slew/func/ss_100C_1v60: 2 pins over; worst wire51044/A 0.5418 ns
+      (at most 0.5), wire51045/X 0.5418 ns (at most 0.5)
+
+and ``record`` failed on ``excepted_endpoints`` (3480 against run 37's
+recorded 3278), as a new layout's figures do until they are recorded;
+``sdc`` open on its ``tool:`` row, and every other group passed. These
+are the flow's two slew violations of section 6. The last closure pass's
+setup step had taken ``wire51044`` from ``buf_1`` to ``buf_12``
+(``setup pass 1: wire51044 sky130_fd_sc_hd__buf_1 -> sky130_fd_sc_hd__buf_12``)
+after the pass's slew step, and its driver ``wire51045``, a ``buf_1``
+50 um away, then drove 0.029 pF. The setup step judges a size by setup
+slack alone.
+
+Commit 7ed9fca adds the slew ECO stage ``settle`` between recovery and
+finish (``flow/settle.tcl``, ``flow/settle.mk``), as a scripted stage on
+the routed database. It extracts parasitics in closure.tcl's extraction
+mode, sizes the driver of each signal net with a pin over the slew limit
+at the slow corner to the first larger master of its family that lowers
+the violation count without lowering the worst setup slack, legalizes,
+routes the changed nets again, mends antennas with the diode step and
+writes the stage report; it fails when a slew violation is left, which
+it does on the final database of section 7 (2 left) and on a report with
+no count. The closure passes and recovery keep their keys. On the
+recovered database at ten threads:
+
+=============  ========  ========  ========  ========  ========  =====  =======
+Step           Time s    WNS ns    TNS ns    Hold ns   Slew      DRC    Cells
+=============  ========  ========  ========  ========  ========  =====  =======
+settle_route   441                                               0
+settle_diodes  13
+settle_report  181       +0.116    0.000     +0.044    0                151643
+finish         168       +0.116    0.000     +0.044    0                151643
+=============  ========  ========  ========  ========  ========  =====  =======
+
+``wire51045`` went from ``buf_1`` to ``buf_12``, the master that the
+step's test chose (the log gives the choice, not each trial), legalization
+moved it one row,
+and its two nets were routed again with no diode. The worst path of the
+final database had run through it, so setup rose from +0.043 to
++0.116 ns; the worst ``inv_ready`` slack by unit is unchanged (+0.211 ns,
+``g_lane[0]``).
+
+9. Throttle ECO
+===============
+
+The throttle ECO on the first final database (section 8's run) added 22
+cells and removed one; the route step's timing repair sized up 5 cells,
+4 of them changed, and the ECO revision's sign-off run failed
+``electrical`` on 9 pins, up to 1.161 ns at ss_100C_1v60: the throttle
+register's ``throttle_in`` drove the status group's gates
+(``u_regs.status_throttle_hold_logic``, ``u_regs.status_enable_logic``)
+840 um away with two diodes on the wire, since run 39 put the advance
+decision, and with it the throttle registers, beside the ``inv_ready``
+pin. ``frozen`` failed ``placement`` on three cells that the repair had
+moved. That run was stopped before its own scripts.
+
+Commit a415649 gives the status group a branch of its own: a ``buf_8``
+beside the throttle register and the script's span repeaters to the
+group (3 cells). On the settled base database, at eight threads:
+
+==================  ======================================================
+Step                Result
+==================  ======================================================
+eco_apply (26 s)    25 cells added, 1 removed, none moved or resized
+eco_route (980 s)   worst throttle path -0.148 ns before repair (core reset
+                    through ``u_readout.inv_valid_stop_logic`` to
+                    ``inv_data[11]``); repair sized up 4 cells, 3 changed;
+                    0 antenna violations
+eco_diodes (437 s)  1 diode, 0 antenna violations left
+finish (178 s)      setup +0.095 ns, hold +0.044 ns, 0 slew violations,
+                    151,668 cells (flow extraction)
+==================  ======================================================
+
+The sign-off command's ``frozen`` check alone on that database failed
+``placement`` on two cells, ``_50834_`` and ``place40977``, which the
+repair had sized up on the paths to ``inv_valid`` and ``inv_data`` and
+legalization had moved (2.7 um each); the clock tree, met5 and via4
+passed. Commit 395f762 names the two in the configuration's ``except``
+list, with that reason.
 
 7. Not run
 ==========
