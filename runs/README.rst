@@ -58,7 +58,7 @@ Run    Commit   Stage         WNS ns    TNS ns    Hold ns   Overflow  DRC    Cel
 37     083621a  final         +0.142    0.000     +0.032    0         0      66,646, 0.592 mm2, 50.0%
 38     3fb894a  closure 2     -0.365    -0.652    +0.042    0         0      66,703, 0.592 mm2, 50.0%
 39     6e6e080  closure 1     -0.305    -1.942    -0.007    0         0      66,703, 0.592 mm2, 50.0%
-40     1a5a7ae  finish        +0.043    0.000     +0.044    0         n/a    66,703, 0.592 mm2, 50.0%
+40     7ed9fca  final         +0.108    0.000     +0.039    0         0      66,703, 0.592 mm2, 50.0%
 =====  =======  ============  ========  ========  ========  ========  =====  ======================
 
 Runs 07 and 08 were trials of the clock stage and of repair after routing
@@ -157,8 +157,10 @@ ahead of gates with short enables, and setup repair at global route by
 sizing only. Its row is its first closure pass, which missed by 0.305 ns
 at cone cells left in the middle of the die (``runs/39_advance_place.rst``).
 Run 40 is run 39 with every advance cone cell moved onto the shortest
-paths from its cone input to its endpoints; its row is the last stage it
-had finished when its record was written (``runs/40_cone_paths.rst``).
+paths from its cone input to its endpoints, rebuilt from the committed
+files at commit 08fdc84 and given the slew ECO stage of commit 7ed9fca;
+its row gives the sign-off command's figures of the base revision
+(``runs/40_cone_paths.rst``).
 
 Run 01a had electrical repair only. Run 01c is the chosen synthesis recipe
 with setup and hold repair at placement. Runs 02 and 03 started from the
@@ -238,10 +240,13 @@ Record                      Subject
 ``39_advance_place``        the advance decision beside its port, sizing-only
                             setup repair at global route
 ``40_cone_paths``           every advance cone cell on the shortest paths
-                            from its cone input to its endpoints
+                            from its cone input to its endpoints; rebuild,
+                            slew ECO stage, the throttle ECO's status
+                            branch, sign-off of both revisions
 ==========================  ===================================================
 
-``layout.png`` is the GDS of run 37 with met2 to met4 shown.
+``layout.png`` is the GDS of run 40's base revision (commit 7ed9fca, after
+the slew ECO stage) with met2 to met4 shown.
 ``place_units.png`` shows the placed design of run 01c: macros, pins, and
 registers coloured by unit (framer blue, return link teal, lanes red, swap
 orange, accumulator green, readout purple, control yellow, register file and
