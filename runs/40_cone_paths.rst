@@ -299,6 +299,79 @@ legalization had moved (2.7 um each); the clock tree, met5 and via4
 passed. Commit 395f762 names the two in the configuration's ``except``
 list, with that reason.
 
+10. Sign-off runs and own scripts
+=================================
+
+Both revisions ran in a clean clone of commit 08fdc84 with the files of
+commits 7ed9fca, a415649 and 395f762 in place (the same content as those
+commits), with the build folder of section 7. Each configuration ran
+first with ``--record`` (``make signoff-record``), which wrote its figures
+into ``runs/signoff.csv`` and left its record check unjudged, and then
+without it, so that the record check compared the figures. The clone
+stood outside the folder that holds the locked limits, so ``lock`` was
+not applicable there; ``signoff run --only lock`` from the project's own
+checkout passed for both configurations (2 of 2 items each).
+
+``signoff run signoff/osc_slice.toml --record``: **SIGNOFF OPEN**, 27
+groups passed, ``sdc`` open on its ``tool:`` row (``derate/func``,
+``derate/shift``). ``signoff run signoff/osc_slice_eco.toml --record``:
+**SIGNOFF OPEN**, 28 groups passed (``frozen`` 9 of 9 among them), the
+same open row.
+
+``signoff run signoff/osc_slice.toml`` after the record run, on the same
+database: **SIGNOFF OPEN**, 28 groups passed with ``record`` 18 of 18
+items compared, ``sdc`` open on its ``tool:`` row; the figures are those
+below.
+
+=====================================  =================  =================
+Figure                                 Base               ECO
+=====================================  =================  =================
+Setup, ss_100C_1v60, func              +0.107515 ns       +0.096826 ns
+Setup, ss_100C_1v60, shift             +0.623202 ns       +0.520414 ns
+Hold, ff_n40C_1v95                     +0.039469 ns       +0.039612 ns
+Cell area                              986,258 um2        986,590 um2
+Synthesized cells (sign-off's)         66,693             66,817
+Power (workload, ss)                   180.19 mW          180.21 mW
+Clock power (workload)                 16.56 mW           16.57 mW
+IR drop                                0.62%              0.62%
+Port skew (limit 0.5 ns with macros)   0.188 ns           0.187 ns
+Clock pin slew at tt (limit 150 ps)    140.887 ps         140.887 ps
+``eco_cells_changed`` (of 200)         n/a                27 (25 added,
+                                                          2 moved)
+Excepted endpoints                     3,480              3,490
+=====================================  =================  =================
+
+Own scripts (``make base-own``, and the ECO revision's scripts of ``make
+eco-own`` run one by one with the record run's parasitics):
+
+=====================================  =======================  =======================
+Script                                 Base                     ECO
+=====================================  =======================  =======================
+Four-state reset check                 pass                     pass
+Scan shift through every chain         pass, 21,683 bits        pass, 21,712 bits
+Clock skew, insertion at ss            fail: 0.554, 3.870 ns    fail: 0.554, 3.871 ns
+Clock at tt                            pass: 0.334, 2.203 ns    pass: 0.335, 2.203 ns
+Clock at ff                            pass: 0.215, 1.480 ns    pass: 0.216, 1.481 ns
+Idle against sustained power           pass: 13.53%             pass: 13.54%
+SRAM hold derate                       pass                     pass
+=====================================  =======================  =======================
+
+The clock check fails on insertion delay alone: skew at the slow corner
+is 0.554 ns against 0.6 ns, and insertion 3.870 ns against 3.5 ns (run
+37: 0.779 and 4.125 ns). Idle power is 10.727 mW (9.740 mW clock)
+against 79.258 mW sustained. The ECO revision's clock figures differ
+from the base's by 1 ps: its three new registers join existing leaf
+nets, whose wires the ECO routes again with the new loads, and the
+frozen check kept every other clock tree cell and net of the base.
+
+``make views`` built the hand-off views of both revisions, and ``make
+views-check`` read them back against the record runs' reports
+(``BASE_REPORT`` and ``ECO_REPORT`` set to those runs' folders):
+**PASS on both revisions**. The Liberty model met the port budgets at
+each corner with the abstract's pins on their edges (0 faults), and the
+netlist with the slow SPEF gave the sign-off setup slack to the written
+digit (0.107515 ns base, 0.096826 ns ECO).
+
 7. Not run
 ==========
 

@@ -8,51 +8,40 @@ the four inputs per beam and streams both combined spectra to the inverse
 transform. It is one flat block, `osc_slice`, in sky130hd with ten kit SRAM
 macros, clocked at 83.33 MHz.
 
-![Routed slice of revision 2 (run 37, commit 083621a, RTL before the framer bound), met2 to met4](runs/layout.png)
+![Routed slice of revision 2, run 40 base after the slew ECO stage (commit 7ed9fca), met2 to met4](runs/layout.png)
 
-**Status: not signed off.** The RTL and constraints at the head of this
-branch have no signed-off layout:
+**Status: not signed off.** Run 40 (`runs/40_cone_paths.rst`) is the
+layout of the RTL and constraints at the head of this branch, with the
+framer bound and the SRAM hold derate of commit 3fb894a, built by `make`
+from the committed files at commit 08fdc84 with the slew ECO stage of
+7ed9fca and the throttle ECO of a415649 and 395f762:
 
-- The framer bound of commit 3fb894a (plan 4.3: the oldest unread sample
-  stops at 192 (*k* + 1), so a sample that would overwrite one of the next
-  block's first 64 is discarded with OVERRUN) and the SRAM hold derate of
-  the same commit are not yet laid out to a final database. Run 38 missed
-  setup by 0.365 ns on the `inv_ready` cone after its second closure pass
-  and was stopped (`runs/38_framer_bound.rst`). Run 39 placed the advance
-  decision beside its pin and repaired setup at global route by sizing
-  only, and missed by 0.305 ns after its first closure pass, at cone cells
-  left in the middle of the die (`runs/39_advance_place.rst`). Run 40
-  moves every cone cell onto the shortest paths from its cone input to its
-  endpoints. It completed `make finish` at commit 1a5a7ae with +0.043 ns
-  setup and +0.044 ns hold on the flow's own extraction, and its worst
-  `inv_ready` slack is +0.211 ns (`runs/40_cone_paths.rst`). These are
-  flow figures, not sign-off figures: the throttle ECO on its final
-  database, both sign-off runs and the own scripts of both revisions had
-  just started when this commit was made, and the views and
-  `runs/signoff.csv` are still to follow.
-- The last layouts that were signed off, release 1.1 (commit c36376e, run
-  37), carry the framer without that bound, which lets an input that runs
-  ahead overwrite samples that the next block repeats, with no OVERRUN
-  (bench case `overwrite`), and SRAM hold checks without their derate.
-  They are superseded and are no hand-off. Their figures below stand only
-  as the latest layout figures of this design.
-- Even on those layouts an own script failed: the clock tree check missed
-  skew (0.779 ns against 0.6 ns) and insertion delay (4.125 ns against
-  3.5 ns) at the slow corner, listed in `signoff/pending`, so `make
-  signoff` ended with a failure status.
+- Sign-off command, base revision: **SIGNOFF OPEN**, 28 groups passed
+  with the run record compared (18 of 18 items), `sdc` open on its
+  `tool:` row (below). Setup +0.108 ns (func) and +0.623 ns (shift) at
+  ss_100C_1v60, hold +0.039 ns at ff_n40C_1v95 with the SRAMs' early
+  derate, 0 DRC, LVS and antennas pass.
+- Sign-off command, ECO revision: **SIGNOFF OPEN**, 28 groups passed in
+  the run that recorded its figures, the `[frozen]` placement, clock tree,
+  met5 and via4 keeps among them (9 of 9 items), `sdc` open on the same
+  row; 27 cells added or moved of 200; setup +0.097 ns, hold +0.040 ns.
+  The run that compares its record is in the run record.
+- Own scripts of both revisions: the clock tree check misses insertion
+  delay at the slow corner (3.870 ns base, 3.871 ns ECO, against 3.5 ns;
+  skew 0.554 ns, met), listed in `signoff/pending`; every other own
+  script passes on both (four-state reset, scan shift of 21,683 and
+  21,712 bits, idle power 13.53% and 13.54%, SRAM hold derate).
 - The constraints give the SRAMs, which have a typical view only, an early
   cell_check derate of 0.90, which makes each of their hold checks
   (-0.056 ns in the view) 5.6 ps stricter. The sign-off command's `sdc`
   check takes any early factor below 1 as one that helps and fails it;
   `signoff/pending` lists that with a `tool:` reason, and `make
   sram-hold-derate` (every hold check of the SRAM views negative) stands
-  in. With that row a sign-off run can end at SIGNOFF OPEN, not PASS.
-- The ECO revision's `[frozen]` table now keeps placement, the clock tree
-  and the grid's met5 and via4 (plan 8.3); no sign-off run has judged it
-  yet. A trial of the ECO script on run 38's routed database (before
-  closure) found the advance decision `_47353_` that the except list
-  names, and needed the write strobe found as the data bit's AND partner
-  in an `a211oi` (`runs/38_framer_bound.rst`).
+  in. With that row a sign-off run ends at SIGNOFF OPEN, not PASS.
+- Release 1.1 (commit c36376e, run 37) carries the framer without the
+  bound, which lets an input that runs ahead overwrite samples that the
+  next block repeats, with no OVERRUN (bench case `overwrite`), and SRAM
+  hold checks without their derate. It is superseded and is no hand-off.
 
 Revision 2 of the design reads each full block in the next block's free
 accumulator read slots into readout queues, so a block takes 512 cycles
@@ -68,36 +57,33 @@ case `overwrite`.
 
 ## Targets and results
 
-The table compares the requirements' targets with the latest layout
-figures of revision 2 and with the first revision's (run 31, commit
-78c0428, 576 cycles per block). The base and ECO columns are run 37
-(commit 083621a, the scan shift with 4c4458b): the sign-off command's run
-of each configuration and the project's own scripts on each database
-(`runs/37_power_recovery.rst`). Run 37 predates the framer bound and the
-SRAM hold derate of 3fb894a, so its layout is superseded (see the status
-above); run 40 is to replace these figures. The SRAMs have a typical view
-only, so every figure marked *estimate* rests on it in part: setup and
-hold slack include paths through SRAM arcs timed from that view at the
-slow and fast corners, and power includes the SRAMs' internal power from
-it.
+The table compares the requirements' targets with the figures of run 40
+(`runs/40_cone_paths.rst`) and with the first revision's (run 31, commit
+78c0428, 576 cycles per block). The base and ECO columns are the sign-off
+command's runs of each configuration on run 40's final databases (base
+at commit 7ed9fca, ECO at 395f762) and the project's own scripts on each
+database. The SRAMs have a typical view only, so every figure marked
+*estimate* rests on it in part: setup and hold slack include paths
+through SRAM arcs timed from that view at the slow and fast corners, and
+power includes the SRAMs' internal power from it.
 
-| Target | Requirement | Base, run 37 (083621a) | ECO, run 37 (083621a) | First revision (run 31) |
+| Target | Requirement | Base, run 40 (7ed9fca) | ECO, run 40 (395f762) | First revision (run 31) |
 |---|---|---|---|---|
-| Cycle behaviour | equal to the reference model at every port | 12 of 12 bench runs cycle-exact on RTL, synthesized and final netlists (gate-level, 24 items); equivalence, coverage and mutants pass (29 of 30 mutants caught, one listed survivor) | 12 of 12 with the throttle (held, toggled, at block boundaries, with `inv_ready` low, a clear meeting a new event); gate-level 24 items; equivalence with the patched RTL | 12 of 12; equivalence pass |
+| Cycle behaviour | equal to the reference model at every port | bench 16 of 16 items cycle-exact on RTL; gate-level 24 items on synthesized and final netlists; equivalence, coverage and mutants pass (96.7% of mutants caught, one listed survivor) | the same groups pass with the throttle (held, toggled, at block boundaries, with `inv_ready` low, a clear meeting a new event); equivalence with the patched RTL | 12 of 12; equivalence pass |
 | Throughput | 512 cycles per block (31.25 Msps) | 512, no overrun at 31.25 Msps (bench `workload`) | 512 with the throttle low | 576 |
-| Core clock | 83.33 MHz at ss, 1.60 V, 100 C, OCV 5% | setup +0.142 ns (func), +0.442 ns (shift), estimate | setup +0.081 ns (func), estimate | +0.041 ns, estimate |
-| Hold | 50 ps uncertainty, at ff too | +0.032 ns after the 50 ps, estimate; SRAM hold checks without their early derate | +0.032 ns, estimate, the same | +0.041 ns, estimate |
-| Clock tree | skew 0.6 ns, insertion 3.5 ns | own check at ss: 0.779 and 4.125 ns, missed; tt 0.431 and 2.315 ns, ff 0.286 and 1.560 ns, met | 0.786 and 4.132 ns at ss, missed; tt 0.434 and 2.318 ns, ff 0.289 and 1.562 ns, met | 0.488 and 3.447 ns |
-| Slew, load, fanout | constraints' 0.5 ns slew, Liberty loads | met at every corner | met at every corner | met |
-| Idle power | at most 15% of sustained | 14.04% (11.138 mW idle, 10.159 mW of it clock), met, estimate | 14.05%, met, estimate | 8.29%, estimate |
-| Outline | rectangle 1.2:1, 46% starting utilization | core 2910.4 x 2426.2 um (1.200), 46.0% at the floorplan, 50.0% final | the base's | 2728.3 x 2273.9 um |
-| Layers | signals met1 to met4, met5 power | met1 to met4, antennas pass | the same; 1 diode | met1 to met4 |
-| Static IR drop | 3% per rail, SRAM at 6 mW | 0.61% | 0.61% | 0.51% |
-| Layout checks | placement, macros, grid, routing, antenna, DRC, LVS | all pass | all pass | all pass |
-| Sign-off command | SIGNOFF PASS | PASS with `--release` (record compared), on the superseded RTL and constraints; the constraints of 3fb894a can give OPEN at best (`sdc`, `tool:` row) | PASS with `--release`, the same; `[frozen]` then kept ports, pins and outline only | OPEN (throughput) |
-| ECO | throttle, at most 200 cells added or moved | n/a | 26 cells added and 1 removed by the script, none resized by its repair; the command's `eco_cells_changed` 26 (added plus moved) of 200 | n/a |
-| Size | about 36,000 cells | 66,646 synthesized cells, 0.592 mm2 (limit file 72,000) | 66,890 synthesized | 41,050 |
-| Hand-off views | GDS, LEF, Liberty and SPEF at three corners, netlist, SDC by mode | built and read back (`make views-check`: model at three corners against the port budgets, netlist slack equal to sign-off's) | the same, PASS | built |
+| Core clock | 83.33 MHz at ss, 1.60 V, 100 C, OCV 5% | setup +0.108 ns (func), +0.623 ns (shift), estimate | setup +0.097 ns (func), +0.520 ns (shift), estimate | +0.041 ns, estimate |
+| Hold | 50 ps uncertainty, at ff too | +0.039 ns after the 50 ps, with the SRAMs' early 0.90 cell_check derate, estimate | +0.040 ns, estimate, the same | +0.041 ns, estimate |
+| Clock tree | skew 0.6 ns, insertion 3.5 ns | own check at ss: skew 0.554 ns met, insertion 3.870 ns missed; tt 0.334 and 2.203 ns, ff 0.215 and 1.480 ns, met | ss 0.554 and 3.871 ns, insertion missed; tt 0.335 and 2.203 ns, ff 0.216 and 1.481 ns, met | 0.488 and 3.447 ns |
+| Slew, load, fanout | constraints' 0.5 ns slew, Liberty loads | met at every corner (after the slew ECO stage) | met at every corner | met |
+| Idle power | at most 15% of sustained | 13.53% (10.727 mW idle, 9.740 mW of it clock, against 79.258 mW), met, estimate | 13.54%, met, estimate | 8.29%, estimate |
+| Outline | rectangle 1.2:1, 46% starting utilization | core 2910.0 x 2426.2 um (1.20), sized by the floorplan for 46% (CORE_UTILIZATION), 50.0% final | the base's | 2728.3 x 2273.9 um |
+| Layers | signals met1 to met4, met5 power | met1 to met4, antennas pass | the same | met1 to met4 |
+| Static IR drop | 3% per rail, SRAM at 6 mW | 0.62% | 0.62% | 0.51% |
+| Layout checks | placement, macros, grid, routing, antenna, DRC, LVS | all pass | all pass; `[frozen]` placement, clock tree, met5 and via4 kept (9 of 9 items) | all pass |
+| Sign-off command | SIGNOFF PASS | OPEN: 27 groups pass, `sdc` open on its `tool:` row | OPEN: 28 groups pass, `sdc` open on its `tool:` row | OPEN (throughput) |
+| ECO | throttle, at most 200 cells added or moved | n/a | 25 cells added and 1 removed by the script; the route step's repair sized up 4 cells and moved 2; the command's `eco_cells_changed` 27 of 200 | n/a |
+| Size | about 36,000 cells | 66,693 synthesized cells, 0.592 mm2 (limit file 72,000) | 66,817 synthesized | 41,050 |
+| Hand-off views | GDS, LEF, Liberty and SPEF at three corners, netlist, SDC by mode | built and read back (`make views-check`: model at three corners against the port budgets, netlist slack equal to sign-off's), PASS | the same, PASS | built |
 
 ## Using the repository
 
@@ -155,34 +141,26 @@ Other targets:
 
 ## Open items
 
-- Layout of the current RTL and constraints: run 40 completed `make
-  finish` (commit 1a5a7ae, flow figures +0.043 ns setup, +0.044 ns hold).
-  Not yet complete on it: the throttle ECO, both sign-off runs, the own
-  scripts of both revisions, the hand-off views and a renewed
-  `runs/signoff.csv`. Until then the design is not signed off.
-- The sign-off command's `sdc` check fails the SRAMs' early cell_check
-  derate (items `derate/func`, `derate/shift`), which makes their negative
-  hold checks stricter; listed with a `tool:` reason in `signoff/pending`,
-  with `make sram-hold-derate` standing in. A sign-off run can then end at
-  SIGNOFF OPEN, not PASS.
-- The ECO revision's `[frozen]` placement, clock tree and met5/via4 keeps
-  have not been judged by a full sign-off run of a revision. Its except
-  list names the base netlist's advance decision `_47353_`, which the ECO
-  script found by query on the routed databases of runs 38 and 39 (runs 39
-  and 40 have run 38's synthesis); a closure pass that renamed it would
-  show as a frozen failure. The command's `frozen` check alone, with this
-  configuration, passed 9 of 9 items on a trial ECO of run 39's unclosed
-  detailed route, through its diode and finish steps, with the route
-  step's timing repair not run (`runs/39_advance_place.rst`, section 6).
-  A trial on run 38's unclosed database had failed the placement keep on
-  21 cells that the ECO's timing repair moved (`runs/38_framer_bound.rst`,
-  section 4): the repair by sizing legalizes the cells that it resizes,
-  so an ECO on a base whose throttle paths miss their margin would fail
-  the keep. In run 37 the ECO database's clock figures differed from the
-  base's (0.786 against 0.779 ns of skew, 4.132 against 4.125 ns of
-  insertion delay at ss); the three new registers join existing leaf
-  nets, whose wires the ECO routes again, and the kept clock tree is to
-  show that nothing else in it changed.
+- Sign-off verdict: SIGNOFF OPEN at best while the sign-off command's
+  `sdc` check fails the SRAMs' early cell_check derate (items
+  `derate/func`, `derate/shift`), which makes their negative hold checks
+  stricter; listed with a `tool:` reason in `signoff/pending`, with `make
+  sram-hold-derate` standing in. Tried again with signoff 1.6d on run 40:
+  unchanged.
+- Clock insertion delay at the slow corner (own check): 3.870 ns against
+  3.5 ns on run 40's base (skew 0.554 ns, met); see the clock items
+  below. Listed in `signoff/pending`.
+- The closure stage's setup step (closure.tcl, step 4) judges a size by
+  setup slack alone, after the pass's slew step, so it can leave a driver
+  over the slew limit; run 40's last pass did so on one net, and the slew
+  ECO stage (`flow/settle.tcl`) mends such nets on the routed database
+  before finish. The closure script itself is unchanged, since a change
+  there reruns every closure pass.
+- The ECO revision's `[frozen]` except list names two base cells that the
+  ECO route step's timing repair sized up and moved on run 40
+  (`_50834_`, `place40977`), as well as the replaced advance decision
+  `_47353_`; the names hold for this base netlist and placement only. A
+  new base layout needs the frozen check's list read again.
 - The bench's framing check (every forward beat against the uplink samples
   the bench drove) takes a sticky OVERRUN read after a restart as its
   confirmation, so an older uncleared OVERRUN can confirm a later restart;
@@ -195,30 +173,30 @@ Other targets:
   overrun run, on a machine without that load. Not measured on a quiet
   machine since.
 
-- Clock insertion delay (own check, `make clock-check`): 4.125 ns at the
-  slow corner against 3.5 ns in run 37 (4.131 ns in runs 35 and 36).
-  Three designs were tried on revision 2: the top tree at its taps'
-  centroids (run 32), at the middle of their extent (runs 33 to 36), and
-  copies of top-tree cells judged on the global routes (`TREE_COPIES=1`,
-  3.513 ns against 3.558 ns at global route, left off). The latest
-  register's clock passes six inverter stages (the port inverter and
-  five tree levels) of 0.25 to 0.63 ns each at the slow corner, driving
-  0.24 to 0.49 pF of wire across a die 14% larger than the first
-  revision's with 619 taps against about 280 (`runs/34_signoff.rst`,
-  section 3). A tree with fewer levels, or fewer taps with the readout
-  queues' entry gates below one gate per queue, is the next design.
-- Clock skew (own check): 0.779 ns at the slow corner against 0.6 ns in
-  run 37 (0.724 ns in run 36, 0.505 ns in run 34). The latest registers
-  sit behind the accumulator's clock gates that the closure stage delayed
-  by one or two cells, so that their enables, formed from `inv_ready`,
-  meet setup with room for the throttle ECO; the cells were judged on nets
-  without parasitics and came out later than planned. Run 34, without
-  them, met the skew and missed setup by 0.038 ns. The clock power
-  recovery of run 37 lightened the lower levels' loads, so most registers
-  see the clock up to 0.12 ns earlier while the latest stay, and the skew
-  rose by 55 ps.
-- Idle power passes at 14.04% (run 37) since the clock power recovery
-  stage sizes down 210 of the 271 top-tree inverters. It was 15.89% in
+- Clock insertion delay (own check, `make clock-check`): 3.870 ns at the
+  slow corner against 3.5 ns on run 40's base (4.125 ns in run 37, 4.131
+  ns in runs 35 and 36). Three designs were tried on revision 2: the top
+  tree at its taps' centroids (run 32), at the middle of their extent
+  (runs 33 to 36), and copies of top-tree cells judged on the global
+  routes (`TREE_COPIES=1`, 3.513 ns against 3.558 ns at global route,
+  left off). The latest register's clock passes six inverter stages (the
+  port inverter and five tree levels) of 0.25 to 0.63 ns each at the slow
+  corner, driving 0.24 to 0.49 pF of wire across a die 14% larger than
+  the first revision's with 619 taps against about 280
+  (`runs/34_signoff.rst`, section 3). A tree with fewer levels, or fewer
+  taps with the readout queues' entry gates below one gate per queue, is
+  the next design.
+- Clock skew (own check): 0.554 ns at the slow corner on run 40's base,
+  met against 0.6 ns (0.779 ns in run 37, 0.724 ns in run 36, 0.505 ns in
+  run 34). In run 37 the latest registers sat behind the accumulator's
+  clock gates that the closure stage had delayed by one or two cells, so
+  that their enables, formed from `inv_ready`, met setup with room for the
+  throttle ECO. Why run 40's skew came out lower (its `inv_ready` cone
+  cells stand on the shortest paths to their endpoints) has not been
+  traced register by register.
+- Idle power passes at 13.53% on run 40's base (14.04% in run 37) since
+  the clock power recovery stage sizes down most top-tree inverters (210
+  of 271 in run 37). It was 15.89% in
   runs 35 and 36 with every top-tree cell a `clkinv_16`. The readout
   queues' 417 entry gates still hang directly on the running tree (plan
   6.8). In run 36, 3.4 mW of the idle clock power was in tree branches
@@ -248,12 +226,13 @@ Other targets:
   0.65 ns more optimistic than the flat netlist (no on-chip variation
   derate in the model); the integration notes say to time the slice flat
   or with its netlist and SPEF. Revision 2's views of both revisions were
-  built and read back from the databases of runs 35, 36 and 37
+  built and read back from the databases of runs 35, 36, 37 and 40
   (`make views`, `make views-check`); they are build results and are not
   committed.
-- Size: 66,646 synthesized cells (0.592 mm2) against the requirements'
+- Size: 66,693 synthesized cells (sign-off's synthesis, run 40; the
+  flow's synthesis gives 66,703 and 0.592 mm2) against the requirements'
   first estimate of 36,000 and the limit file's 72,000; the readout queues
-  hold 12,416 of the 16,901 registers.
+  hold 12,416 of the 16,909 registers (run 40).
 - Mutant survivor: `readout_pair == 127` stuck at 0 in the readout's done
   term of `osc_accum` keeps the readout's active flag one lane advance
   longer, after its last read, which no port can see (the next readout
