@@ -113,8 +113,8 @@ named as in ``design.json``, where each is a ``+test=`` plusarg.
        top-tree inverters are sized down where their loads allow
        (plan 11.1).
      - Idle power run (``idle``) against the sustained workload on the
-       routed design: 8.29% in run 31, 14.04% in run 37 for revision 2
-       (``make idle-power``)
+       routed design: 8.29% in run 31, 14.04% in run 37 and 13.53% in
+       run 40 for revision 2 (``make idle-power``)
    * - 11
      - The advance path was budgeted at the SRAM select and misses the
        clock-gate enable, whose clock arrives early.
@@ -245,7 +245,11 @@ below was fixed in the specification before the RTL was changed.
        at the cost of the clock skew target (listed in the pending list);
        the throttle ECO on run 35, whose ``o21ai_4`` decision cells keep
        ``inv_ready`` at one gate, finishes at +0.069 ns (sign-off
-       +0.065 ns, ``runs/34_signoff.rst``, section 6)
+       +0.065 ns, ``runs/34_signoff.rst``, section 6). With the framer
+       bound, run 40 places every cone cell on the shortest paths from
+       its cone input to its endpoints and signs off at +0.108 ns (base)
+       and +0.097 ns (ECO) at the slow corner, with the clock skew target
+       met (``runs/40_cone_paths.rst``)
    * - R3
      - A block cut short after a full one is followed at once by another
        block, which under the first revision's rule takes the half still

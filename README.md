@@ -115,7 +115,7 @@ Other targets:
 | `make bench` | runs the bench through the sign-off command |
 | `make synth scan floorplan global place` | flow stages to detailed placement, one database each under `build/osc_slice/` |
 | `make trunk`, `make ... ADVANCE_TRUNK=0` | the scripted advance trunk (`flow/advance_trunk.tcl`, plan 11.2) on the global placement, from which the placement stage starts; with `ADVANCE_TRUNK=0` it starts from global placement and leaves the fan-out to timing repair (run 28) |
-| `make stitch cts groute route closure recover finish` | scan chains, clock tree, global and detailed route, closure edits on the routed database (each closure pass and reroute step a target of its own, so a stopped run resumes at the step it had not finished), clock power recovery (top-tree inverters sized down, a fourth closure pass), fill and GDS; `TREE_COPIES=1` adds the trial step that copies top-tree cells on the global routes (off) |
+| `make stitch cts groute route closure recover settle finish` | scan chains, clock tree, global and detailed route, closure edits on the routed database (each closure pass and reroute step a target of its own, so a stopped run resumes at the step it had not finished), clock power recovery (top-tree inverters sized down, a fourth closure pass), the slew ECO stage (drivers of nets over the slew limit sized on the routed database, `flow/settle.tcl`), fill and GDS; `TREE_COPIES=1` adds the trial step that copies top-tree cells on the global routes (off) |
 | `make eco-synth`, `make eco-route`, `make eco-signoff` | the ECO revision's synthesis, the throttle script on the base's final database (`eco/throttle_eco.py`), its incremental route, diodes, fill and GDS (`eco/throttle_route.tcl`) in `build/osc_slice_eco/`, and its sign-off run (`signoff/osc_slice_eco.toml`) |
 | `make views`, `make views-check` | hand-off views of both revisions (GDS, LEF, Liberty and SPEF at three corners, netlist, SDC of both modes) from their final databases, and their read-back checks; `make views-check-case` shows each check failing |
 | `make signoff-record` | a whole sign-off run of `RECORD_CONFIG` (default `signoff/osc_slice.toml`) with the command's `--record`, which writes the figures that its record check compares into `runs/signoff.csv` |
