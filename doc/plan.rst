@@ -827,6 +827,13 @@ Each clock's tree is built and refined by script
   leaves (``flow/recover.tcl``). The resized cells stay where they stood,
   their nets are routed again, and a fourth closure pass with the third
   pass's settings mends hold and setup on the new routes.
+- Slew ECO. The closure passes size cells for setup after their slew
+  step and judge a size by setup alone, so a larger load can leave its
+  driver over the 0.5 ns slew limit. Before the finish stage, the driver
+  of each signal net with a pin over the limit at the slow corner takes
+  the larger master of its family that clears it without lowering the
+  worst setup slack, and its nets are routed again (``flow/settle.tcl``);
+  the stage fails if a violation is left. Clock cells are left alone.
 
 The clock nets are routed on met3 and met4. The incremental routes of the
 global-route stage (tap balancing, repair and, above all, antenna repair)
