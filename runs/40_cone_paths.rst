@@ -321,7 +321,9 @@ same open row.
 ``signoff run signoff/osc_slice.toml`` after the record run, on the same
 database: **SIGNOFF OPEN**, 28 groups passed with ``record`` 18 of 18
 items compared, ``sdc`` open on its ``tool:`` row; the figures are those
-below.
+below. ``signoff run signoff/osc_slice_eco.toml`` after its record run:
+**SIGNOFF OPEN**, 29 groups passed with ``record`` 19 of 19 items and
+``frozen`` 9 of 9 items, ``sdc`` open on the same row.
 
 =====================================  =================  =================
 Figure                                 Base               ECO
@@ -372,11 +374,22 @@ each corner with the abstract's pins on their edges (0 faults), and the
 netlist with the slow SPEF gave the sign-off setup slack to the written
 digit (0.107515 ns base, 0.096826 ns ECO).
 
-7. Not run
-==========
+``.ci/run`` on a clean clone of commit 2b610c7, which has the flow, ECO
+and configuration changes of this section, with an empty home folder and
+``SIGNOFF_CORES=4``, passed in 27 min beside these runs.
 
-At the time of this record ``make signoff`` (the throttle ECO on the
-final database, both sign-off runs and the own scripts of both
-revisions) had just started. Not yet run: the hand-off views and the
-record check's figures in ``runs/signoff.csv``. No figure of run 40 is
-a sign-off figure.
+11. Not run, and what stays open
+================================
+
+- ``make signoff`` as one command did not produce these results: its
+  first start is section 8, and the later steps ran as the separate
+  targets and commands named in sections 8 to 10, in the order that
+  ``make signoff`` gives them, with the record runs added. No release
+  run (``--release``) was made; with the ``sdc`` row open it could not
+  pass.
+- The clock tree's insertion delay at the slow corner (3.870 ns against
+  3.5 ns) is missed on both revisions and stays in ``signoff/pending``.
+- The SRAM hold derate stays open in the sign-off command's ``sdc`` check
+  under its ``tool:`` row; ``make sram-hold-derate`` passed on both
+  revisions, and sign-off hold at ff_n40C_1v95 with the derate is
+  +0.039 ns (base) and +0.040 ns (ECO).

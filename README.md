@@ -21,11 +21,11 @@ from the committed files at commit 08fdc84 with the slew ECO stage of
   `tool:` row (below). Setup +0.108 ns (func) and +0.623 ns (shift) at
   ss_100C_1v60, hold +0.039 ns at ff_n40C_1v95 with the SRAMs' early
   derate, 0 DRC, LVS and antennas pass.
-- Sign-off command, ECO revision: **SIGNOFF OPEN**, 28 groups passed in
-  the run that recorded its figures, the `[frozen]` placement, clock tree,
-  met5 and via4 keeps among them (9 of 9 items), `sdc` open on the same
-  row; 27 cells added or moved of 200; setup +0.097 ns, hold +0.040 ns.
-  The run that compares its record is in the run record.
+- Sign-off command, ECO revision: **SIGNOFF OPEN**, 29 groups passed
+  with the run record compared (19 of 19 items) and the `[frozen]`
+  placement, clock tree, met5 and via4 keeps (9 of 9 items), `sdc` open
+  on the same row; 27 cells added or moved of 200; setup +0.097 ns, hold
+  +0.040 ns.
 - Own scripts of both revisions: the clock tree check misses insertion
   delay at the slow corner (3.870 ns base, 3.871 ns ECO, against 3.5 ns;
   skew 0.554 ns, met), listed in `signoff/pending`; every other own
@@ -80,7 +80,7 @@ power includes the SRAMs' internal power from it.
 | Layers | signals met1 to met4, met5 power | met1 to met4, antennas pass | the same | met1 to met4 |
 | Static IR drop | 3% per rail, SRAM at 6 mW | 0.62% | 0.62% | 0.51% |
 | Layout checks | placement, macros, grid, routing, antenna, DRC, LVS | all pass | all pass; `[frozen]` placement, clock tree, met5 and via4 kept (9 of 9 items) | all pass |
-| Sign-off command | SIGNOFF PASS | OPEN: 27 groups pass, `sdc` open on its `tool:` row | OPEN: 28 groups pass, `sdc` open on its `tool:` row | OPEN (throughput) |
+| Sign-off command | SIGNOFF PASS | OPEN: 28 groups pass (record compared), `sdc` open on its `tool:` row | OPEN: 29 groups pass (record and frozen), `sdc` open on its `tool:` row | OPEN (throughput) |
 | ECO | throttle, at most 200 cells added or moved | n/a | 25 cells added and 1 removed by the script; the route step's repair sized up 4 cells and moved 2; the command's `eco_cells_changed` 27 of 200 | n/a |
 | Size | about 36,000 cells | 66,693 synthesized cells, 0.592 mm2 (limit file 72,000) | 66,817 synthesized | 41,050 |
 | Hand-off views | GDS, LEF, Liberty and SPEF at three corners, netlist, SDC by mode | built and read back (`make views-check`: model at three corners against the port budgets, netlist slack equal to sign-off's), PASS | the same, PASS | built |
